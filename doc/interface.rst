@@ -1,0 +1,125 @@
+Sittella-RSD interface
+======================
+
+This is what the block shows at its ports and registers. The function behind it is in the specification (doc/spec.rst), whose names are used here.
+
+Ports
+-----
+
+=============================  =====  =====  ========  ===================================================
+port                           dir    width  clock     function
+=============================  =====  =====  ========  ===================================================
+core_clk                       in     1                core clock, 117.5 MHz
+cfg_clk                        in     1                register clock, core_clk divided by two, edge-aligned
+core_rst_n                     in     1      async     core reset, active low
+cfg_rst_n                      in     1      async     register reset, active low
+s_axis_pix_tdata               in     24     core_clk  pixel, R in 23:16, G in 15:8, B in 7:0
+s_axis_pix_tuser               in     1      core_clk  first pixel of a frame
+s_axis_pix_tlast               in     1      core_clk  last pixel of a line
+s_axis_pix_tvalid              in     1      core_clk  beat valid
+s_axis_pix_tready              out    1      core_clk  beat accepted when high with tvalid
+m_axis_cand_tdata              out    32     core_clk  candidate, empty or dump record
+m_axis_cand_tlast              out    1      core_clk  last record of a frame
+m_axis_cand_tvalid             out    1      core_clk  record valid
+m_axis_cand_tready             in     1      core_clk  record accepted when high with tvalid
+s_axil_awaddr                  in     8      cfg_clk   write address (bytes, bits 1:0 ignored)
+s_axil_awvalid, _awready       in/out 1      cfg_clk   write address handshake
+s_axil_wdata                   in     32     cfg_clk   write data
+s_axil_wstrb                   in     4      cfg_clk   byte enables
+s_axil_wvalid, _wready         in/out 1      cfg_clk   write data handshake
+s_axil_bresp                   out    2      cfg_clk   always OKAY (0)
+s_axil_bvalid, _bready         out/in 1      cfg_clk   write response handshake
+s_axil_araddr                  in     8      cfg_clk   read address
+s_axil_arvalid, _arready       in/out 1      cfg_clk   read address handshake
+s_axil_rdata                   out    32     cfg_clk   read data
+s_axil_rresp                   out    2      cfg_clk   always OKAY (0)
+s_axil_rvalid, _rready         out/in 1      cfg_clk   read data handshake
+irq                            out    1      cfg_clk   level interrupt, high while any enabled STATUS bit is set
+scan_en                        in     1      both      scan shift enable (0 in functional mode)
+scan_mode                      in     1      both      test mode: opens clock gates, holds resets inactive (0 in functional mode)
+scan_in                        in     8      both      chain inputs, 6:0 on core_clk, 7 on cfg_clk
+scan_out                       out    8      both      chain outputs, low unless scan_mode is high
+=============================  =====  =====  ========  ===================================================
+
+All outputs come from flops, scan_out aside. Every ready and valid output is registered, so no input reaches an output in the same cycle.
+
+Pixel stream
+------------
+
+The block accepts a beat when s_axis_pix_tvalid and s_axis_pix_tready are both high at a core_clk edge. s_axis_pix_tready is low while the core is in reset, during the 512-cycle clearing after it, and whenever the core holds the input (a full vote queue, a ring row still in use, output back-pressure reaching the input, or a first pixel waiting for a free settings set). It may fall while tvalid is high and the master must then hold the beat. Framing, errors and the use of TUSER and TLAST are in the specification (Pixel input).
+
+Candidate stream
+----------------
+
+A record leaves when m_axis_cand_tvalid and m_axis_cand_tready are both high at a core_clk edge. Once tvalid is high the record and tlast stay unchanged until accepted, except that core_rst_n withdraws it. Records of a frame end with tlast. Frames leave in order. A candidate frame sends its sorted list, or one empty record. A dump frame sends 384 records per cell row. The record formats are in the specification (Output records).
+
+Register map
+------------
+
+Registers are 32 bits wide. Bits not listed read 0 and ignore writes. Addresses not listed read 0 and ignore writes, with an OKAY response.
+
+======  ============  ======  =========================================================================
+offset  name          access  content
+======  ============  ======  =========================================================================
+0x00    ID            RO      0x5253_0100
+0x04    CTRL          WO      bit 0 COMMIT: writing 1 copies the staging registers 0x10 to 0x1C into the committed set; reads 0
+0x08    STATUS        R/W1C   bits 4:0 event flags (below); bit 8 CORE_READY (RO)
+0x0C    IRQ_ENABLE    RW      bits 4:0 enable the matching STATUS flags onto irq
+0x10    FRAME         RW      staging: LINES_M1 in 7:0 (reset 63), DUMP in 8 (reset 0)
+0x14    GATE          RW      staging: T_RED in 7:0 (reset 120), T_BLUE in 15:8 (reset 120), MIN_MAG in 26:16 (reset 96)
+0x18    CLAMP         RW      staging: K3 in 4:0 (reset 8), K5 in 12:8 (reset 10), K7 in 20:16 (reset 10)
+0x1C    SCORE         RW      staging: SCORE_THR in 11:0 (reset 64)
+0x20    FRAME_ACT     RO      committed FRAME
+0x24    GATE_ACT      RO      committed GATE
+0x28    CLAMP_ACT     RO      committed CLAMP
+0x2C    SCORE_ACT     RO      committed SCORE
+0x30    FRAME_COUNT   RO      bits 15:0 frames finished since cfg_rst_n, wrapping
+0x34    CAND_LAST     RO      bits 5:0 records in the last finished candidate frame (0 to 32; 0 for empty and dump frames)
+======  ============  ======  =========================================================================
+
+STATUS flags, each set by its event and cleared by writing 1:
+
+===  ==============  ===============================================================
+bit  name            set when
+===  ==============  ===============================================================
+0    FRAME_DONE      a frame's last record was accepted
+1    START_EARLY     TUSER arrived inside a frame, which was cut short
+2    START_MISSING   a beat without TUSER arrived while a frame start was expected
+3    LINE_LENGTH     TLAST disagreed with the end of a 256-pixel line
+4    CAND_OVERFLOW   a frame had more than 32 survivors
+===  ==============  ===============================================================
+
+CORE_READY is high while the core is out of reset and has finished clearing its memories. CAND_LAST and CORE_READY are core values read directly (the clocks are synchronous). CAND_LAST is 0 after core_rst_n.
+
+AXI4-Lite behavior
+------------------
+
+- A write is accepted when both s_axil_awvalid and s_axil_wvalid are high: awready and wready rise together for one cycle. The response follows in the next cycle and is held until bready. No new write is accepted while a response is waiting.
+- A read is accepted when arvalid is high and no read data is waiting. rvalid follows in the next cycle with the data and is held until rready.
+- wstrb is honored byte by byte on the RW registers. CTRL.COMMIT and the STATUS clears act only when byte 0 is enabled.
+- While cfg_rst_n holds the slave in reset, awready, wready, arready, bvalid and rvalid are low, and irq is low.
+
+Requests that meet
+------------------
+
+==========================================================  ==============================================================================
+case                                                        outcome
+==========================================================  ==============================================================================
+read and write of one register accepted in the same cycle   the read returns the value from before the write
+W1C of a STATUS bit in the cycle its event sets it          the bit stays set (the event wins)
+two events of one type closer than the crossing round trip  one flag setting; FRAME_DONE events are always far enough apart to be counted
+COMMIT in the cfg_clk cycle a frame's first pixel is taken  the frame takes the older committed set, as a whole
+staging write during a frame                                no effect on frames in flight; the next COMMIT carries it
+COMMIT during a frame                                       no effect on frames in flight; the next frame start takes the new set
+settings change between two frames with no gap              each frame uses its own set to its last record, including the drain
+core_rst_n alone during a frame or during an event crossing frames in flight are lost, pending events are dropped, no event is raised or repeated; registers keep their values
+cfg_rst_n alone during a frame or during an event crossing  registers go to their reset values, events during the reset are dropped, the core runs on; frames starting afterwards take the reset values
+both resets together                                        as each alone; after release the core clears its memories, then accepts pixels
+pixel beat or register access in the first cycle after a    not accepted until the domain's synchronizer has released (two edges of its clock), then accepted normally; pixels also wait for the 512-cycle clearing
+reset ends
+==========================================================  ==============================================================================
+
+Reset values and lengths
+------------------------
+
+core_rst_n must stay low for at least 4 core_clk cycles and cfg_rst_n for at least 3 cfg_clk cycles, with both clocks running. After core_rst_n rises, s_axis_pix_tready rises within 520 core_clk cycles, once the clearing is done. After cfg_rst_n rises the slave accepts requests from the third cfg_clk edge.
