@@ -204,7 +204,7 @@ core_clk runs at 117.5 MHz (8.51 ns). cfg_clk is core_clk divided by two in the 
 Resets
 ~~~~~~
 
-core_rst_n and cfg_rst_n are active low and may be asserted and released at any time. Each passes a two-flop synchronizer clocked by its own domain's clock, which synchronizes the assertion as well as the release, and the synchronizer's output clears the domain's flops. The clear therefore always starts just after a clock edge of its own domain, and every path that it changes into the other domain or to a port is timed like any other path. The clocks must run while a reset is asserted. In scan mode both resets are held inactive.
+core_rst_n and cfg_rst_n are active low and may be asserted and released at any time. Each passes a two-flop synchronizer clocked by its own domain's clock, which synchronizes the assertion as well as the release, and the synchronizer's output clears the domain's flops. The clear therefore always starts just after a clock edge of its own domain. Registers that the other domain reads (the committed set, the event toggles, CAND_LAST, CORE_READY) and registers that drive output ports take the synchronized reset as a synchronous reset, so every change they make at a reset is launched by a clock edge and timed as an ordinary path into the other domain or to the port. The clocks must run while a reset is asserted. In scan mode both resets are held inactive.
 
 =================  ====================  ===============================================
 reset              minimum low time      what it clears
