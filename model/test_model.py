@@ -119,11 +119,11 @@ def test_tie_vote_of_a_single_pixel():
     result = model.run(frame_beats(image), [settings])
     frame = result.frames[0]
 
-    # Each neighbour sees the pixel at (dx, dy) from its center, with |gx| + |gy| = 126.
-    neighbours = {(1, 1): 1, (0, 1): 3, (-1, 1): 5, (-1, 0): 6,
+    # Each neighbor sees the pixel at (dx, dy) from its center, with |gx| + |gy| = 126.
+    neighbors = {(1, 1): 1, (0, 1): 3, (-1, 1): 5, (-1, 0): 6,
                   (-1, -1): 7, (0, -1): 9, (1, -1): 11, (1, 0): 0}
     expected = {}
-    for (dx, dy), sector_index in neighbours.items():
+    for (dx, dy), sector_index in neighbors.items():
         xs, ys = 41 - dx, 21 - dy
         for ri in range(3):
             ox, oy = model.SPEC_OFFSETS[ri][sector_index]
