@@ -138,7 +138,8 @@ RADIUS_CLAMPS = (0, 31, 21, 10, 16, 15)
 
 def radius_k():
     case = Case("radius_k", "discs and holes at every radius driving counts past every clamp, "
-                "clamps 0, 31, 21, 10, 16 and 15 per radius, dump and candidate frames")
+                "clamps 0, 31, 21, 10, 16 and 15 per radius, dump and candidate frames, then "
+                "two-step targets whose scores saturate")
     n = len(RADIUS_CLAMPS)
     for index in range(n):
         k3 = RADIUS_CLAMPS[index]
@@ -150,9 +151,15 @@ def radius_k():
                             k3=k3, k5=k5, k7=k7, score_thr=16)
         case.frame(disc_field(20, discs, holes, seed=300 + index), settings)
 
+    # Every clamp at 31 and two radii high in one cell, so the score sum saturates.
+    targets = [(20, 4, 7, 5), (50, 4, 5, 3), (80, 4, 7, 3)]
+    case.frame(disc_field(20, [(110, 4, 3)], [], seed=310, targets=targets),
+               Settings(lines_m1=19, t_red=80, min_mag=48, k3=31, k5=31, k7=31, score_thr=16))
+
     def check(result):
-        for frame in result.frames:
+        for frame in result.frames[:n]:
             require(min(map(min, clamp_hits(frame))) > 0, f"frame {frame.index} misses a clamp")
+        require(any(model.SCORE_MAX in line for line in result.frames[n].scores), "no score saturates")
     case.check = check
     return case
 

@@ -277,8 +277,8 @@ def cell_center(column, row):
     return 2 * column + 1.0, 2 * row + 1.0
 
 
-def disc_field(height, discs, holes, seed, background=DARK):
-    """Bright red discs and dark holes in red plates, centered on cells, at the given radii."""
+def disc_field(height, discs, holes, seed, targets=(), background=DARK):
+    """Bright red discs, dark holes in red plates and two-step targets, centered on cells."""
     rng = random.Random(seed)
     canvas = Canvas(height, background)
     for column, row, radius in discs:
@@ -288,6 +288,12 @@ def disc_field(height, discs, holes, seed, background=DARK):
         cx, cy = cell_center(column, row)
         canvas.disc(cx, cy, radius + 4, BRIGHT_RED)
         canvas.disc(cx, cy, radius, background)
+
+    # Two luma steps of about 120 give weight 15 at two radii in one cell.
+    for column, row, outer, inner in targets:
+        cx, cy = cell_center(column, row)
+        canvas.disc(cx, cy, outer, (255, 100, 80))
+        canvas.disc(cx, cy, inner, (255, 245, 235))
     canvas.noise(rng, 3.0)
     return canvas.quantized()
 
