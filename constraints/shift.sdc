@@ -1,0 +1,84 @@
+# CLOCKS
+set shift_period 40.0
+
+create_clock -name core_clk -period $shift_period -waveform [list 0 [expr {$shift_period / 2}]] [get_ports core_clk]
+create_clock -name cfg_clk -period $shift_period -waveform [list 0 [expr {$shift_period / 2}]] [get_ports cfg_clk]
+
+set_clock_uncertainty -setup 0.26 [get_clocks {core_clk cfg_clk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {core_clk cfg_clk}]
+
+# The two clocks come edge-aligned from one divider, so the crossing gets the same margin as each clock.
+set_clock_uncertainty -setup 0.26 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -setup 0.26 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold 0.05 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+
+# TEST MODE
+# Shift mode holds the scan enable high.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds test mode high, which opens the clock gates and keeps both resets inactive.
+set_case_analysis 1 [get_ports scan_mode]
+
+# PORT GROUPS
+set pixel_inputs [get_ports {s_axis_pix_tdata[*] s_axis_pix_tuser s_axis_pix_tlast s_axis_pix_tvalid}]
+set pixel_outputs [get_ports s_axis_pix_tready]
+set cand_inputs [get_ports m_axis_cand_tready]
+set cand_outputs [get_ports {m_axis_cand_tdata[*] m_axis_cand_tlast m_axis_cand_tvalid}]
+set axil_inputs [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
+                            s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
+set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
+                             s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid irq}]
+set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+                                  scan_out[6]}]
+set scan_cfg_inputs [get_ports {scan_in[7]}]
+set scan_cfg_outputs [get_ports {scan_out[7]}]
+set resets [get_ports {core_rst_n cfg_rst_n}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk cfg_clk}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [concat $pixel_inputs $cand_inputs $axil_inputs \
+    $scan_core_inputs $scan_cfg_inputs $resets [get_ports {scan_en scan_mode}]]
+set_load 0.020 $pixel_outputs
+set_load 0.050 $cand_outputs
+set_load 0.030 [concat $axil_outputs $scan_core_outputs $scan_cfg_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set cfg_outside [at_mean_arrival cfg_clk]
+set quarter [expr {0.25 * $shift_period}]
+
+# CORE_CLK PORTS
+set core_inputs [concat $pixel_inputs $cand_inputs $scan_core_inputs]
+set core_outputs [concat $pixel_outputs $cand_outputs $scan_core_outputs]
+set_input_delay {*}$core_outside -max $quarter $core_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_inputs
+set_output_delay {*}$core_outside -max $quarter $core_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_outputs
+
+# CFG_CLK PORTS
+set cfg_inputs [concat $axil_inputs $scan_cfg_inputs]
+set cfg_outputs [concat $axil_outputs $scan_cfg_outputs]
+set_input_delay {*}$cfg_outside -max $quarter $cfg_inputs
+set_input_delay {*}$cfg_outside -min 0.0 $cfg_inputs
+set_output_delay {*}$cfg_outside -max $quarter $cfg_outputs
+set_output_delay {*}$cfg_outside -min 0.0 $cfg_outputs
+
+# RESETS
+# A reset starts from its own domain's clock at no delay, so that check_setup counts its synchronizer as constrained.
+set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
+set_input_delay {*}$cfg_outside 0.0 [get_ports cfg_rst_n]
+# The resets are asynchronous and enter their synchronizers, so they get a bound of a quarter period.
+set_max_delay -ignore_clock_latency $quarter -from $resets
+# An asynchronous input has no hold relation to either clock.
+set_false_path -hold -from $resets
+
+# DERATES AND DESIGN RULES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+set_max_fanout 8 [current_design]
+set_max_transition 1.0 [current_design]
+set_max_transition 0.5 -clock_path [get_clocks {core_clk cfg_clk}]
