@@ -1,0 +1,89 @@
+# LAYOUT FLOW THROUGH PLACEMENT
+# Each stage is redone when the content of its inputs changes. Dates are not used, because the checkout
+# is laid out anew while build/ survives.
+
+FLOW_BUILD   := build/flow
+FLOW_WORK    := $(abspath $(FLOW_BUILD)/orfs)
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/sittella_rsd/base
+FLOW_CONFIG  := $(abspath flow/config.mk)
+FLOW_HOME    ?= /opt/orfs/flow
+PDK_ROOT     ?= /opt/pdk
+PYTHON       ?= python3
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS  := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+       WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE)
+
+# SYNTHESIS INPUTS
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SYNTH_SDC       := constraints/func.sdc
+SYNTH_NETLIST   := $(FLOW_BUILD)/synth/sittella_rsd.v
+SIGNOFF_SDC_DIR := /opt/signoff
+SYNTH_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+SYNTH_TECH_LEF  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SYNTH_LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+
+# STAGE INPUTS AND OUTPUTS
+FLOORPLAN_HOOKS := $(addprefix flow/,outline.tcl tracks.tcl routing_layers.tcl scan_swap.tcl floorplan.tcl pins.tcl pdn.tcl)
+FLOORPLAN_ODB   := $(FLOW_RESULTS)/2_floorplan.odb
+PLACED_ODB      := $(FLOW_RESULTS)/3_place.odb
+PLACED_DEF      := $(FLOW_BUILD)/sittella_rsd.placed.def
+PLACED_TIMING   := $(FLOW_BUILD)/reports/placed_timing.rpt
+PLACED_PICTURE  := $(FLOW_BUILD)/sittella_rsd_placed.png
+
+# when-changed STAMP, INPUTS, OUTPUT, TARGET: makes TARGET unless OUTPUT exists and INPUTS hash as STAMP records.
+define when-changed
+	@mkdir -p $(dir $(1)); \
+	hash=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(1) 2>/dev/null)" ]; then \
+	  echo "$(4): inputs unchanged, keeping $(3)"; \
+	else \
+	  rm -f $(1); start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $(4) && echo $$hash > $(1) && \
+	  echo "$(4): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+.PHONY: synth floorplan place picture check-floorplan placed-timing
+.PHONY: synth-run floorplan-run place-run
+
+synth:
+	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL files (design.json)"; exit 1; }
+	$(call when-changed,$(FLOW_BUILD)/stamps/synth,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl,$(SYNTH_NETLIST),synth-run)
+
+synth-run:
+	$(call run-synthesis,sittella_rsd,$(RTL_FILES),$(SYNTH_SDC),$(SYNTH_NETLIST),$(FLOW_BUILD)/logs/synth.log)
+	$(call cell-counts,$(SYNTH_NETLIST),sittella_rsd,$(FLOW_BUILD)/reports/synth_cells.txt)
+
+floorplan: synth
+	$(call when-changed,$(FLOW_BUILD)/stamps/floorplan,$(SYNTH_NETLIST) $(SYNTH_SDC) flow/config.mk $(FLOORPLAN_HOOKS),$(FLOORPLAN_ODB),floorplan-run)
+
+floorplan-run:
+	rm -rf $(FLOW_WORK) $(PLACED_DEF)
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) do-floorplan
+
+place: floorplan
+	$(call when-changed,$(FLOW_BUILD)/stamps/place,$(FLOW_BUILD)/stamps/floorplan flow/scan_stitch.tcl flow/write_def.tcl,$(PLACED_DEF),place-run)
+
+place-run:
+	$(ORFS) do-place
+	ODB_FILE=$(PLACED_ODB) DEF_FILE=$(abspath $(PLACED_DEF)) $(PNR_EXE) -exit flow/write_def.tcl > $(FLOW_BUILD)/logs/write_def.log 2>&1
+
+# REPORTS ON THE PLACED DESIGN
+placed-timing: place
+	@mkdir -p $(dir $(PLACED_TIMING))
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/placed_timing.tcl) > $(PLACED_TIMING) 2>&1 || { tail -20 $(PLACED_TIMING); exit 1; }
+	@grep -E "^(WNS|TNS|Hold)" $(PLACED_TIMING)
+
+picture: place
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(PLACED_DEF)) IMAGE_FILE=$(abspath $(PLACED_PICTURE)) \
+	  LEF_FILES="$(SYNTH_TECH_LEF) $(SYNTH_LEF_FILES)" openroad -exit flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
+
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
+	  --floorplan-log $(FLOW_WORK)/logs/ihp-sg13g2/sittella_rsd/base/2_1_floorplan.log
