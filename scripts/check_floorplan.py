@@ -1,0 +1,470 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+# SPECIFICATION TARGETS
+UTILIZATION_PCT = 52.0
+ASPECT_RATIO = 1.4
+KEEPOUT_UM = 150.0
+SPINE_UM = 650.0
+SIGNAL_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
+SUPPLY_PIN_LAYER = "TopMetal1"
+CHIP_LAYER = "TopMetal2"
+COLUMNS = {
+    "west": ("*bank_r3_even*", "*bank_r5_even*", "*bank_r7_even*", "*luma_lines*"),
+    "east": ("*bank_r3_odd*", "*bank_r5_odd*", "*bank_r7_odd*", "*score_lines*"),
+}
+ORIENTS = ("N", "FS", "N", "FS")  # R0, MX, R0, MX from the top
+SIDES = {
+    "west": ("s_axis_pix_",),
+    "east": ("m_axis_cand_",),
+    "south": ("s_axil_", "irq", "core_clk", "cfg_clk", "core_rst_n", "cfg_rst_n", "scan_"),
+}
+CLOCKS_AND_RESETS = ("core_clk", "cfg_clk", "core_rst_n", "cfg_rst_n")
+PLAIN_FLOP = re.compile(r"^sg13g2_(df|dl[hl])")
+REPEATER = re.compile(r"^sg13g2_(buf_|dlygate)")
+SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+
+
+def glob_match(pattern, name):
+    return re.fullmatch(".*".join(re.escape(part) for part in pattern.split("*")), name) is not None
+
+
+# READERS
+def read_config(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lefs(paths):
+    sizes, directions, routing_layers = {}, {}, []
+    for path in paths:
+        macro = pin = layer = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro, pin = words[1], None
+            elif words[0] == "LAYER" and macro is None and len(words) == 2:
+                layer = words[1]
+            elif words[0] == "TYPE" and layer and words[1] == "ROUTING":
+                routing_layers.append(layer)
+            elif words[0] == "SIZE" and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and macro and pin:
+                directions[(macro, pin)] = words[1]
+            elif words[0] == "END" and len(words) == 2 and words[1] == macro:
+                macro = None
+    return sizes, directions, routing_layers
+
+
+def statements(text):
+    for statement in text.split(";"):
+        words = statement.split()
+        if words and words[0] == "-":
+            yield words[1:]
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {"components": {}, "pins": {}, "blockages": [], "special": [], "nets": {}}
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    design["die"] = die
+
+    def section(name):
+        match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.S | re.M)
+        return match.group(1) if match else ""
+
+    for words in statements(section("COMPONENTS")):
+        if "PLACED" in words or "FIXED" in words:
+            at = words.index("PLACED") if "PLACED" in words else words.index("FIXED")
+            location = (float(words[at + 2]) / units, float(words[at + 3]) / units, words[at + 5])
+        else:
+            location = None
+        design["components"][words[0]] = (words[1], location)
+
+    for words in statements(section("PINS")):
+        pin = {"net": None, "use": "SIGNAL", "direction": None, "layers": [], "rects": [], "places": []}
+        for index, word in enumerate(words):
+            if word == "NET":
+                pin["net"] = words[index + 1]
+            elif word == "USE":
+                pin["use"] = words[index + 1]
+            elif word == "DIRECTION":
+                pin["direction"] = words[index + 1]
+            elif word == "LAYER":
+                pin["layers"].append(words[index + 1])
+                x0, y0, x1, y1 = (float(words[index + k]) / units for k in (3, 4, 7, 8))
+                pin["rects"].append((x0, y0, x1, y1))
+            elif word in ("PLACED", "FIXED"):
+                pin["places"].append((float(words[index + 2]) / units, float(words[index + 3]) / units))
+        design["pins"][words[0]] = pin
+
+    for words in statements(section("BLOCKAGES")):
+        box = [float(words[words.index("RECT") + k]) / units for k in (2, 3, 6, 7)]
+        kind = words[1] if words[0] == "LAYER" else "PLACEMENT"
+        design["blockages"].append((kind, "SOFT" in words or "PARTIAL" in words, box))
+
+    for words in statements(section("SPECIALNETS")):
+        layer, width, points = None, 0.0, []
+        for index, word in enumerate(words):
+            if word in ("ROUTED", "NEW", "FIXED", "COVER"):
+                if layer:
+                    design["special"].append((words[0], layer, width, points))
+                layer, width, points = words[index + 1], float(words[index + 2]) / units, []
+            elif word == "(" and layer:
+                x, y = words[index + 1], words[index + 2]
+                last = points[-1] if points else (0.0, 0.0)
+                points.append((last[0] if x == "*" else float(x) / units, last[1] if y == "*" else float(y) / units))
+        if layer:
+            design["special"].append((words[0], layer, width, points))
+
+    for words in statements(section("NETS")):
+        pins, layers = [], set()
+        for index, word in enumerate(words):
+            if word == "(" and words[index + 3] == ")":
+                pins.append((words[index + 1], words[index + 2]))
+            elif word in ("ROUTED", "NEW", "FIXED"):
+                layers.add(words[index + 1])
+        design["nets"][words[0]] = (pins, layers)
+    return design
+
+
+# GEOMETRY
+def component_box(design, sizes, name):
+    master, (x, y, orient) = design["components"][name]
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def covers(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+
+
+def wire_boxes(points, width):
+    half = width / 2
+    if len(points) == 1:
+        yield (points[0][0] - half, points[0][1] - half, points[0][0] + half, points[0][1] + half)
+    for (x0, y0), (x1, y1) in zip(points, points[1:]):
+        yield (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half)
+
+
+# CHECKS
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def item(self, name, problems, summary):
+        if problems:
+            self.failed += 1
+            print("FAIL %s: %s" % (name, "; ".join(problems[:6]) + (" (%d in all)" % len(problems) if len(problems) > 6 else "")))
+        else:
+            print("PASS %s: %s" % (name, summary))
+
+
+def check_settings(report, settings):
+    problems = []
+    expected = {"FLOORPLAN_UTIL": UTILIZATION_PCT, "FLOORPLAN_RATIO": ASPECT_RATIO}
+    for key, value in expected.items():
+        if key not in settings or abs(float(settings[key]) - value) > 1e-9:
+            problems.append("%s is %s, not %g" % (key, settings.get(key), value))
+    layers = (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER"))
+    if layers != (SIGNAL_LAYERS[0], SIGNAL_LAYERS[-1]):
+        problems.append("signal routing layers are %s to %s" % layers)
+    report.item("settings", problems, "utilization %g%%, ratio %g:1, signals on %s to %s"
+                % (UTILIZATION_PCT, ASPECT_RATIO, SIGNAL_LAYERS[0], SIGNAL_LAYERS[-1]))
+
+
+def check_outline(report, design, floorplan_log):
+    x0, y0, x1, y1 = design["die"]
+    width, height = x1 - x0, y1 - y0
+    problems = []
+    if abs(width / height - ASPECT_RATIO) > 0.01 * ASPECT_RATIO:
+        problems.append("die is %.1f x %.1f um, %.3f:1" % (width, height, width / height))
+    match = re.search(r"Outline: .*utilization ([\d.]+)%", open(floorplan_log).read())
+    if not match:
+        problems.append("the floorplan log gives no starting utilization")
+    elif abs(float(match.group(1)) - UTILIZATION_PCT) > 1.0:
+        problems.append("starting utilization %s%%" % match.group(1))
+    report.item("outline", problems, "die %.1f x %.1f um (%.3f:1, %.3f mm2), starting utilization %s%%"
+                % (width, height, width / height, width * height / 1e6, match.group(1) if match else "?"))
+
+
+def check_keepout(report, design, sizes, routing_layers):
+    x0, y0, x1, y1 = design["die"]
+    box = (x1 - KEEPOUT_UM, y1 - KEEPOUT_UM, x1, y1)
+    problems = []
+    if not any(kind == "PLACEMENT" and not soft and covers(area, box) for kind, soft, area in design["blockages"]):
+        problems.append("no placement blockage covers it")
+    for layer in routing_layers:
+        if not any(kind == layer and covers(area, box) for kind, soft, area in design["blockages"]):
+            problems.append("no %s blockage covers it" % layer)
+    cells = [name for name, (master, location) in design["components"].items()
+             if location and overlaps(component_box(design, sizes, name), box)]
+    if cells:
+        problems.append("%d cells lie in it, such as %s" % (len(cells), cells[0]))
+    pins = [name for name, pin in design["pins"].items()
+            if any(overlaps((px + r[0], py + r[1], px + r[2], py + r[3]), box)
+                   for px, py in pin["places"] for r in pin["rects"])]
+    if pins:
+        problems.append("%d pins lie in it, such as %s" % (len(pins), pins[0]))
+    wires = [(net, layer) for net, layer, width, points in design["special"]
+             if any(overlaps(wire, box) for wire in wire_boxes(points, width))]
+    if wires:
+        problems.append("%d supply shapes enter it, such as %s on %s" % (len(wires), wires[0][0], wires[0][1]))
+    report.item("keep-out", problems, "%.0f x %.0f um at the northeast corner, blocked for cells and on %d layers, empty"
+                % (KEEPOUT_UM, KEEPOUT_UM, len(routing_layers)))
+
+
+def find_macros(report, design, sizes):
+    found, problems = {}, []
+    for side, patterns in COLUMNS.items():
+        for pattern in patterns:
+            names = [name for name, (master, location) in design["components"].items()
+                     if master.startswith("RM_IHPSG13_2P_") and glob_match(pattern, name)]
+            if len(names) != 1:
+                problems.append("%s matches %d SRAMs" % (pattern, len(names)))
+            else:
+                found[pattern] = names[0]
+    return found, problems
+
+
+def check_macros(report, design, sizes, settings):
+    found, problems = find_macros(report, design, sizes)
+    x0, y0, x1, y1 = design["die"]
+    halo_y = float(settings.get("MACRO_PLACE_HALO", "0 0").split()[1])
+    columns = {}
+    for side, patterns in COLUMNS.items():
+        if not all(pattern in found for pattern in patterns):
+            continue
+        boxes = [component_box(design, sizes, found[pattern]) for pattern in patterns]
+        columns[side] = boxes
+        for pattern, orient, box in zip(patterns, ORIENTS, boxes):
+            name = found[pattern]
+            actual = design["components"][name][1][2]
+            if actual != orient:
+                problems.append("%s is %s, not %s" % (name, actual, orient))
+            centre = (box[0] + box[2]) / 2
+            if (centre < (x0 + x1) / 2) != (side == "west"):
+                problems.append("%s is not in the %s column" % (name, side))
+        if [box[1] for box in boxes] != sorted((box[1] for box in boxes), reverse=True):
+            problems.append("the %s column is not r3, r5, r7, lines from the top" % side)
+            continue
+        # Pins are on the lower edge in R0 and the upper edge in MX, so r3 faces r5 and r7 faces the lines.
+        channel_a = boxes[0][1] - boxes[1][3]
+        channel_b = boxes[2][1] - boxes[3][3]
+        back_to_back = boxes[1][1] - boxes[2][3]
+        if min(channel_a, channel_b) < 100.0:
+            problems.append("the %s channels are %.0f and %.0f um" % (side, channel_a, channel_b))
+        if back_to_back > 2 * halo_y + 4.0:
+            problems.append("%s r5 and r7 stand %.1f um apart, not back to back" % (side, back_to_back))
+    if "east" in columns and columns["east"][0][3] > y1 - KEEPOUT_UM:
+        problems.append("the east column reaches into the keep-out rows")
+    spine = None
+    if len(columns) == 2:
+        spine = min(box[0] for box in columns["east"]) - max(box[2] for box in columns["west"])
+        if abs(spine - SPINE_UM) > 0.25 * SPINE_UM:
+            problems.append("the spine is %.0f um wide" % spine)
+    report.item("macros", problems, "two columns of R0 and MX macros facing channels A and B, spine %.0f um"
+                % (spine or 0))
+    return found, columns
+
+
+def pin_side(design, pin):
+    x0, y0, x1, y1 = design["die"]
+    px, py = pin["places"][0]
+    distances = {"west": px - x0, "east": x1 - px, "south": py - y0, "north": y1 - py}
+    return min(distances, key=distances.get), px, py
+
+
+def check_pins(report, design, columns):
+    problems = []
+    x0, y0, x1, y1 = design["die"]
+    signals = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    for name, pin in signals.items():
+        base = re.sub(r"\[\d+\]$", "", name)
+        wanted = [side for side, prefixes in SIDES.items() if any(base.startswith(prefix) for prefix in prefixes)]
+        if not pin["places"]:
+            problems.append("%s is not placed" % name)
+            continue
+        side, px, py = pin_side(design, pin)
+        if wanted != [side]:
+            problems.append("%s is on the %s edge" % (name, side))
+            continue
+        column = {"west": "west", "east": "east"}.get(side)
+        if column in columns:
+            boxes = columns[column]
+            if not boxes[3][3] < py < boxes[2][1]:
+                problems.append("%s is not at the height of channel B" % name)
+        if base in CLOCKS_AND_RESETS and "west" in columns and "east" in columns:
+            if not max(b[2] for b in columns["west"]) < px < min(b[0] for b in columns["east"]) \
+                    or abs(px - (x0 + x1) / 2) > 0.1 * (x1 - x0):
+                problems.append("%s is not near the middle of the south edge" % name)
+    report.item("pins", problems, "%d signal pins: pixel west and candidates east at channel B, the rest south"
+                % len(signals))
+
+
+def check_layers(report, design):
+    problems = []
+    for name, pin in design["pins"].items():
+        allowed = (SUPPLY_PIN_LAYER,) if pin["use"] in ("POWER", "GROUND") else SIGNAL_LAYERS
+        for layer in pin["layers"]:
+            if layer not in allowed:
+                problems.append("pin %s is on %s" % (name, layer))
+    for net, (pins, layers) in design["nets"].items():
+        for layer in layers - set(SIGNAL_LAYERS):
+            problems.append("net %s is routed on %s" % (net, layer))
+    for net, layer, width, points in design["special"]:
+        if layer == CHIP_LAYER:
+            problems.append("supply net %s has shapes on %s" % (net, layer))
+    report.item("layers", problems, "signals on %s to %s, supply pins on %s, nothing on %s"
+                % (SIGNAL_LAYERS[0], SIGNAL_LAYERS[-1], SUPPLY_PIN_LAYER, CHIP_LAYER))
+
+
+def check_scan(report, design, directions, settings):
+    problems = []
+    components = design["components"]
+    plain = [name for name, (master, location) in components.items() if PLAIN_FLOP.match(master)]
+    if plain:
+        problems.append("%d flops are not scan flops, such as %s" % (len(plain), plain[0]))
+
+    drivers, loads = {}, {}
+    for net, (pins, layers) in design["nets"].items():
+        for component, pin in pins:
+            if component == "PIN":
+                if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                    drivers[net] = ("PIN", pin)
+                continue
+            master = components[component][0]
+            if directions.get((master, pin)) == "OUTPUT":
+                drivers[net] = (component, pin)
+            else:
+                loads.setdefault(net, []).append((component, pin))
+    pin_net = {}
+    for net, (pins, layers) in design["nets"].items():
+        for component, pin in pins:
+            pin_net[(component, pin)] = net
+
+    def source(net, depth=0):
+        driver = drivers.get(net)
+        if driver is None or depth > 32:
+            return None
+        if driver[0] == "PIN":
+            return driver[1]
+        master = components[driver[0]][0]
+        upstream = "CLK" if "slgcp" in master else "A"
+        return source(pin_net.get((driver[0], upstream)), depth + 1)
+
+    # Port buffers, repair buffers and delay cells may sit on any net of a chain.
+    def sinks(net, depth=0):
+        found = []
+        for component, pin in loads.get(net, []):
+            if REPEATER.match(components[component][0]) and depth < 32:
+                found += sinks(pin_net.get((component, "X")), depth + 1)
+            else:
+                found.append((component, pin))
+        return found
+
+    def port_nets(net, depth=0):
+        nets = {net}
+        for component, pin in loads.get(net, []):
+            if REPEATER.match(components[component][0]) and depth < 32:
+                nets |= port_nets(pin_net.get((component, "X")), depth + 1)
+        return nets
+
+    first_stages = set()
+    for port in settings.get("SCAN_ASYNC_INPUTS", "").split():
+        if port in design["pins"]:
+            first_stages |= {component for component, pin in sinks(design["pins"][port]["net"])
+                             if pin == "D" and SCAN_FLOP.match(components[component][0])}
+
+    plan = settings.get("SCAN_CHAINS", "").split()
+    clocks = [clock for clock, count in zip(plan[0::2], plan[1::2]) for _ in range(int(count))]
+    scan_mode_net = design["pins"].get("scan_mode", {}).get("net")
+    stitched, lengths = set(), []
+    for chain, clock in enumerate(clocks):
+        port = design["pins"].get("scan_in[%d]" % chain)
+        net = port["net"] if port else None
+        members = []
+        while net is not None:
+            following = [component for component, pin in sinks(net) if pin == "SCD"]
+            if len(following) != 1:
+                break
+            members.append(following[0])
+            net = pin_net.get((following[0], "Q"))
+        lengths.append(len(members))
+        stitched.update(members)
+        if not members:
+            problems.append("chain %d is not stitched" % chain)
+            continue
+        domains = {source(pin_net.get((member, "CLK"))) for member in members}
+        if domains != {clock}:
+            problems.append("chain %d is clocked from %s, not %s alone" % (chain, ", ".join(sorted(map(str, domains))), clock))
+        if members[-1] in first_stages:
+            problems.append("chain %d ends on the synchronizer stage %s" % (chain, members[-1]))
+        gates = [component for component, pin in sinks(net) if components[component][0].startswith("sg13g2_and2")]
+        out_net = design["pins"].get("scan_out[%d]" % chain, {}).get("net")
+        mode_nets = port_nets(scan_mode_net)
+        if not any(out_net in port_nets(pin_net.get((gate, "X"))) and
+                   {pin_net.get((gate, "A")), pin_net.get((gate, "B"))} & mode_nets for gate in gates):
+            problems.append("chain %d does not reach scan_out[%d] through an AND with scan_mode" % (chain, chain))
+    scan_flops = {name for name, (master, location) in components.items() if SCAN_FLOP.match(master)}
+    if scan_flops - stitched:
+        problems.append("%d scan flops are on no chain" % len(scan_flops - stitched))
+    report.item("scan", problems, "%d chains (%s flops), each within one clock, none ending on a synchronizer's first stage"
+                % (len(clocks), " ".join(map(str, lengths))))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--floorplan-log", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    arguments = parser.parse_args()
+
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
+    lefs = arguments.lef or [
+        os.path.join(flow_home, "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"),
+        os.path.join(flow_home, "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"),
+        os.path.join(pdk_root, "ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"),
+        os.path.join(pdk_root, "ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"),
+    ]
+    try:
+        settings = read_config(arguments.config)
+        sizes, directions, routing_layers = read_lefs(lefs)
+        design = read_def(arguments.def_file)
+        report = Report()
+        check_settings(report, settings)
+        check_outline(report, design, arguments.floorplan_log)
+        check_keepout(report, design, sizes, routing_layers)
+        found, columns = check_macros(report, design, sizes, settings)
+        check_pins(report, design, columns)
+        check_layers(report, design)
+        check_scan(report, design, directions, settings)
+    except (OSError, KeyError, ValueError, AttributeError, IndexError) as error:
+        print("FAIL floorplan check could not run: %s: %s" % (type(error).__name__, error))
+        return 2
+    print("floorplan check: %s" % ("%d failed" % report.failed if report.failed else "all passed"))
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
