@@ -16,6 +16,6 @@ proc save_placement {} {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-  save_image -resolution [expr {$height / 400.0}] $::env(IMAGE_FILE)
+  save_image -resolution [expr {$height / 360.0}] $::env(IMAGE_FILE)
 }
 gui::show save_placement false

@@ -1,4 +1,4 @@
-# Deliberate bad input for scripts/check_floorplan.py: every check below has one planted fault.
+# Deliberate bad input for scripts/check_floorplan.py: one planted fault for each check of the placed DEF.
 # Die 1.2:1, a cell and a supply strap in the keep-out, TopMetal2 left unblocked and used, bank r5 (west) in R0,
 # a pixel pin on the south edge, and scan chain 0 mixing core_clk and cfg_clk flops.
 VERSION 5.8 ;
