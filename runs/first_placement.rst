@@ -96,11 +96,31 @@ an SRAM pin is among them.
 Run times on four threads: synthesis 3 s, floorplan and grid 6 s, placement with scan stitching 11 s,
 timing report 3 s, picture 2 s, floorplan check 1.5 s.
 
+Clock tree trial
+----------------
+
+To try the step that reads the constraints again after the tree, we ran the stock clock tree stage once on
+this placement (not part of the make targets yet). Hold repair at a 0.1 ns margin added 526 delay buffers,
+and hold then read +0.199 ns at slow and +0.097 ns at fast. Setup fell to -0.460 ns on one port-to-port
+path::
+
+    11.196 ^ u_bank_r5_odd.clear_count[2]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+     2.128   13.324 ^ input external delay
+     0.019   13.343 ^ scan_mode (in)
+     0.245   13.587 ^ scan_out_gate_7/X (sg13g2_and2_2)
+    17.644 ^ u_axil_regs.rdata[17]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
+     -0.460   slack (VIOLATED)
+
+The core_clk tree came out 2.69 ns deep and the cfg_clk tree 0.62 ns. Since scan_mode's budget counts from
+core_clk's mean arrival and scan_out[7]'s from cfg_clk's, the 2.07 ns between the trees falls on this path,
+and on every path between the domains. The two trees must therefore be balanced to each other, as the
+plan's edge-aligned clocks assume, and the core tree's chain of small buffers shortened. This is work for
+the clock tree stage.
+
 Not run or unchecked
 --------------------
 
-- Clock tree, routing and hold repair: not run yet. The constraints are read again after the tree
-  (post_cts.tcl), but that step has not run.
+- Clock tree and hold repair: one trial only (above). Routing: not run.
 - The early sign-off run on the placed DEF: not run, because the sign-off configuration was not in
   place yet.
 - Equivalence of the placed netlist with the RTL: not run.
