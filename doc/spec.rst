@@ -26,7 +26,7 @@ The input is idle (waiting for a start) after reset and after a frame's last pix
 
 - In the idle state a beat with TUSER = 1 starts a frame at (0, 0). A beat with TUSER = 0 is accepted and dropped, and sets START_MISSING.
 - Inside a frame a beat with TUSER = 0 is the next pixel. A beat with TUSER = 1 cuts the current frame short, sets START_EARLY, and starts the next frame at (0, 0) with this beat.
-- A beat whose TLAST differs from (x == 255) sets LINE_LENGTH. The beat is processed as a normal pixel.
+- A beat whose TLAST differs from (x == 255) sets LINE_LENGTH. The beat is processed as a normal pixel. A beat dropped for START_MISSING is not checked for TLAST.
 
 A frame's settings are the committed settings at the cycle its first pixel is accepted (see Settings sets). A frame that is cut short is otherwise processed like a complete one, and its cell rows are closed as described under Row closing.
 
@@ -97,7 +97,7 @@ Sectors 1, 2, 4, 5, 7, 8, 10 and 11 contain the tie cases.
 Votes
 -----
 
-A passing pixel at (xs, ys) casts, for each radius, a positive vote at ``(xs + dx, ys + dy)`` and a negative vote at ``(xs - dx, ys - dy)``. A vote whose target lies outside ``0 <= vx <= 255`` and ``0 <= vy <= H - 1`` is dropped. The vote weight is ``w = sat(mag >> 5, 15)`` (4 bits).
+A passing pixel at (xs, ys) casts, for each radius, a positive vote at ``(xs + dx, ys + dy)`` and a negative vote at ``(xs - dx, ys - dy)``. A vote whose target lies outside ``0 <= vx <= 255`` and ``0 <= vy <= H - 1`` is dropped. The vote weight is ``w = sat(mag >> 4, 31)`` (5 bits). At most 48 votes reach one cell of one radius in a frame, so the magnitude sum can saturate at 1023 only with strong edges all round the cell.
 
 A vote on target (vx, vy) updates cell (vx >> 1, vy >> 1) of its radius:
 
@@ -136,7 +136,7 @@ The score path receives one word (two cells) per radius every eight cycles and s
 Smoothing and non-maximum suppression
 -------------------------------------
 
-Scores of one frame form a 128 x NR grid, with score 0 outside it. The smoothed score is
+Scores of one frame form a grid of 128 columns and as many rows as the frame closed (NR for a complete frame, fewer for a cut one), with score 0 outside it. The smoothed score is
 
 ``S(c, R) = (sum over i, j in {-1, 0, 1} of w_i * w_j * score(c+i, R+j)) >> 4``, with w_-1 = w_1 = 1 and w_0 = 2.
 
@@ -199,7 +199,7 @@ Clocks and resets
 Clocks
 ~~~~~~
 
-core_clk runs at 117.5 MHz (8.51 ns). cfg_clk is core_clk divided by two in the SoC's clock controller (17.02 ns), and both arrive edge-aligned. Every path between them is timed as a synchronous path, with at least one core_clk period. Values pass between the domains as held levels or toggles, never as one-cycle pulses, because a one-cycle core pulse can fall between cfg_clk edges.
+core_clk runs at 117.5 MHz (8.51 ns). cfg_clk is core_clk divided by two in the SoC's clock controller (17.02 ns), and both arrive edge-aligned within 0.1 ns at the block's pins. The constraints add that alignment error to the uncertainty of every path between the two clocks. Every path between them is timed as a synchronous path, with at least one core_clk period. Values pass between the domains as held levels or toggles, never as one-cycle pulses, because a one-cycle core pulse can fall between cfg_clk edges.
 
 Resets
 ~~~~~~
