@@ -478,7 +478,10 @@ module pix_front
 
   // OUTPUT RECORD
   // Sector and weight are zero when the pixel does not pass, because the window of the
-  // first two lines and columns holds stale or unwritten line buffer words.
+  // first two lines and columns holds stale or unwritten line buffer words. The weight is
+  // the magnitude shifted down to the width of its field, saturating from 512 up.
+  localparam int WEIGHT_BITS = $bits(pix_record.weight);
+
   always_ff @(posedge pipeline_clock or negedge reset_n) begin
     if (!reset_n) begin
       pix_valid     <= 1'b0;
@@ -498,7 +501,7 @@ module pix_front
       pix_record.xs         <= record_column;
       pix_record.ys         <= s4_line - 8'd1;
       pix_record.sector     <= pass ? sector : 4'd0;
-      pix_record.weight     <= !pass ? 4'd0 : magnitude[10:9] != 2'd0 ? 4'd15 : magnitude[8:5];
+      pix_record.weight     <= !pass ? '0 : magnitude[10:9] != 2'd0 ? '1 : magnitude[8 -: WEIGHT_BITS];
       if (s4_tag.valid) begin
         record_column <= s4_column;
         record_line   <= s4_line;
