@@ -1,0 +1,46 @@
+include = "signoff/sittella_rsd.limits.toml"
+design = "design.json"
+
+# cfg_clk is core_clk divided by two in the SoC and arrives edge-aligned, so every path between
+# the two domains is timed as synchronous.
+related_clocks = [["core_clk", "cfg_clk"]]
+
+# Netlist from synthesis, and the routed layout of the flow. The last two are written by the final
+# stage of the layout flow.
+[files]
+synth = "build/flow/synth/sittella_rsd.v"
+def = "build/flow/sittella_rsd.final.def"
+gds = "build/flow/sittella_rsd.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "asynchronous core reset from the SoC; it enters only the two-flop synchronizer of the core domain, which synchronizes assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+reason = "asynchronous register reset from the SoC; it enters only the two-flop synchronizer of the register domain, which synchronizes assertion and release"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[power]
+workload = "test=workload"
