@@ -160,6 +160,8 @@ def radius_k():
         for frame in result.frames[:n]:
             require(min(map(min, clamp_hits(frame))) > 0, f"frame {frame.index} misses a clamp")
         require(any(model.SCORE_MAX in line for line in result.frames[n].scores), "no score saturates")
+        require(any(model.MAGNITUDE_MAX in row for frame in result.frames[:n] if frame.settings.dump
+                    for radius in frame.magnitudes for row in radius), "no dumped magnitude saturates")
     case.check = check
     return case
 

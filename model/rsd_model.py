@@ -8,7 +8,7 @@ RADII = (3, 5, 7)
 SECTORS = 12
 LIST_SIZE = 32
 MAGNITUDE_MAX = 1023
-WEIGHT_MAX = 15
+WEIGHT_MAX = 31
 SCORE_MAX = 4095
 EMPTY_RECORD = 0x0003_0000
 DUMP_RECORDS_PER_ROW = COLUMNS * len(RADII)
@@ -117,7 +117,7 @@ def sector(gx, gy):
 
 
 def vote_weight(magnitude):
-    return min(magnitude >> 5, WEIGHT_MAX)
+    return min(magnitude >> 4, WEIGHT_MAX)
 
 
 # OFFSET TABLE

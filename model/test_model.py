@@ -130,11 +130,11 @@ def test_tie_vote_of_a_single_pixel():
             for sign, vx, vy in ((1, xs + ox, ys + oy), (-1, xs - ox, ys - oy)):
                 key = (ri, vy >> 1, vx >> 1)
                 count, magnitude = expected.get(key, (0, 0))
-                expected[key] = (count + sign, magnitude + 3)
+                expected[key] = (count + sign, magnitude + 7)
 
     assert frame.passing == 8
     assert len(frame.votes) == 48
-    assert Vote(0, 43, 22, 1, 3) in frame.votes
+    assert Vote(0, 43, 22, 1, 7) in frame.votes
     cells = dump_cells(frame.records)
     assert len(cells) == 16 * 128 * 3
     for key, value in cells.items():
@@ -193,9 +193,9 @@ def test_magnitude_saturates_at_1023():
     assert (count, magnitude) == (30, 1023)
     count, magnitude = model.accumulate(count, magnitude, -1, 1, 31)
     assert (count, magnitude) == (29, 1023)
-    assert model.vote_weight(479) == 14
-    assert model.vote_weight(480) == 15
-    assert model.vote_weight(2040) == 15
+    assert model.vote_weight(495) == 30
+    assert model.vote_weight(496) == 31
+    assert model.vote_weight(2040) == 31
 
 
 # SCORE, SMOOTHING AND SUPPRESSION
@@ -296,7 +296,7 @@ def test_cut_frame_closes_rows_past_the_cut():
     result = model.run(beats, [first, second])
     cut, after = result.frames
 
-    # Only Sobel row 9 passes, for xs = 1 to 199, with gy = 4 * 63 and weight 7.
+    # Only Sobel row 9 passes, for xs = 1 to 199, with gy = 4 * 63 and weight 15.
     assert cut.cut and cut.last_line == 10
     assert cut.closed_rows == list(range(9))
     assert cut.passing == 199
@@ -305,9 +305,9 @@ def test_cut_frame_closes_rows_past_the_cut():
     for (ri, row, column), value in cells.items():
         votes = 0 if column >= 100 else (1 if column == 0 else 2)
         if (ri, row) in ((0, 6), (1, 7), (2, 8)):
-            assert value == (votes, 7 * votes), (ri, row, column, value)
+            assert value == (votes, 15 * votes), (ri, row, column, value)
         elif (ri, row) in ((0, 3), (1, 2), (2, 1)):
-            assert value == (-votes, 7 * votes), (ri, row, column, value)
+            assert value == (-votes, 15 * votes), (ri, row, column, value)
         else:
             assert value == (0, 0)
 
