@@ -243,6 +243,7 @@ module sittella_rsd_tb;
   bit     beat_taken = 1'b0;
   int     starts_accepted = 0;
   int     commits_done = 0;
+  int     commit_waits = 0;           // cycles a first pixel waited for its settings
   int     beats_accepted = 0;
   longint first_beat_edge = 0;
   longint last_beat_edge = 0;
@@ -264,8 +265,9 @@ module sittella_rsd_tb;
 
       if (!s_axis_pix_tvalid && source_on && beat_index < beat_count
           && core_edges + 1 >= source_not_before) begin
-        if (!(source_gated && beats[beat_index][25] && commits_done <= starts_accepted)
-            && !(source_gap_percent > 0 && random_below(100) < source_gap_percent)) begin
+        if (source_gated && beats[beat_index][25] && commits_done <= starts_accepted)
+          commit_waits++;
+        else if (!(source_gap_percent > 0 && random_below(100) < source_gap_percent)) begin
           {s_axis_pix_tuser, s_axis_pix_tlast, s_axis_pix_tdata} = beats[beat_index];
           s_axis_pix_tvalid = 1'b1;
         end
@@ -292,6 +294,7 @@ module sittella_rsd_tb;
     beat_index = 0;
     beats_accepted = 0;
     starts_accepted = 0;
+    commit_waits = 0;
     source_flush = 1'b1;
     source_on = 1'b1;
   endtask
@@ -848,6 +851,9 @@ module sittella_rsd_tb;
     load_case("workload");
     ready_policy = READY_ALWAYS;
     run_case();
+    if (commit_waits > 0)
+      fail($sformatf("the source waited %0d cycles for settings, so the workload was not always valid",
+                     commit_waits));
     pixels_per_cycle = real'(beats_accepted) / real'(last_beat_edge - first_beat_edge + 1);
     if (case_pixels > 0)
       $display("passing pixels %0d of %0d (%0.1f%%)", case_passing, case_pixels,
@@ -858,10 +864,12 @@ module sittella_rsd_tb;
   endtask
 
   task automatic test_stalls();
-    load_case("radius_k");
     source_gap_percent = 30;
     ready_policy = READY_RANDOM;
     ready_percent = 60;
+    load_case("radius_k");
+    run_case();
+    load_case("frame_errors");
     run_case();
   endtask
 

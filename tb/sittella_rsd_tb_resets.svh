@@ -193,7 +193,8 @@
     make_plain_frame(1);
     read_frame_count(frames);
     for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
-      for (int offset = -3; offset <= 4; offset++) begin
+      for (int step = 0; step < 16; step++) begin
+        int offset = step / 2 - 3;
         int count;
         int delivered;
         longint accept_edge;
@@ -202,9 +203,9 @@
         string what = $sformatf("%s at %0d cycles from the last record", reset_name(kind), offset);
         if ($test$plusargs("verbose")) $display("%0d: %s", core_edges, what);
 
-        // Vary the toggle's parity: one or two counted frames before the event.
+        // Each offset after an odd and an even number of frames, so the toggle starts at 0 and 1.
         plain_frame_counted(frames, {"frame before ", what});
-        if (((offset + kind) & 1) != 0)
+        if (step % 2 == 1)
           plain_frame_counted(frames, {"second frame before ", what});
         clear_status();
 
@@ -216,12 +217,12 @@
         wait_offered();
         accept_edge = core_edges + 4;
         reset_edge = accept_edge + offset;
-        for (int step = 0; step <= 8; step++) begin
-          if (step == offset + 3)
+        for (int cycle = 0; cycle <= 8; cycle++) begin
+          if (cycle == offset + 3)
             fork
               reset_pulse(kind);
             join_none
-          if (step == 3)
+          if (cycle == 3)
             manual_ready = 1'b1;
           core_tick();
         end
@@ -260,7 +261,7 @@
       end
     end
     plain_frame_counted(frames, "frame after the event crossing tests");
-    $display("resets: FRAME_DONE crossing with each reset at 8 offsets passed");
+    $display("resets: FRAME_DONE crossing with each reset at 8 offsets and both toggle values passed");
   endtask
 
   // COMMIT CROSSING
