@@ -148,6 +148,8 @@ S is 12 bits and is 0 outside the grid. Cell (c, R) survives when all of the fol
 
 On a plateau the first cell in raster order survives. A cell with S = 0 never survives.
 
+The smoother works in two-cycle steps, one per cell column. Each row takes two more steps for its right border, and after a frame's last row two more rows of steps (520 cycles) flush the bottom border before the frame's end goes to the candidate list. The score path waits during that flush, while the next frame votes into the free rows of the ring.
+
 Candidate list
 --------------
 
@@ -244,7 +246,7 @@ Flow control is valid and ready with registered ready signals, or credits. No st
 - pix_front to vote_gen: one record per accepted pixel (valid/ready), with the frame bit, the flags ``first`` (first pixel of a frame), ``cut`` (this pixel cut the previous frame; the record also carries that frame's last line yl), ``line_end`` with the line y, ``frame_end``, and, when the pixel passes, (xs, ys), the sector and the weight. Dropped beats (START_MISSING) make no record.
 - vote_gen to each vote_bank: up to two entries a cycle, under credits. An entry is a vote (frame bit, word address, half, sign, weight) or a marker (frame bit, ring row, frame row R, last row of its frame). Markers go to all six banks in the same cycle. The bank returns one credit per entry popped, through a register. Each bank also reports its count of retired rows, from which vote_gen holds pixels whose votes could reach a ring row still in use.
 - vote_bank to score_path: retired words, one at a time, under credits for a per-bank retire buffer in the score path, with the frame bit, frame row, word index and last-row flag.
-- score_path to nms: one record per cell in raster order (score, radius index, c, R, frame bit, last row of frame), valid/ready. In a dump frame the score path sends dump records towards the output instead, and nothing to nms except the frame's end.
+- score_path to nms: one record per cell in raster order (score, radius index, c, R, frame bit, last row of frame), valid/ready. In a dump frame the score path sends dump records towards the output instead, and nothing to nms. The candidate list tells the frames apart by the frame bit, because at most two frames are in flight.
 - nms to cand_list: survivors (S, radius index, c, R, frame bit) and each frame's end, valid/ready.
 
 Vote bank
@@ -283,7 +285,7 @@ luma lines      RM_IHPSG13_2P_256x32_c2_bm_bist   1      A reads, B writes, one 
 
 Every macro is behind the wrapper sram_2p. BIST inputs are tied off, A_DLY and B_DLY tied to 1 and the write port's bit mask to all ones, so each macro has about 54 driven pins.
 
-The luma line word of column x holds {gate, Y} of lines y-1 (bits 8:0) and y-2 (bits 17:9). The score line words of cell column c are word 2c (raw scores and radius index of rows R-1 and R-2) and word 2c+1 (smoothed scores and radius index of the two rows before the one being suppressed).
+The luma line word of column x holds {gate, Y} of lines y-1 (bits 8:0) and y-2 (bits 17:9). While row R enters the smoother, the score line words of cell column c are word 2c (raw scores of rows R-1 and R-2, with the radius index of row R-1) and word 2c+1 (smoothed scores of rows R-2 and R-3, with the radius index of row R-2, which is the row being suppressed). Each word holds the older row in bits 25:14, the radius index in bits 13:12 and the newer row in bits 11:0.
 
 SRAM timing budget
 ~~~~~~~~~~~~~~~~~~
