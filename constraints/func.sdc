@@ -8,11 +8,23 @@ create_clock -name cfg_clk -period $cfg_period -waveform [list 0 [expr {$cfg_per
 set_clock_uncertainty -setup 0.26 [get_clocks {core_clk cfg_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk cfg_clk}]
 
-# The two clocks come edge-aligned from one divider, so the crossing gets the same margin as each clock.
-set_clock_uncertainty -setup 0.26 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-set_clock_uncertainty -setup 0.26 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_clock_uncertainty -hold 0.05 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-set_clock_uncertainty -hold 0.05 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+# Both clocks leave one divider in the SoC but may arrive up to 0.1 ns apart at the pins, so paths between
+# them carry that alignment error on top of each clock's own uncertainty.
+set alignment 0.1
+set_clock_uncertainty -setup [expr {0.26 + $alignment}] -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -setup [expr {0.26 + $alignment}] -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold [expr {0.05 + $alignment}] -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold [expr {0.05 + $alignment}] -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+
+# TEST MODE
+# The layout flow exports FLOW_SCAN_FREE and leaves both test inputs free, so that repair sees the shift
+# paths and pads their hold. Everywhere else the functional mode holds them low.
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+  # Functional mode keeps test mode low: clock gates follow their enables, resets act and scan_out is constant 0.
+  set_case_analysis 0 [get_ports scan_mode]
+  # Functional mode keeps the scan enable low, so every flop takes its D input.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # PORT GROUPS
 set pixel_inputs [get_ports {s_axis_pix_tdata[*] s_axis_pix_tuser s_axis_pix_tlast s_axis_pix_tvalid}]

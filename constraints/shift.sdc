@@ -7,11 +7,13 @@ create_clock -name cfg_clk -period $shift_period -waveform [list 0 [expr {$shift
 set_clock_uncertainty -setup 0.26 [get_clocks {core_clk cfg_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk cfg_clk}]
 
-# The two clocks come edge-aligned from one divider, so the crossing gets the same margin as each clock.
-set_clock_uncertainty -setup 0.26 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-set_clock_uncertainty -setup 0.26 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_clock_uncertainty -hold 0.05 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-set_clock_uncertainty -hold 0.05 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+# Both clocks may arrive up to 0.1 ns apart at the pins, so paths between them carry that alignment error
+# on top of each clock's own uncertainty.
+set alignment 0.1
+set_clock_uncertainty -setup [expr {0.26 + $alignment}] -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -setup [expr {0.26 + $alignment}] -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold [expr {0.05 + $alignment}] -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold [expr {0.05 + $alignment}] -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 
 # TEST MODE
 # Shift mode holds the scan enable high.

@@ -22,6 +22,10 @@ export LIB_FILES       = $(SLOW_LIB_FILES)
 # The clock gates come from the RTL's wrapper, so the stock bar on sg13g2_slgcp_1 is lifted.
 export DONT_USE_CELLS  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
+# CONSTRAINTS
+# The functional SDC holds scan_mode and scan_en low unless this is set, so the flow alone times them free.
+export FLOW_SCAN_FREE = 1
+
 # SYNTHESIS
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/synth/sittella_rsd.v
 export SDC_FILE            = $(PROJECT_DIR)/constraints/func.sdc

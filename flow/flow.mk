@@ -55,6 +55,8 @@ synth:
 	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL files (design.json)"; exit 1; }
 	$(call when-changed,$(FLOW_BUILD)/stamps/synth,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl,$(SYNTH_NETLIST),synth-run)
 
+# Synthesis reads the functional SDC as the rest of the flow does, with the test inputs free.
+synth-run: export FLOW_SCAN_FREE = 1
 synth-run:
 	$(call run-synthesis,sittella_rsd,$(RTL_FILES),$(SYNTH_SDC),$(SYNTH_NETLIST),$(FLOW_BUILD)/logs/synth.log)
 	$(call cell-counts,$(SYNTH_NETLIST),sittella_rsd,$(FLOW_BUILD)/reports/synth_cells.txt)
