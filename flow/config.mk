@@ -53,9 +53,14 @@ export SCAN_CHAINS             = core_clk 7 cfg_clk 1
 export SCAN_ASYNC_INPUTS       = core_rst_n cfg_rst_n
 
 # CLOCK TREE AND REPAIR
-# Repair after the tree waits for the constraints to be read again with the tree's latencies.
+# Liberty's fanout limit of 8 binds the leaves. The router chooses its own buffer distance, since a forced
+# 100 um strung 20 to 30 buffers along each path. The skew bound keeps the SRAMs at the flops' latency,
+# where an unbounded tree clocks them 0.7 ns early from a shorter branch of their own.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_MAX_SKEW           = 0.15
+export CTS_ARGS               = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW)
+
+# Repair after the tree waits for the constraints to be read again with the tree's latencies.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC               = $(PROJECT_DIR)/constraints/func.sdc

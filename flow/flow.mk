@@ -34,6 +34,16 @@ PLACED_ODB      := $(FLOW_RESULTS)/3_place.odb
 PLACED_DEF      := $(FLOW_BUILD)/sittella_rsd.placed.def
 PLACED_TIMING   := $(FLOW_BUILD)/reports/placed_timing.rpt
 PLACED_PICTURE  := $(FLOW_BUILD)/sittella_rsd_placed.png
+CTS_ODB         := $(FLOW_RESULTS)/4_cts.odb
+CLOCK_REPORT    := $(FLOW_BUILD)/reports/clock_report.txt
+
+# stage-timing STAGE, PARASITICS, REPORT: setup and hold at both corners, size and design rules of a saved stage.
+define stage-timing
+	@mkdir -p $(dir $(3))
+	STAGE=$(1) STAGE_PARASITICS=$(2) $(ORFS) run RUN_SCRIPT=$(abspath flow/stage_timing.tcl) RUN_LOG_NAME_STEM=timing_$(1) \
+	  > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	@grep -E "^(Cells|WNS|TNS|Hold)" $(3)
+endef
 
 # when-changed STAMP, INPUTS, OUTPUT, TARGET: makes TARGET unless OUTPUT exists and INPUTS hash as STAMP records.
 define when-changed
@@ -48,8 +58,8 @@ define when-changed
 	fi
 endef
 
-.PHONY: synth floorplan place picture check-floorplan placed-timing
-.PHONY: synth-run floorplan-run place-run
+.PHONY: synth floorplan place cts picture check-floorplan placed-timing cts-timing clock-report
+.PHONY: synth-run floorplan-run place-run cts-run
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL files (design.json)"; exit 1; }
@@ -76,11 +86,15 @@ place-run:
 	$(ORFS) do-place
 	ODB_FILE=$(PLACED_ODB) DEF_FILE=$(abspath $(PLACED_DEF)) $(PNR_EXE) -exit flow/write_def.tcl > $(FLOW_BUILD)/logs/write_def.log 2>&1
 
+cts: place
+	$(call when-changed,$(FLOW_BUILD)/stamps/cts,$(FLOW_BUILD)/stamps/place $(SYNTH_SDC) flow/post_cts.tcl flow/clock_latency.tcl,$(CTS_ODB),cts-run)
+
+cts-run:
+	$(ORFS) do-cts
+
 # REPORTS ON THE PLACED DESIGN
 placed-timing: place
-	@mkdir -p $(dir $(PLACED_TIMING))
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/placed_timing.tcl) > $(PLACED_TIMING) 2>&1 || { tail -20 $(PLACED_TIMING); exit 1; }
-	@grep -E "^(WNS|TNS|Hold)" $(PLACED_TIMING)
+	$(call stage-timing,3_place,placement,$(PLACED_TIMING))
 
 picture: place
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(PLACED_DEF)) IMAGE_FILE=$(abspath $(PLACED_PICTURE)) \
@@ -89,3 +103,13 @@ picture: place
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
 	  --floorplan-log $(FLOW_WORK)/logs/ihp-sg13g2/sittella_rsd/base/2_1_floorplan.log
+
+# REPORTS ON THE CLOCK TREE
+cts-timing: cts
+	$(call stage-timing,4_cts,placement,$(FLOW_BUILD)/reports/cts_timing.rpt)
+
+clock-report: cts
+	@mkdir -p $(dir $(CLOCK_REPORT))
+	CLOCK_DB=$(notdir $(CTS_ODB)) CLOCK_SDC=4_cts.sdc $(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
+	  RUN_LOG_NAME_STEM=clock_report > $(CLOCK_REPORT) 2>&1; status=$$?; \
+	  sed -n '/^CLOCKS/,$$p' $(CLOCK_REPORT); exit $$status

@@ -1,0 +1,75 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(CLOCK_DB) $::env(CLOCK_SDC)
+source [file join [file dirname [info script]] .. flow clock_latency.tcl]
+
+# LIMITS
+# Skew is the spread of one clock's register and SRAM clock pins at one corner. Insertion is the latest
+# of them. The two clocks are timed as synchronous, so their mean register latencies must also agree.
+set skew_limit 0.30
+set insertion_limit 2.00
+set balance_limit 0.15
+set related_clocks {core_clk cfg_clk}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# UTILIZATION
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match sg13g2_fill_* [$master getName]]} continue
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+# LATENCIES
+set failures {}
+set means {}
+set lines {}
+foreach clock_name $related_clocks {
+  dict for {corner figures} [clock_latencies $clock_name] {
+    set registers [dict get $figures registers]
+    set macros [dict get $figures macros]
+    set all [lsort -real [concat $registers $macros]]
+    set skew [expr {[lindex $all end] - [lindex $all 0]}]
+    set insertion [lindex $all end]
+    dict set means $corner $clock_name [mean $registers]
+    set macro_text "-"
+    if {[llength $macros]} {
+      set macro_text [format "%.3f to %.3f" [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
+    }
+    lappend lines [format "%-9s %-6s %6d %7.3f %7.3f %7.3f %7.3f   %s" $clock_name $corner [llength $registers] \
+        [lindex $all 0] [mean $registers] $insertion $skew $macro_text]
+    if {$skew > $skew_limit} {
+      lappend failures [format "%s at %s: skew %.3f ns over %.2f ns" $clock_name $corner $skew $skew_limit]
+    }
+    if {$insertion > $insertion_limit} {
+      lappend failures [format "%s at %s: insertion %.3f ns over %.2f ns" $clock_name $corner $insertion $insertion_limit]
+    }
+  }
+}
+
+# REPORT
+puts "CLOCKS"
+puts [format "Utilization %.1f%% (%.0f um2 of cells and macros in %.0f um2 of core)" \
+    [expr {100.0 * $cell_area / $core_area}] $cell_area $core_area]
+puts ""
+puts "clock     corner  flops     min    mean     max    skew   SRAM pins"
+foreach line $lines { puts $line }
+puts ""
+dict for {corner clocks} $means {
+  set gap [expr {[dict get $clocks core_clk] - [dict get $clocks cfg_clk]}]
+  puts [format "Mean latency at %s: core_clk - cfg_clk = %.3f ns" $corner $gap]
+  if {abs($gap) > $balance_limit} {
+    lappend failures [format "clocks at %s: mean latencies %.3f ns apart, over %.2f ns" $corner [expr {abs($gap)}] $balance_limit]
+  }
+}
+puts ""
+if {[llength $failures]} {
+  foreach failure $failures { puts "FAIL $failure" }
+  exit 1
+}
+puts "PASS skew, insertion and balance within limits"
