@@ -66,6 +66,13 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC               = $(PROJECT_DIR)/constraints/func.sdc
 export HOLD_SLACK_MARGIN      = 0.1
 
+# GLOBAL ROUTE
+# Antennas are repaired and the rows filled in the hook, after the router's own timing repair.
+export SKIP_ANTENNA_REPAIR   = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+
 # FINISHING
-# Decap cells break rule M1.b, so fill uses the plain fill cells alone.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Decap cells break rule M1.b, so fill uses the plain fill cells alone. The global route stage drops
+# FILL_CELLS, so its hook gets them under a name of their own.
+export FILL_CELLS       = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export ROUTE_FILL_CELLS = $(FILL_CELLS)

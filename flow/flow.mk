@@ -36,6 +36,12 @@ PLACED_TIMING   := $(FLOW_BUILD)/reports/placed_timing.rpt
 PLACED_PICTURE  := $(FLOW_BUILD)/sittella_rsd_placed.png
 CTS_ODB         := $(FLOW_RESULTS)/4_cts.odb
 CLOCK_REPORT    := $(FLOW_BUILD)/reports/clock_report.txt
+GRT_ODB         := $(FLOW_RESULTS)/5_1_grt.odb
+ROUTE_ODB       := $(FLOW_RESULTS)/5_route.odb
+FINAL_ODB       := $(FLOW_RESULTS)/6_final.odb
+FINAL_DEF       := $(FLOW_BUILD)/sittella_rsd.final.def
+FINAL_GDS       := $(FLOW_BUILD)/sittella_rsd.gds
+ROUTED_PICTURE  := $(FLOW_BUILD)/sittella_rsd_routed.png
 
 # stage-timing STAGE, PARASITICS, REPORT: setup and hold at both corners, size and design rules of a saved stage.
 define stage-timing
@@ -58,8 +64,9 @@ define when-changed
 	fi
 endef
 
-.PHONY: synth floorplan place cts picture check-floorplan placed-timing cts-timing clock-report
-.PHONY: synth-run floorplan-run place-run cts-run
+.PHONY: synth floorplan place cts grt route finish picture routed-picture check-floorplan
+.PHONY: placed-timing cts-timing grt-timing route-timing clock-report
+.PHONY: synth-run floorplan-run place-run cts-run grt-run route-run finish-run
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL files (design.json)"; exit 1; }
@@ -92,13 +99,40 @@ cts: place
 cts-run:
 	$(ORFS) do-cts
 
+grt: cts
+	$(call when-changed,$(FLOW_BUILD)/stamps/grt,$(FLOW_BUILD)/stamps/cts flow/routing_layers.tcl flow/post_grt.tcl,$(GRT_ODB),grt-run)
+
+grt-run:
+	$(ORFS) do-grt
+
+route: grt
+	$(call when-changed,$(FLOW_BUILD)/stamps/route,$(FLOW_BUILD)/stamps/grt,$(ROUTE_ODB),route-run)
+
+route-run:
+	$(ORFS) do-route
+
+# The final DEF comes from the saved database, which still holds the keep-out's routing obstructions.
+finish: route
+	$(call when-changed,$(FLOW_BUILD)/stamps/finish,$(FLOW_BUILD)/stamps/route flow/write_def.tcl,$(FINAL_GDS),finish-run)
+
+finish-run:
+	rm -f $(FINAL_DEF) $(FINAL_GDS)
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	ODB_FILE=$(FINAL_ODB) DEF_FILE=$(abspath $(FINAL_DEF)) $(PNR_EXE) -exit flow/write_def.tcl > $(FLOW_BUILD)/logs/write_final_def.log 2>&1
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
+
 # REPORTS ON THE PLACED DESIGN
 placed-timing: place
 	$(call stage-timing,3_place,placement,$(PLACED_TIMING))
 
 picture: place
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(PLACED_DEF)) IMAGE_FILE=$(abspath $(PLACED_PICTURE)) \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(PLACED_DEF)) IMAGE_FILE=$(abspath $(PLACED_PICTURE)) PICTURE=placement \
 	  LEF_FILES="$(SYNTH_TECH_LEF) $(SYNTH_LEF_FILES)" openroad -exit flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
+
+routed-picture: finish
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(FINAL_DEF)) IMAGE_FILE=$(abspath $(ROUTED_PICTURE)) PICTURE=routing \
+	  LEF_FILES="$(SYNTH_TECH_LEF) $(SYNTH_LEF_FILES)" openroad -exit flow/picture.tcl > $(FLOW_BUILD)/logs/routed_picture.log 2>&1
 
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
@@ -107,6 +141,12 @@ check-floorplan: place
 # REPORTS ON THE CLOCK TREE
 cts-timing: cts
 	$(call stage-timing,4_cts,placement,$(FLOW_BUILD)/reports/cts_timing.rpt)
+
+route-timing: route
+	$(call stage-timing,5_route,extracted,$(FLOW_BUILD)/reports/route_timing.rpt)
+
+grt-timing: grt
+	$(call stage-timing,5_1_grt,global_routing,$(FLOW_BUILD)/reports/grt_timing.rpt)
 
 clock-report: cts
 	@mkdir -p $(dir $(CLOCK_REPORT))

@@ -18,4 +18,19 @@ proc save_placement {} {
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
   save_image -resolution [expr {$height / 360.0}] $::env(IMAGE_FILE)
 }
-gui::show save_placement false
+# ROUTED VIEW
+# Macros, cells and the signal and clock wiring. The supply nets, TopMetal1 and fill cells are left out,
+# because they would cover the rest.
+proc save_routing {} {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Layers/TopMetal1" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::fit
+  set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
+  save_image -resolution [expr {$width / 800.0}] $::env(IMAGE_FILE)
+}
+
+gui::show save_$::env(PICTURE) false
