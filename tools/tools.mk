@@ -25,3 +25,26 @@ define cell-counts
 	mkdir -p $(dir $(3))
 	$(GATESYN) counts $(addprefix --lib ,$(SYNTH_LIB_FILES)) --top $(2) -o $(3) $(1)
 endef
+
+# EQUIVALENCE
+# equivalence-reference TOP, FILES, PORT, OUT: the RTL as the checker's reference, without a port that the
+# netlist lacks. The findings list the x values of the RTL, which is why the job takes them as don't care.
+define equivalence-reference
+	mkdir -p $(dir $(4))
+	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIB_FILES)) --remove-port $(3) --findings $(4).findings -o $(4) $(2) \
+	  > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
+endef
+
+# check-equivalence TOP, DIR: proves DIR/in/netlist.v equal to DIR/in/ref.v with the job of tools/equivalence.yaml,
+# with both clocks listed, scan_en held at 0 and the rule on clock and reset pulses off. The checker refuses a
+# path through a symbolic link and inputs in its own folder, so it runs in the real folder with its inputs one
+# below. Only exit 0 is a pass; 2 is no answer.
+define check-equivalence
+	libs=$$(printf "'%s', " $(SYNTH_LIB_FILES) | sed 's/, $$//'); \
+	  sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$$libs|" tools/equivalence.yaml > $(2)/job.yaml
+	cd $$(realpath $(2)) && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -E "Verdict|error" run.log | tail -3; echo "equivalence check: exit $$status"; exit $$status; }
+endef
+
+.PHONY: eqcheck
+eqcheck: placed-equivalence
