@@ -41,7 +41,8 @@ set resets [get_ports {core_rst_n cfg_rst_n}]
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk cfg_clk}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [concat $pixel_inputs $cand_inputs $axil_inputs \
     $scan_core_inputs $scan_cfg_inputs $resets [get_ports {scan_en scan_mode}]]
-set_load 0.020 $pixel_outputs
+# Shift mode holds every port to a 30 fF load, the pixel output included.
+set_load 0.030 $pixel_outputs
 set_load 0.050 $cand_outputs
 set_load 0.030 [concat $axil_outputs $scan_core_outputs $scan_cfg_outputs]
 
