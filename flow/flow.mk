@@ -51,6 +51,13 @@ define stage-timing
 	@grep -E "^(Cells|WNS|TNS|Hold)" $(3)
 endef
 
+# check-flow SDC, LOG: constraints, endpoints, macros and supply pins of the placed database.
+define check-flow
+	@mkdir -p $(dir $(2))
+	CHECK_DB=$(PLACED_ODB) CHECK_SDC='$(abspath $(1))' $(ORFS) run RUN_SCRIPT=$(abspath scripts/check_flow.tcl) \
+	  RUN_LOG_NAME_STEM=check_flow > $(2) 2>&1; status=$$?; grep -E "^(PASS|FAIL)" $(2) || tail -5 $(2); exit $$status
+endef
+
 # when-changed STAMP, INPUTS, OUTPUT, TARGET: makes TARGET unless OUTPUT exists and INPUTS hash as STAMP records.
 define when-changed
 	@mkdir -p $(dir $(1)); \
@@ -65,7 +72,7 @@ define when-changed
 endef
 
 .PHONY: synth floorplan place cts grt route finish picture routed-picture check-floorplan
-.PHONY: placed-timing cts-timing grt-timing route-timing clock-report
+.PHONY: placed-timing cts-timing grt-timing route-timing clock-report flow-check flow-check-faults flow-check-fault-run
 .PHONY: synth-run floorplan-run place-run cts-run grt-run route-run finish-run
 
 synth:
@@ -137,6 +144,22 @@ routed-picture: finish
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
 	  --floorplan-log $(FLOW_WORK)/logs/ihp-sg13g2/sittella_rsd/base/2_1_floorplan.log
+
+# CI CHECKS OF THE PLACED DESIGN
+flow-check: place
+	$(call check-flow,constraints/func.sdc,$(FLOW_BUILD)/reports/check_flow_func.txt)
+	$(call check-flow,constraints/shift.sdc,$(FLOW_BUILD)/reports/check_flow_shift.txt)
+
+# The check must fail on a constraint for a port that does not exist.
+flow-check-faults: place
+	@if $(MAKE) --no-print-directory flow-check-fault-run; then \
+	  echo "flow-check-faults: the check passed a bad input"; exit 1; \
+	else \
+	  echo "flow-check-faults: the check failed on tests/faults/flow/missing_port.sdc as it must"; \
+	fi
+
+flow-check-fault-run:
+	$(call check-flow,constraints/func.sdc tests/faults/flow/missing_port.sdc,$(FLOW_BUILD)/reports/check_flow_fault.txt)
 
 # REPORTS ON THE CLOCK TREE
 cts-timing: cts

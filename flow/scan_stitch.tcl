@@ -65,6 +65,7 @@ while {[llength $nets]} {
 # Flops are taken in bands running east and west in turn, and each clock's run is cut into its chains.
 set scan_mode [net_of $block scan_mode]
 set and_master [$db findMaster sg13g2_and2_1]
+set buffer_master [$db findMaster sg13g2_buf_4]
 set chain 0
 foreach {port count} $::env(SCAN_CHAINS) {
   if {![dict exists $flops $port]} {
@@ -84,7 +85,17 @@ foreach {port count} $::env(SCAN_CHAINS) {
       set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
     }
 
-    set previous [net_of $block "scan_in\[$chain\]"]
+    # The chain's head sits behind a port buffer of its own, since the port buffers of placement saw no load.
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect [net_of $block "scan_in\[$chain\]"]
+    [$buffer findITerm X] connect $previous
+    $buffer setDoNotTouch 1
+    set pin [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+    $buffer setLocation [expr {min(max([$pin xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax])}] \
+        [[$block getCoreArea] yMin]
+    $buffer setPlacementStatus PLACED
+
     foreach inst $members {
       [$inst findITerm SCD] connect $previous
       set output [$inst findITerm Q]
@@ -95,7 +106,8 @@ foreach {port count} $::env(SCAN_CHAINS) {
       }
     }
 
-    # The RTL ties each scan output low. The tie goes, and the chain's tail reaches the port through an AND with scan_mode.
+    # The RTL ties each scan output low. The tie goes, and the chain's tail reaches the port through an AND with
+    # scan_mode and a port buffer, since the port buffers of placement saw only the tie.
     set scan_out [net_of $block "scan_out\[$chain\]"]
     foreach iterm [$scan_out getITerms] {
       set tie [$iterm getInst]
@@ -103,16 +115,26 @@ foreach {port count} $::env(SCAN_CHAINS) {
         odb::dbInst_destroy $tie
       }
     }
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
     set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_mode
-    [$gate findITerm X] connect $scan_out
+    [$gate findITerm X] connect $gated
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $scan_out
+    $buffer setDoNotTouch 1
     set pin [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
-    $gate setLocation [expr {min(max([$pin xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax])}] \
-        [[$block getCoreArea] yMin]
-    $gate setPlacementStatus PLACED
+    foreach inst [list $gate $buffer] {
+      $inst setLocation [expr {min(max([$pin xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax])}] \
+          [[$block getCoreArea] yMin]
+      $inst setPlacementStatus PLACED
+    }
 
     puts "Scan chain $chain on $port: [llength $members] flops"
     incr chain
   }
 }
+
+# The scan output gates are new cells, so their supply pins are joined to the grid's nets.
+global_connect
