@@ -1,4 +1,4 @@
-# LAYOUT FLOW THROUGH PLACEMENT
+# LAYOUT FLOW
 # Each stage is redone when the content of its inputs changes. Dates are not used, because the checkout
 # is laid out anew while build/ survives.
 
@@ -39,9 +39,12 @@ CLOCK_REPORT    := $(FLOW_BUILD)/reports/clock_report.txt
 GRT_ODB         := $(FLOW_RESULTS)/5_1_grt.odb
 ROUTE_ODB       := $(FLOW_RESULTS)/5_route.odb
 FINAL_ODB       := $(FLOW_RESULTS)/6_final.odb
+ROUTED_DEF      := $(FLOW_BUILD)/sittella_rsd.routed.def
 FINAL_DEF       := $(FLOW_BUILD)/sittella_rsd.final.def
 FINAL_GDS       := $(FLOW_BUILD)/sittella_rsd.gds
 ROUTED_PICTURE  := $(FLOW_BUILD)/sittella_rsd_routed.png
+GRT_DEF         := $(FLOW_BUILD)/sittella_rsd.grt.def
+CONGESTION_PICTURE := $(FLOW_BUILD)/sittella_rsd_congestion.png
 
 # stage-timing STAGE, PARASITICS, REPORT: setup and hold at both corners, size and design rules of a saved stage.
 define stage-timing
@@ -71,9 +74,10 @@ define when-changed
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route finish picture routed-picture check-floorplan
+.PHONY: synth floorplan place cts grt route finish eco views picture routed-picture congestion-picture check-floorplan
 .PHONY: placed-timing cts-timing grt-timing route-timing clock-report flow-check flow-check-faults flow-check-fault-run
-.PHONY: synth-run floorplan-run place-run cts-run grt-run route-run finish-run
+.PHONY: placed-equivalence
+.PHONY: synth-run floorplan-run place-run cts-run grt-run route-run finish-run eco-run views-run
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL files (design.json)"; exit 1; }
@@ -118,16 +122,67 @@ route: grt
 route-run:
 	$(ORFS) do-route
 
-# The final DEF comes from the saved database, which still holds the keep-out's routing obstructions.
+# The routed DEF comes from the saved database, which still holds the keep-out's routing obstructions. It is
+# also the final DEF until an ECO changes the layout.
 finish: route
 	$(call when-changed,$(FLOW_BUILD)/stamps/finish,$(FLOW_BUILD)/stamps/route flow/write_def.tcl,$(FINAL_GDS),finish-run)
 
 finish-run:
-	rm -f $(FINAL_DEF) $(FINAL_GDS)
+	rm -f $(ROUTED_DEF) $(FINAL_DEF) $(FINAL_GDS)
 	$(ORFS) do-finish
 	$(ORFS) do-gds
-	ODB_FILE=$(FINAL_ODB) DEF_FILE=$(abspath $(FINAL_DEF)) $(PNR_EXE) -exit flow/write_def.tcl > $(FLOW_BUILD)/logs/write_final_def.log 2>&1
+	ODB_FILE=$(FINAL_ODB) DEF_FILE=$(abspath $(ROUTED_DEF)) $(PNR_EXE) -exit flow/write_def.tcl > $(FLOW_BUILD)/logs/write_routed_def.log 2>&1
+	cp $(ROUTED_DEF) $(FINAL_DEF)
 	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
+
+# ECO ON THE ROUTED DATABASE
+# The ECO starts from the routed database each time. Sign-off's parasitics are read when they belong to that
+# layout. The result is finished as a variant of its own and becomes the final DEF and GDS.
+ECO_RESULTS     := $(FLOW_WORK)/results/ihp-sg13g2/sittella_rsd/eco
+ECO_SPEF_DIR    ?= build/signoff/sittella_rsd/parasitics
+ECO_HOLD_MARGIN ?= 0.0
+
+eco: finish
+	$(call when-changed,$(FLOW_BUILD)/stamps/eco,$(FLOW_BUILD)/stamps/finish flow/eco.tcl,$(ECO_RESULTS)/6_final.gds,eco-run)
+
+eco-run:
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_ROUTED_DEF=$(abspath $(ROUTED_DEF)) ECO_FINAL_DEF=$(abspath $(FINAL_DEF)) \
+	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco > $(FLOW_BUILD)/logs/eco.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/eco.log; exit 1; }
+	@grep "^ECO" $(FLOW_BUILD)/logs/eco.log
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	ODB_FILE=$(ECO_RESULTS)/6_final.odb DEF_FILE=$(abspath $(FINAL_DEF)) $(PNR_EXE) -exit flow/write_def.tcl \
+	  > $(FLOW_BUILD)/logs/write_final_def.log 2>&1
+	cp $(ECO_RESULTS)/6_final.gds $(FINAL_GDS)
+
+# HAND-OFF VIEWS
+# Sign-off reads this rules file's capacitance times 1.12 at slow and 0.88 at fast, and the views do the same.
+VIEWS_DIR  := build/views
+VIEWS_RUN   = VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(abspath constraints/func.sdc) $(ORFS) FLOW_VARIANT=eco
+
+views: eco
+	$(call when-changed,$(FLOW_BUILD)/stamps/views,$(FLOW_BUILD)/stamps/eco flow/views.tcl scripts/scale_spef.py \
+	  constraints/func.sdc constraints/shift.sdc,$(VIEWS_DIR)/sittella_rsd_fast.lib,views-run)
+
+views-run:
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	VIEWS_STEP=layout $(VIEWS_RUN) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_layout \
+	  > $(FLOW_BUILD)/logs/views_layout.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/views_layout.log; exit 1; }
+	$(PYTHON) scripts/scale_spef.py $(VIEWS_DIR)/sittella_rsd.nominal.spef 1.12 -o $(VIEWS_DIR)/sittella_rsd_slow.spef
+	$(PYTHON) scripts/scale_spef.py $(VIEWS_DIR)/sittella_rsd.nominal.spef 0.88 -o $(VIEWS_DIR)/sittella_rsd_fast.spef
+	rm $(VIEWS_DIR)/sittella_rsd.nominal.spef
+	for corner in slow fast; do \
+	  VIEWS_STEP=timing $(VIEWS_RUN) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/views.tcl) \
+	    RUN_LOG_NAME_STEM=views_$$corner > $(FLOW_BUILD)/logs/views_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_GDS) $(VIEWS_DIR)/sittella_rsd.gds
+	cp constraints/func.sdc $(VIEWS_DIR)/sittella_rsd_func.sdc
+	cp constraints/shift.sdc $(VIEWS_DIR)/sittella_rsd_shift.sdc
+	@ls $(VIEWS_DIR)
 
 # REPORTS ON THE PLACED DESIGN
 placed-timing: place
@@ -140,6 +195,12 @@ picture: place
 routed-picture: finish
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(FINAL_DEF)) IMAGE_FILE=$(abspath $(ROUTED_PICTURE)) PICTURE=routing \
 	  LEF_FILES="$(SYNTH_TECH_LEF) $(SYNTH_LEF_FILES)" openroad -exit flow/picture.tcl > $(FLOW_BUILD)/logs/routed_picture.log 2>&1
+
+congestion-picture: grt
+	ODB_FILE=$(GRT_ODB) DEF_FILE=$(abspath $(GRT_DEF)) $(PNR_EXE) -exit flow/write_def.tcl > $(FLOW_BUILD)/logs/write_grt_def.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(GRT_DEF)) IMAGE_FILE=$(abspath $(CONGESTION_PICTURE)) PICTURE=congestion \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 LEF_FILES="$(SYNTH_TECH_LEF) $(SYNTH_LEF_FILES)" \
+	  openroad -exit flow/picture.tcl > $(FLOW_BUILD)/logs/congestion_picture.log 2>&1
 
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
@@ -161,15 +222,28 @@ flow-check-faults: place
 flow-check-fault-run:
 	$(call check-flow,constraints/func.sdc tests/faults/flow/missing_port.sdc,$(FLOW_BUILD)/reports/check_flow_fault.txt)
 
-# REPORTS ON THE CLOCK TREE
+# EQUIVALENCE OF THE PLACED NETLIST
+# The placed database's netlist, scan stitched, is proved equal to the RTL. It is written without the scan
+# outputs, which the RTL ties low.
+EQUIVALENCE_DIR := $(FLOW_BUILD)/equivalence
+
+placed-equivalence: place
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+	NETLIST_DB=$(PLACED_ODB) NETLIST_FILE=$(abspath $(EQUIVALENCE_DIR))/in/netlist.v $(ORFS) run \
+	  RUN_SCRIPT=$(abspath flow/equivalence_netlist.tcl) RUN_LOG_NAME_STEM=equivalence_netlist \
+	  > $(FLOW_BUILD)/logs/equivalence_netlist.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/equivalence_netlist.log; exit 1; }
+	$(call equivalence-reference,sittella_rsd,$(RTL_FILES),scan_out,$(EQUIVALENCE_DIR)/in/ref.v)
+	$(call check-equivalence,sittella_rsd,$(EQUIVALENCE_DIR))
+
+# REPORTS ON LATER STAGES
 cts-timing: cts
 	$(call stage-timing,4_cts,placement,$(FLOW_BUILD)/reports/cts_timing.rpt)
 
-route-timing: route
-	$(call stage-timing,5_route,extracted,$(FLOW_BUILD)/reports/route_timing.rpt)
-
 grt-timing: grt
 	$(call stage-timing,5_1_grt,global_routing,$(FLOW_BUILD)/reports/grt_timing.rpt)
+
+route-timing: route
+	$(call stage-timing,5_route,extracted,$(FLOW_BUILD)/reports/route_timing.rpt)
 
 clock-report: cts
 	@mkdir -p $(dir $(CLOCK_REPORT))

@@ -3,6 +3,14 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
+# The router keeps its global routes in its own database, not in the DEF, so the congestion view routes
+# the placement again here with the same layers and adjustments. Its figures differ a little from the
+# router's own, which its log gives per layer.
+if {$::env(PICTURE) eq "congestion"} {
+  source [file join [file dirname [info script]] routing_layers.tcl]
+  global_route -allow_congestion
+}
+
 # PLACEMENT VIEW
 # Macros, blockages and the cells' density: the supply straps would cover the cells, and their own shapes
 # make a large file.
@@ -27,6 +35,17 @@ proc save_routing {} {
   gui::set_display_controls "Layers/TopMetal1" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/Names" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::fit
+  set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
+  save_image -resolution [expr {$width / 800.0}] $::env(IMAGE_FILE)
+}
+
+# CONGESTION VIEW
+proc save_congestion {} {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  gui::set_display_controls "Instances/Macro" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
   set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]

@@ -1,0 +1,65 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+set views $::env(VIEWS_DIR)
+set design $::env(DESIGN_NAME)
+
+if {$::env(VIEWS_STEP) eq "layout"} {
+  # LAYOUT VIEWS
+  # The abstract closes every layer that the block uses over its whole area. The keep-out's obstruction puts
+  # TopMetal2 among them, but TopMetal2 belongs to the chip, so there it is cut back to the keep-out alone.
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set keepout ""
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+      set keepout [format "%.3f %.3f %.3f %.3f" [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+          [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+  }
+  set lef [open $views/$design.lef]
+  set text [read $lef]
+  close $lef
+  if {$keepout eq "" || ![regsub {(LAYER TopMetal2 ;\s*RECT\s+)[^;]+;} $text "\\1$keepout ;" text]} {
+    utl::error FLW 931 "The abstract's TopMetal2 obstruction was not cut back to the keep-out."
+  }
+  set lef [open $views/$design.lef w]
+  puts -nonewline $lef $text
+  close $lef
+
+  write_verilog -remove_cells [find_physical_only_masters] $views/$design.v
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $views/$design.nominal.spef
+  exit
+}
+
+# TIMING VIEW OF ONE CORNER
+# The session holds one corner, so the model takes that corner's clock-to-output alone. The functional
+# constraints are read as sign-off reads them but without set_driving_cell, which would count the clock
+# port's driver into every arc.
+unset -nocomplain ::env(FLOW_SCAN_FREE)
+set corner $::env(CORNERS)
+set source [open $::env(VIEWS_SDC)]
+set kept {}
+set command ""
+foreach line [split [read $source] "\n"] {
+  append command $line "\n"
+  if {![info complete $command]} continue
+  if {![regexp {^\s*set_driving_cell\s} $command]} {
+    append kept $command
+  }
+  set command ""
+}
+close $source
+set sdc [open $::env(RESULTS_DIR)/views_$corner.sdc w]
+puts -nonewline $sdc $kept
+close $sdc
+read_spef $views/${design}_$corner.spef
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/views_$corner.sdc
+set_propagated_clock [all_clocks]
+report_checks -path_delay max -group_path_count 1
+report_checks -path_delay min -group_path_count 1
+write_timing_model -scene $corner -library_name ${design}_$corner $views/${design}_$corner.lib
