@@ -195,6 +195,7 @@ picture: place
 routed-picture: finish
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(FINAL_DEF)) IMAGE_FILE=$(abspath $(ROUTED_PICTURE)) PICTURE=routing \
 	  LEF_FILES="$(SYNTH_TECH_LEF) $(SYNTH_LEF_FILES)" openroad -exit flow/picture.tcl > $(FLOW_BUILD)/logs/routed_picture.log 2>&1
+	convert $(ROUTED_PICTURE) -resize 800x -colors 128 PNG8:$(ROUTED_PICTURE)
 
 congestion-picture: grt
 	ODB_FILE=$(GRT_ODB) DEF_FILE=$(abspath $(GRT_DEF)) $(PNR_EXE) -exit flow/write_def.tcl > $(FLOW_BUILD)/logs/write_grt_def.log 2>&1
