@@ -1,0 +1,20 @@
+Runs
+====
+
+One row per run that decided something. Timing is the flow's own at the stage reached, setup at slow and
+hold at slow and fast, with the test inputs free. Routed layouts also carry sign-off's figures.
+
+=====================  ==================  ===============  =========  ========  =================  ========  ===========  ==========  ===========================================
+run                    record              stage reached    WNS        TNS       hold, slow / fast  overflow  router DRC   area        sign-off
+=====================  ==================  ===============  =========  ========  =================  ========  ===========  ==========  ===========================================
+first placement        first_placement     placement        +0.908 ns  0         -0.661 / -0.268                           1.807 mm2   not run
+clock tree trial       first_placement     clock tree       -0.460 ns  -0.46 ns  +0.199 / +0.097                           not taken   not run
+clock tree             clock_tree          clock tree       +0.798 ns  0         +0.182 / +0.100                           1.816 mm2   not run
+route 1                first_route         finished, GDS    +0.752 ns  0         +0.127 / +0.061    0         0            1.821 mm2   electrical and sdc fail, setup +1.004, hold +0.038
+route 2                first_route         finished, GDS    +0.657 ns  0         +0.152 / +0.036    0         0            1.819 mm2   electrical fails, setup +0.998, hold +0.041
+route 3                first_route         finished, GDS    +0.633 ns  0         +0.152 / +0.045    0         0            1.819 mm2   13 checks pass, setup +1.001, hold +0.018
+ECO, 0.05 ns margin    eco                 ECO, GDS         +0.633 ns  0         +0.196 / +0.095              0            1.819 mm2   7 checks pass, setup +1.001, hold +0.074
+=====================  ==================  ===============  =========  ========  =================  ========  ===========  ==========  ===========================================
+
+Areas are of cells and SRAMs together, fill left out. The first placement and the clock tree trial came from
+the RTL before its first commit, the other runs from the RTL as it stood when they were made.
