@@ -48,3 +48,10 @@ endef
 
 .PHONY: eqcheck
 eqcheck: placed-equivalence
+
+# SIMULATION OF THE NETLIST
+# run-netlist-simulation TOP, FILES, PLUSARGS, LOG: one command line, four states from X, the kit's functional
+# models (FUNCTIONAL) and no specify blocks, so every cell switches in zero time. The simulator exits 1 on
+# $error or $fatal, and a run past the time-out ends with 124.
+NETLIST_SIM_TIMEOUT ?= 900
+run-netlist-simulation = timeout $(NETLIST_SIM_TIMEOUT) $(POPPY) sim -nospecify +define+FUNCTIONAL --top $(1) $(2) $(3) > $(4) 2>&1
