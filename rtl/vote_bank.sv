@@ -21,27 +21,28 @@ module vote_bank
   localparam int PENDING_ROWS = 8;   // closed rows waiting for the sequencer, a power of two
   localparam int PENDING_BITS = $clog2(PENDING_ROWS);
   localparam int CREDIT_BITS = $clog2(RETIRE_DEPTH + 1);
+  localparam int WEIGHT_BITS = $bits(push_entry[0].weight);
 
   // TYPES
   typedef struct packed {
-    logic       marker;
-    logic       frame;
-    logic [8:0] address;
-    logic       half;
-    logic       negative;
-    logic [3:0] weight;
-    logic       last;
+    logic                   marker;
+    logic                   frame;
+    logic [8:0]             address;
+    logic                   half;
+    logic                   negative;
+    logic [WEIGHT_BITS-1:0] weight;
+    logic                   last;
   } queue_entry_t;
 
   typedef struct packed {
-    logic       retire;
-    logic       frame;
-    logic [8:0] address;
-    logic       half;
-    logic       negative;
-    logic [3:0] weight;
-    logic [6:0] row;
-    logic       last;
+    logic                   retire;
+    logic                   frame;
+    logic [8:0]             address;
+    logic                   half;
+    logic                   negative;
+    logic [WEIGHT_BITS-1:0] weight;
+    logic [6:0]             row;
+    logic                   last;
   } operation_t;
 
   typedef struct packed {
@@ -277,8 +278,8 @@ module vote_bank
   end
 
   // ACCUMULATE
-  function automatic logic [15:0] accumulate(logic [15:0] value, logic negative, logic [3:0] weight,
-                                             logic [4:0] limit);
+  function automatic logic [15:0] accumulate(logic [15:0] value, logic negative,
+                                             logic [WEIGHT_BITS-1:0] weight, logic [4:0] limit);
     logic signed [6:0] count;
     logic signed [6:0] upper;
     logic signed [6:0] lower;
@@ -292,7 +293,7 @@ module vote_bank
     end else if (count < lower) begin
       count = lower;
     end
-    magnitude = {1'b0, value[9:0]} + {7'd0, weight};
+    magnitude = {1'b0, value[9:0]} + 11'(weight);
     if (magnitude[10]) begin
       magnitude = 11'd1023;
     end

@@ -15,17 +15,19 @@ module vote_gen
 );
 
   localparam int CREDIT_BITS = $clog2(QUEUE_DEPTH + 1);
+  localparam int WEIGHT_BITS = $bits(pix_record.weight);
 
-  // Offsets (dx, dy) by radius index and sector, rounded half away from zero
-  localparam logic signed [3:0] OFFSET_X [3][12] = '{
-    '{4'sd3, 4'sd3, 4'sd2, 4'sd0, -4'sd2, -4'sd3, -4'sd3, -4'sd3, -4'sd2, 4'sd0, 4'sd2, 4'sd3},
-    '{4'sd5, 4'sd4, 4'sd3, 4'sd0, -4'sd3, -4'sd4, -4'sd5, -4'sd4, -4'sd3, 4'sd0, 4'sd3, 4'sd4},
-    '{4'sd7, 4'sd6, 4'sd4, 4'sd0, -4'sd4, -4'sd6, -4'sd7, -4'sd6, -4'sd4, 4'sd0, 4'sd4, 4'sd6}
+  // Offsets (dx, dy) by radius index and sector, rounded half away from zero. Sectors 12 to 15
+  // never arrive. Their zero entries keep the read defined for synthesis and equivalence checking.
+  localparam logic signed [3:0] OFFSET_X [3][16] = '{
+    '{3, 3, 2, 0, -2, -3, -3, -3, -2, 0, 2, 3, 0, 0, 0, 0},
+    '{5, 4, 3, 0, -3, -4, -5, -4, -3, 0, 3, 4, 0, 0, 0, 0},
+    '{7, 6, 4, 0, -4, -6, -7, -6, -4, 0, 4, 6, 0, 0, 0, 0}
   };
-  localparam logic signed [3:0] OFFSET_Y [3][12] = '{
-    '{4'sd0, 4'sd2, 4'sd3, 4'sd3, 4'sd3, 4'sd2, 4'sd0, -4'sd2, -4'sd3, -4'sd3, -4'sd3, -4'sd2},
-    '{4'sd0, 4'sd3, 4'sd4, 4'sd5, 4'sd4, 4'sd3, 4'sd0, -4'sd3, -4'sd4, -4'sd5, -4'sd4, -4'sd3},
-    '{4'sd0, 4'sd4, 4'sd6, 4'sd7, 4'sd6, 4'sd4, 4'sd0, -4'sd4, -4'sd6, -4'sd7, -4'sd6, -4'sd4}
+  localparam logic signed [3:0] OFFSET_Y [3][16] = '{
+    '{0, 2, 3, 3, 3, 2, 0, -2, -3, -3, -3, -2, 0, 0, 0, 0},
+    '{0, 3, 4, 5, 4, 3, 0, -3, -4, -5, -4, -3, 0, 0, 0, 0},
+    '{0, 4, 6, 7, 6, 4, 0, -4, -6, -7, -6, -4, 0, 0, 0, 0}
   };
 
   // TYPES
@@ -37,17 +39,17 @@ module vote_gen
   } target_t;
 
   typedef struct packed {
-    logic             frame;
-    logic             first;
-    logic             cut;
-    logic [6:0]       cut_target;    // last row of the frame that this pixel cuts
-    logic             pass;
-    logic [3:0]       weight;
-    logic             close;
-    logic [6:0]       close_target;  // last row to close after the votes
-    logic             frame_end;
-    logic [7:0]       reach;         // highest global row the votes can reach
-    target_t [2:0][1:0] targets;     // by radius index, positive then negative
+    logic                   frame;
+    logic                   first;
+    logic                   cut;
+    logic [6:0]             cut_target;    // last row of the frame that this pixel cuts
+    logic                   pass;
+    logic [WEIGHT_BITS-1:0] weight;
+    logic                   close;
+    logic [6:0]             close_target;  // last row to close after the votes
+    logic                   frame_end;
+    logic [7:0]             reach;         // highest global row the votes can reach
+    target_t [2:0][1:0]     targets;       // by radius index, positive then negative
   } prepared_t;
 
   // INPUT BUFFER
