@@ -1,0 +1,42 @@
+# NETLIST CHECKS
+# The checks read the routed netlist of the hand-off views and do not rebuild it.
+PYTHON           ?= python3
+PDK_ROOT         ?= /opt/pdk
+NETCHECK_DIR     := build/netcheck
+NETCHECK_NETLIST ?= build/views/sittella_rsd.v
+SCAN_STITCH_LOG  ?= build/flow/orfs/logs/ihp-sg13g2/sittella_rsd/base/3_3_place_gp.log
+SCAN_SIM_SEED    ?= 1
+
+# The kit's models are read where they lie. The SRAMs run as the kit's functional model.
+NETCHECK_CELLS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+NETCHECK_SRAMS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+NETCHECK_MODELS = $(NETCHECK_CELLS)/sg13g2_stdcell.v $(NETCHECK_CELLS)/sg13g2_udp.v \
+                  $(NETCHECK_SRAMS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                  $(NETCHECK_SRAMS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                  $(NETCHECK_SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# netcheck-verdict NAME, LOG, STATUS, START: lists the run's results. Only a clean exit with the closing line
+# "N passed, 0 failed" passes, so a crash, a time-out or a missing model fails.
+define netcheck-verdict
+grep -hE "^PASS|FAIL" $(2); \
+closing=$$(grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(2)); \
+[ -n "$$closing" ] || tail -20 $(2); \
+echo "$(1): $${closing:-no closing line}, exit $(3), $$(( $$(date +%s) - $(4) )) s"; \
+[ $(3) -eq 0 ] && echo "$$closing" | grep -q " 0 failed$$"
+endef
+
+# scan-shift NETLIST, DIR: shifts through every chain against the stitched lengths.
+define scan-shift
+test -f $(1) || { echo "scan-sim: no netlist $(1) (make views)"; exit 1; }; \
+mkdir -p $(2); \
+$(PYTHON) scripts/scan_shift/chains.py --netlist $(1) --stitch-log $(SCAN_STITCH_LOG) --out $(2)/lengths.args || exit 1; \
+start=$$(date +%s); \
+$(call run-netlist-simulation,scan_shift_tb,scripts/scan_shift/scan_shift_tb.sv $(1) $(NETCHECK_MODELS),\
+  $$(cat $(2)/lengths.args) +seed=$(SCAN_SIM_SEED),$(2)/scan_sim.log); \
+status=$$?; $(call netcheck-verdict,scan-sim,$(2)/scan_sim.log,$$status,$$start)
+endef
+
+.PHONY: scan-sim
+
+scan-sim:
+	@$(call scan-shift,$(NETCHECK_NETLIST),$(NETCHECK_DIR)/scan)
