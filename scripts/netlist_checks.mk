@@ -36,7 +36,18 @@ $(call run-netlist-simulation,scan_shift_tb,scripts/scan_shift/scan_shift_tb.sv 
 status=$$?; $(call netcheck-verdict,scan-sim,$(2)/scan_sim.log,$$status,$$start)
 endef
 
-.PHONY: scan-sim
+.PHONY: scan-sim scan-sim-fault
 
 scan-sim:
 	@$(call scan-shift,$(NETCHECK_NETLIST),$(NETCHECK_DIR)/scan)
+
+# BAD INPUTS
+# The check must fail on a copy of the netlist with one fault, made in the build folder.
+scan-sim-fault:
+	$(PYTHON) tests/faults/netlist/swap_chain_links.py --netlist $(NETCHECK_NETLIST) \
+	  --out $(NETCHECK_DIR)/faults/swapped_links.v
+	@if ( $(call scan-shift,$(NETCHECK_DIR)/faults/swapped_links.v,$(NETCHECK_DIR)/scan_fault) ); then \
+	  echo "scan-sim-fault: the check passed a chain with two links swapped"; exit 1; \
+	else \
+	  echo "scan-sim-fault: the check failed on a chain with two links swapped, as it must"; \
+	fi
