@@ -1,4 +1,4 @@
-// Vote bank: entry queue, accumulate pipeline and row retirement around one 512x32 macro.
+// Vote bank with its entry queue, accumulate pipeline and row retirement around one 512x32 macro.
 module vote_bank
   import rsd_pkg::*;
 #(
@@ -177,8 +177,8 @@ module vote_bank
     end
   end
 
-  // No asynchronous clear: the register domain reads init_done through core_ready,
-  // so the reset reaches it one edge later through clear_count.
+  // No asynchronous clear, because the register domain reads init_done through core_ready.
+  // The reset reaches it one edge later through clear_count.
   always_ff @(posedge clock) begin
     init_done <= clear_count[9];
   end
@@ -233,7 +233,7 @@ module vote_bank
     .write_data    (write_data)
   );
 
-  // Clamp limit of this radius from the set of the frame
+  // Clamp limit of this radius
   if (RADIUS_INDEX == 0) begin : g_k3
     assign limit_select = settings[access_op.frame].k3;
   end else if (RADIUS_INDEX == 1) begin : g_k5

@@ -1,4 +1,4 @@
-// Vote generator: turns pixel records into bank entries and closes cell rows.
+// Vote generator that turns pixel records into bank entries and closes cell rows.
 module vote_gen
   import rsd_pkg::*;
 (
@@ -267,7 +267,7 @@ module vote_gen
     assign need[bank] = 2'(positive_hit) + 2'(negative_hit);
     assign bank_ready[bank] = need[bank] == 2'd0 || credits[bank] >= CREDIT_BITS'(need[bank]);
 
-    // Ring hold: the votes may reach a ring row that this bank has not retired yet
+    // Ring hold, while the votes may reach a ring row that this bank has not retired
     assign bank_behind[bank] = (current.reach - retired[bank]) >= 8'd16;
 
     always_comb begin
