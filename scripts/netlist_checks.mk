@@ -1,5 +1,5 @@
 # NETLIST CHECKS
-# The checks read the routed netlist of the hand-off views and do not rebuild it.
+# Both checks read the routed netlist of the hand-off views and do not rebuild it.
 PYTHON           ?= python3
 PDK_ROOT         ?= /opt/pdk
 NETCHECK_DIR     := build/netcheck
@@ -36,13 +36,26 @@ $(call run-netlist-simulation,scan_shift_tb,scripts/scan_shift/scan_shift_tb.sv 
 status=$$?; $(call netcheck-verdict,scan-sim,$(2)/scan_sim.log,$$status,$$start)
 endef
 
-.PHONY: scan-sim scan-sim-fault
+# reset-check NETLIST, DIR: four-state run from X through both resets and each reset alone.
+define reset-check
+test -f $(1) || { echo "xcheck: no netlist $(1) (make views)"; exit 1; }; \
+mkdir -p $(2); \
+start=$$(date +%s); \
+$(call run-netlist-simulation,xcheck_tb,scripts/xcheck/xcheck_tb.sv $(1) $(NETCHECK_MODELS),,\
+  $(2)/xcheck.log); \
+status=$$?; $(call netcheck-verdict,xcheck,$(2)/xcheck.log,$$status,$$start)
+endef
+
+.PHONY: scan-sim xcheck scan-sim-fault
 
 scan-sim:
 	@$(call scan-shift,$(NETCHECK_NETLIST),$(NETCHECK_DIR)/scan)
 
+xcheck:
+	@$(call reset-check,$(NETCHECK_NETLIST),$(NETCHECK_DIR)/xcheck)
+
 # BAD INPUTS
-# The check must fail on a copy of the netlist with one fault, made in the build folder.
+# The scan shift must fail on a copy of the netlist with one fault, made in the build folder.
 scan-sim-fault:
 	$(PYTHON) tests/faults/netlist/swap_chain_links.py --netlist $(NETCHECK_NETLIST) \
 	  --out $(NETCHECK_DIR)/faults/swapped_links.v
