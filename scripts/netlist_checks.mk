@@ -46,7 +46,7 @@ $(call run-netlist-simulation,xcheck_tb,scripts/xcheck/xcheck_tb.sv $(1) $(NETCH
 status=$$?; $(call netcheck-verdict,xcheck,$(2)/xcheck.log,$$status,$$start)
 endef
 
-.PHONY: scan-sim xcheck scan-sim-fault
+.PHONY: scan-sim xcheck scan-sim-fault xcheck-fault
 
 scan-sim:
 	@$(call scan-shift,$(NETCHECK_NETLIST),$(NETCHECK_DIR)/scan)
@@ -55,7 +55,7 @@ xcheck:
 	@$(call reset-check,$(NETCHECK_NETLIST),$(NETCHECK_DIR)/xcheck)
 
 # BAD INPUTS
-# The scan shift must fail on a copy of the netlist with one fault, made in the build folder.
+# Each check must fail on a copy of the netlist with one fault, made in the build folder.
 scan-sim-fault:
 	$(PYTHON) tests/faults/netlist/swap_chain_links.py --netlist $(NETCHECK_NETLIST) \
 	  --out $(NETCHECK_DIR)/faults/swapped_links.v
@@ -63,4 +63,13 @@ scan-sim-fault:
 	  echo "scan-sim-fault: the check passed a chain with two links swapped"; exit 1; \
 	else \
 	  echo "scan-sim-fault: the check failed on a chain with two links swapped, as it must"; \
+	fi
+
+xcheck-fault:
+	$(PYTHON) tests/faults/netlist/open_reset.py --netlist $(NETCHECK_NETLIST) \
+	  --out $(NETCHECK_DIR)/faults/open_reset.v
+	@if ( $(call reset-check,$(NETCHECK_DIR)/faults/open_reset.v,$(NETCHECK_DIR)/xcheck_fault) ); then \
+	  echo "xcheck-fault: the check passed a flop with its reset pin open"; exit 1; \
+	else \
+	  echo "xcheck-fault: the check failed on a flop with its reset pin open, as it must"; \
 	fi
