@@ -44,7 +44,7 @@ package rsd_pkg;
     logic [7:0] xs;
     logic [7:0] ys;
     logic [3:0] sector;     // 0 to 11
-    logic [3:0] weight;
+    logic [4:0] weight;
   } pix_rec_t;
 
   // BANK QUEUE ENTRY, vote_gen to vote_bank
@@ -54,7 +54,7 @@ package rsd_pkg;
     logic [8:0] address;    // vote: {ring, p[5:1]}; marker: {ring, 5'd0}
     logic       half;       // vote: cell in bits 31:16
     logic       negative;   // vote: sign
-    logic [3:0] weight;     // vote
+    logic [4:0] weight;     // vote
     logic [6:0] row;        // marker: cell row in its frame
     logic       last;       // marker: last row of its frame
   } bank_entry_t;
