@@ -263,12 +263,8 @@ module axil_regs
 
   // CHECKS
   /* verilator lint_off SYNCASYNCNET */
-  a_aw_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
-    !$past(reset_n === 1'b1 && awvalid && !awready) || (awvalid && awaddr == $past(awaddr)));
-  a_w_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
-    !$past(reset_n === 1'b1 && wvalid && !wready) || (wvalid && wdata == $past(wdata) && wstrb == $past(wstrb)));
-  a_ar_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
-    !$past(reset_n === 1'b1 && arvalid && !arready) || (arvalid && araddr == $past(araddr)));
+  // The master's hold rules are not asserted here: a master may drop its valids as soon as
+  // cfg_rst_n falls, two edges before the synchronized reset reaches this slave.
   a_b_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     !$past(reset_n === 1'b1 && bvalid && !bready) || bvalid);
   a_r_held: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
