@@ -252,7 +252,7 @@ Flow control is valid and ready with registered ready signals, or credits. No st
 Vote bank
 ~~~~~~~~~
 
-The bank queue holds Q entries (Q = 8, chosen from the trial synthesis within the accepted 8 to 16; see Sizes and margins). It takes two pushes and one pop a cycle. Retire operations for closed rows are issued by a sequencer beside the queue, one word at a time, whenever the score path has room. A marker only hands its row to the sequencer, so votes behind it flow on. Those votes can't touch the retiring row, because every vote for it was issued before its marker.
+The bank queue holds Q = 9 entries, chosen from the trial synthesis within the accepted 8 to 16 (see Queue depth and throughput). It takes two pushes and one pop a cycle. Retire operations for closed rows are issued by a sequencer beside the queue, one word at a time, whenever the score path has room. A marker only hands its row to the sequencer, so votes behind it flow on. Those votes can't touch the retiring row, because every vote for it was issued before its marker.
 
 The accumulate pipeline has five stages and each bank takes one operation, vote or retire, per cycle:
 
@@ -297,7 +297,7 @@ Hold binds at the slow corner too: the macros need up to 1.2 ns of hold on DIN a
 Queue depth and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A passing pixel sends on average one vote to each bank, and retirement takes 32 of every 512 bank slots at one pixel per cycle (6.25%). Along a horizontal edge both votes of a radius land in one bank for four pixels and in the other bank for the next four, so a queue fills by four and drains in the gap. The credit loop adds the hop to the bank and back, so about eight credits are in use before the first returns. Q = 8 covers that, and Q = 4 would run such an edge at 0.44 to 0.73 pixels per cycle. The end-of-frame drain (four or five cell rows at 512 cycles each) overlaps the next frame, whose first row closes about ten lines after its start. The testbench's workload measures the sustained rate, which must be at least 0.9 pixels per cycle.
+A passing pixel sends on average one vote to each bank, and retirement takes 32 of every 512 bank slots at one pixel per cycle (6.25%). Along a horizontal edge both votes of a radius land in one bank for four pixels and in the other bank for the next four, so a queue fills by four and drains in the gap. The credit loop adds the hop to the bank and back, so about eight credits are in use before the first returns. Q = 8 covers that, and Q = 4 would run such an edge at 0.44 to 0.73 pixels per cycle. Within the accepted 8 to 16, Q = 9 brings the design nearest 30,000 logic cells (buffers and ties aside), as the trial synthesis record in runs/ shows. The end-of-frame drain (four or five cell rows at 512 cycles each) overlaps the next frame, whose first row closes about ten lines after its start. The testbench's workload measures the sustained rate, which must be at least 0.9 pixels per cycle.
 
 Outline
 ~~~~~~~

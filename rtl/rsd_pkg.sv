@@ -2,7 +2,7 @@
 package rsd_pkg;
 
   // SIZES
-  localparam int QUEUE_DEPTH  = 8;   // vote queue entries per bank
+  localparam int QUEUE_DEPTH  = 9;   // vote queue entries per bank, nearest 30,000 logic cells
   localparam int RETIRE_DEPTH = 4;   // retire buffer entries per bank in the score path
   localparam int LIST_SIZE    = 32;  // candidate list entries
 
