@@ -3,29 +3,51 @@
 TOP    := sittella_rsd
 CONFIG := signoff/$(TOP).toml
 BUILD  := build
+JOBS   ?= 8
 
-.PHONY: all ci bench mutants early signoff clean
+.PHONY: all ci ci-bench bench mutants early signoff signoff-run own-checks clean
 
-all: place
+all: views
 
-# TOOLS, MODEL, UNIT TESTS AND LAYOUT FLOW
+# TOOLS, MODEL, UNIT TESTS, LAYOUT FLOW AND NETLIST CHECKS
 -include tools/tools.mk
 -include model/model.mk
 -include tests/unit/unit.mk
 -include flow/flow.mk
+-include scripts/netlist_checks.mk
 
-# SIGN-OFF
+# TESTBENCH
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/bench
 
-mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+# CI runs the testbench with coverage and mutants.
+ci-bench:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD)/signoff/ci-bench
 
+mutants: ci-bench
+
+# EARLY SIGN-OFF ON THE PLACED DESIGN
 early: place
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(JOBS) --out $(BUILD)/signoff/early
 
-signoff:
-	signoff run $(CONFIG)
+# FULL SIGN-OFF
+# The layout is rebuilt to the hand-off views (through the ECO stage), then the sign-off command and the
+# project's own checks run. Every step runs even when an earlier one fails, and the target fails if any did.
+own-checks: views
+	status=0; \
+	for target in model-test check-cases score-unit clock-report check-floorplan flow-check scan-sim xcheck; do \
+	  $(MAKE) --no-print-directory $$target || { echo "own check $$target FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-run: views
+	signoff run $(CONFIG) -j $(JOBS)
+
+signoff: views
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
