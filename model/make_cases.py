@@ -251,8 +251,8 @@ def overflow():
 
 
 def settings_change():
-    case = Case("settings", "three frames back to back, each differing from the one before in "
-                "every settings field")
+    case = Case("settings", "four frames back to back, each differing from the one before in "
+                "every settings field, the last with edges one below and above MIN_MAG")
     settings = [
         Settings(lines_m1=39, dump=0, t_red=110, t_blue=125, min_mag=80, k3=12, k5=20, k7=31, score_thr=12),
         Settings(lines_m1=31, dump=1, t_red=130, t_blue=119, min_mag=120, k3=4, k5=7, k7=4, score_thr=300),
@@ -261,9 +261,20 @@ def settings_change():
     for seed, frame_settings in zip((801, 802, 803), settings):
         case.frame(road_scene(seed, frame_settings.height), frame_settings)
 
+    # Magnitude threshold edge: in the upper half a vertical step of luma 20 gives a magnitude of
+    # exactly 80, one below MIN_MAG, and must cast no vote; in the lower half a step of 22 gives 88.
+    boundary = Settings(lines_m1=31, dump=1, t_red=90, t_blue=110, min_mag=81, k3=7, k5=8, k7=10, score_thr=20)
+    settings.append(boundary)
+    image = [[(120, 20, 20) if x < 100 else (200, 20, 20) for x in range(WIDTH)] for _ in range(16)]
+    image += [[(120, 20, 20) if x < 100 else (208, 20, 20) for x in range(WIDTH)] for _ in range(16)]
+    case.frame(image, boundary)
+
     def check(result):
         for first, second in zip(settings, settings[1:]):
             require(differs_everywhere(first, second), "two frames share a settings field")
+        edge = result.frames[-1]
+        require(not [vote for vote in edge.votes if vote.y < 7], "the 80 magnitude edge votes")
+        require([vote for vote in edge.votes if vote.y >= 20], "the 88 magnitude edge casts no vote")
     case.check = check
     return case
 
