@@ -6,47 +6,47 @@ This is what the block shows at its ports and registers. The function behind it 
 Ports
 -----
 
-=============================  =====  =====  ========  ===================================================
-port                           dir    width  clock     function
-=============================  =====  =====  ========  ===================================================
-core_clk                       in     1                core clock, 117.5 MHz
-cfg_clk                        in     1                register clock, core_clk divided by two, edge-aligned
-core_rst_n                     in     1      async     core reset, active low
-cfg_rst_n                      in     1      async     register reset, active low
-s_axis_pix_tdata               in     24     core_clk  pixel, R in 23:16, G in 15:8, B in 7:0
-s_axis_pix_tuser               in     1      core_clk  first pixel of a frame
-s_axis_pix_tlast               in     1      core_clk  last pixel of a line
-s_axis_pix_tvalid              in     1      core_clk  beat valid
-s_axis_pix_tready              out    1      core_clk  beat accepted when high with tvalid
-m_axis_cand_tdata              out    32     core_clk  candidate, empty or dump record
-m_axis_cand_tlast              out    1      core_clk  last record of a frame
-m_axis_cand_tvalid             out    1      core_clk  record valid
-m_axis_cand_tready             in     1      core_clk  record accepted when high with tvalid
-s_axil_awaddr                  in     8      cfg_clk   write address (bytes, bits 1:0 ignored)
-s_axil_awvalid, _awready       in/out 1      cfg_clk   write address handshake
-s_axil_wdata                   in     32     cfg_clk   write data
-s_axil_wstrb                   in     4      cfg_clk   byte enables
-s_axil_wvalid, _wready         in/out 1      cfg_clk   write data handshake
-s_axil_bresp                   out    2      cfg_clk   always OKAY (0)
-s_axil_bvalid, _bready         out/in 1      cfg_clk   write response handshake
-s_axil_araddr                  in     8      cfg_clk   read address
-s_axil_arvalid, _arready       in/out 1      cfg_clk   read address handshake
-s_axil_rdata                   out    32     cfg_clk   read data
-s_axil_rresp                   out    2      cfg_clk   always OKAY (0)
-s_axil_rvalid, _rready         out/in 1      cfg_clk   read data handshake
-irq                            out    1      cfg_clk   level interrupt, high while any enabled STATUS bit is set
-scan_en                        in     1      both      scan shift enable (0 in functional mode)
-scan_mode                      in     1      both      test mode: opens clock gates, holds resets inactive (0 in functional mode)
-scan_in                        in     8      both      chain inputs, 6:0 on core_clk, 7 on cfg_clk
-scan_out                       out    8      both      chain outputs, low unless scan_mode is high
-=============================  =====  =====  ========  ===================================================
+=============================  ======  =====  ========  ===================================================
+port                           dir     width  clock     function
+=============================  ======  =====  ========  ===================================================
+core_clk                       in      1                core clock, 117.5 MHz
+cfg_clk                        in      1                register clock, core_clk divided by two, edge-aligned
+core_rst_n                     in      1      async     core reset, active low
+cfg_rst_n                      in      1      async     register reset, active low
+s_axis_pix_tdata               in      24     core_clk  pixel, R in 23:16, G in 15:8, B in 7:0
+s_axis_pix_tuser               in      1      core_clk  first pixel of a frame
+s_axis_pix_tlast               in      1      core_clk  last pixel of a line
+s_axis_pix_tvalid              in      1      core_clk  beat valid
+s_axis_pix_tready              out     1      core_clk  beat accepted when high with tvalid
+m_axis_cand_tdata              out     32     core_clk  candidate, empty or dump record
+m_axis_cand_tlast              out     1      core_clk  last record of a frame
+m_axis_cand_tvalid             out     1      core_clk  record valid
+m_axis_cand_tready             in      1      core_clk  record accepted when high with tvalid
+s_axil_awaddr                  in      8      cfg_clk   write address (bytes, bits 1:0 ignored)
+s_axil_awvalid, _awready       in/out  1      cfg_clk   write address handshake
+s_axil_wdata                   in      32     cfg_clk   write data
+s_axil_wstrb                   in      4      cfg_clk   byte enables
+s_axil_wvalid, _wready         in/out  1      cfg_clk   write data handshake
+s_axil_bresp                   out     2      cfg_clk   always OKAY (0)
+s_axil_bvalid, _bready         out/in  1      cfg_clk   write response handshake
+s_axil_araddr                  in      8      cfg_clk   read address
+s_axil_arvalid, _arready       in/out  1      cfg_clk   read address handshake
+s_axil_rdata                   out     32     cfg_clk   read data
+s_axil_rresp                   out     2      cfg_clk   always OKAY (0)
+s_axil_rvalid, _rready         out/in  1      cfg_clk   read data handshake
+irq                            out     1      cfg_clk   level interrupt, high while any enabled STATUS bit is set
+scan_en                        in      1      both      scan shift enable (0 in functional mode)
+scan_mode                      in      1      both      test mode: opens clock gates, holds resets inactive (0 in functional mode)
+scan_in                        in      8      both      chain inputs, 6:0 on core_clk, 7 on cfg_clk
+scan_out                       out     8      both      chain outputs, low unless scan_mode is high
+=============================  ======  =====  ========  ===================================================
 
 All outputs come from flops, scan_out aside. Every ready and valid output is registered, so no input reaches an output in the same cycle.
 
 Pixel stream
 ------------
 
-The block accepts a beat when s_axis_pix_tvalid and s_axis_pix_tready are both high at a core_clk edge. s_axis_pix_tready is low while the core is in reset, during the 512-cycle clearing after it, and whenever the core holds the input (a full vote queue, a ring row still in use, output back-pressure reaching the input, or a first pixel waiting for a free settings set). It may fall while tvalid is high and the master must then hold the beat. Framing, errors and the use of TUSER and TLAST are in the specification (Pixel input).
+The block accepts a beat when s_axis_pix_tvalid and s_axis_pix_tready are both high at a core_clk edge. s_axis_pix_tready is low while the core is in reset, during the 512-cycle clearing after it, and whenever the core holds the input (a full vote queue, a ring row still in use, output back-pressure reaching the input, a first pixel waiting for a free settings set, or the cycle after a frame's first pixel, in which the frame's settings are taken). It may fall while tvalid is high and the master must then hold the beat. Framing, errors and the use of TUSER and TLAST are in the specification (Pixel input).
 
 Candidate stream
 ----------------
@@ -102,22 +102,34 @@ AXI4-Lite behavior
 Requests that meet
 ------------------
 
-==========================================================  ==============================================================================
-case                                                        outcome
-==========================================================  ==============================================================================
-read and write of one register accepted in the same cycle   the read returns the value from before the write
-W1C of a STATUS bit in the cycle its event sets it          the bit stays set (the event wins)
-two events of one type closer than the crossing round trip  one flag setting; FRAME_DONE events are always far enough apart to be counted
-COMMIT in the cfg_clk cycle a frame's first pixel is taken  the frame takes the older committed set, as a whole
-staging write during a frame                                no effect on frames in flight; the next COMMIT carries it
-COMMIT during a frame                                       no effect on frames in flight; the next frame start takes the new set
-settings change between two frames with no gap              each frame uses its own set to its last record, including the drain
-core_rst_n alone during a frame or during an event crossing frames in flight are lost, pending events are dropped, no event is raised or repeated; registers keep their values
-cfg_rst_n alone during a frame or during an event crossing  registers go to their reset values, events during the reset are dropped, the core runs on; frames starting afterwards take the reset values
-both resets together                                        as each alone; after release the core clears its memories, then accepts pixels
-pixel beat or register access in the first cycle after a    not accepted until the domain's synchronizer has released (two edges of its clock), then accepted normally; pixels also wait for the 512-cycle clearing
-reset ends
-==========================================================  ==============================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - read and write of one register accepted in the same cycle
+     - the read returns the value from before the write
+   * - W1C of a STATUS bit in the cycle its event sets it
+     - the bit stays set (the event wins)
+   * - two events of one type closer than the crossing round trip
+     - one flag setting; FRAME_DONE events are always far enough apart to be counted
+   * - COMMIT in the cfg_clk cycle a frame's first pixel is taken
+     - the frame takes the older committed set, as a whole
+   * - staging write during a frame
+     - no effect on frames in flight; the next COMMIT carries it
+   * - COMMIT during a frame
+     - no effect on frames in flight; the next frame start takes the new set
+   * - settings change between two frames with no gap
+     - each frame uses its own set to its last record, including the drain
+   * - core_rst_n alone during a frame or during an event crossin
+     - frames in flight are lost, pending events are dropped, no event is raised or repeated; registers keep their values
+   * - cfg_rst_n alone during a frame or during an event crossing
+     - registers go to their reset values, events during the reset are dropped, the core runs on; frames starting afterwards take the reset values
+   * - both resets together
+     - as each alone; after release the core clears its memories, then accepts pixels
+   * - pixel beat or register access in the first cycle after a reset ends
+     - not accepted until the domain's synchronizer has released (two edges of its clock), then accepted normally; pixels also wait for the 512-cycle clearing
 
 Reset values and lengths
 ------------------------

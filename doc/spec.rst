@@ -138,7 +138,7 @@ Smoothing and non-maximum suppression
 
 Scores of one frame form a grid of 128 columns and as many rows as the frame closed (NR for a complete frame, fewer for a cut one), with score 0 outside it. The smoothed score is
 
-``S(c, R) = (sum over i, j in {-1, 0, 1} of w_i * w_j * score(c+i, R+j)) >> 4``, with w_-1 = w_1 = 1 and w_0 = 2.
+``S(c, R) = (sum over i, j in {-1, 0, 1} of w(i) * w(j) * score(c+i, R+j)) >> 4``, with weights of 1, 2 and 1 for offsets -1, 0 and +1.
 
 S is 12 bits and is 0 outside the grid. Cell (c, R) survives when all of the following hold:
 
