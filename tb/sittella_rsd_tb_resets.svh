@@ -129,6 +129,28 @@
     wait_quiet();
     expect_flags(FRAME_DONE, "frame with the reset settings");
 
+    // core_rst_n in a candidate frame, once in mid-frame and once while its last rows drain; the
+    // case then runs again from its start and must match the model.
+    load_case("overflow");
+    for (int point = 0; point < 2; point++) begin
+      clear_status();
+      commit(case_frame_settings(0));
+      commits_done = 1;
+      source_gated = 1'b1;
+      record_index = 0;
+      source_start();
+      if (point == 0) begin
+        wait_beats(beat_count / 3);
+      end else begin
+        wait_beats(beat_count / 2);
+        core_ticks(400);
+      end
+      source_stop();
+      core_reset_pulse();
+      record_index = 0;
+      run_case();
+    end
+
     // Both resets together while records leave, each released with an access in its first cycle
     load_case("row_close");
     clear_status();
