@@ -5,7 +5,7 @@ CONFIG := signoff/$(TOP).toml
 BUILD  := build
 JOBS   ?= 8
 
-.PHONY: all ci ci-bench bench mutants early signoff signoff-run own-checks clean
+.PHONY: all ci ci-bench bench mutants early signoff signoff-run own-checks power-sources clean
 
 all: views
 
@@ -30,12 +30,19 @@ mutants: ci-bench
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(JOBS) --out $(BUILD)/signoff/early
 
+# IR FEED POINTS
+# The committed feed points must match the straps of the current layout.
+power-sources: views
+	mkdir -p $(BUILD)/flow/reports
+	python3 scripts/power_sources.py --def $(BUILD)/flow/$(TOP).final.def --out $(BUILD)/flow/reports/power_sources.toml
+	diff -q signoff/power_sources.toml $(BUILD)/flow/reports/power_sources.toml
+
 # FULL SIGN-OFF
 # The layout is rebuilt to the hand-off views (through the ECO stage), then the sign-off command and the
 # project's own checks run. Every step runs even when an earlier one fails, and the target fails if any did.
 own-checks: views
 	status=0; \
-	for target in model-test check-cases score-unit clock-report check-floorplan flow-check scan-sim xcheck; do \
+	for target in model-test check-cases score-unit clock-report check-floorplan flow-check power-sources scan-sim xcheck; do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status

@@ -1,4 +1,4 @@
-include = "signoff/sittella_rsd.limits.toml"
+include = ["signoff/sittella_rsd.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # cfg_clk is core_clk divided by two in the SoC and arrives edge-aligned, so every path between
@@ -11,6 +11,16 @@ related_clocks = [["core_clk", "cfg_clk"]]
 synth = "build/flow/synth/sittella_rsd.v"
 def = "build/flow/sittella_rsd.final.def"
 gds = "build/flow/sittella_rsd.gds"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every access gets an OKAY response, unmapped addresses included, as the interface description states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "registers are word-aligned, so address bits 1:0 are ignored, and no register has a field above bit 26"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
