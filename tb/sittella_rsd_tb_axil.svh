@@ -75,12 +75,18 @@
     axil_write(IRQ_ENABLE, 32'hFFFF_FFFF);
     reg_expect(IRQ_ENABLE, 32'(ALL_EVENTS), "IRQ_ENABLE written with all ones");
 
-    // Byte enables
-    axil_write(GATE, 32'h0);
-    axil_write(GATE, 32'hA5A5_A5A5, 4'b0101);
-    reg_expect(GATE, 32'h00A5_00A5, "GATE after bytes 0 and 2");
-    axil_write(GATE, 32'h5A5A_5A5A, 4'b1010);
-    reg_expect(GATE, 32'h02A5_5AA5, "GATE after bytes 1 and 3");
+    // Byte enables, one byte at a time into every staging register
+    for (int n = 0; n < 4; n++) begin
+      logic [31:0] value = 32'h0;
+      axil_write(FRAME + 8'(4 * n), 32'h0);
+      for (int lane = 0; lane < 4; lane++) begin
+        value[8 * lane +: 8] = 8'hA5 ^ 8'(lane);
+        axil_write(FRAME + 8'(4 * n), value & (32'hFF << 8 * lane) | 32'h5A5A_5A5A & ~(32'hFF << 8 * lane),
+                   4'(1 << lane));
+        reg_expect(FRAME + 8'(4 * n), value & WRITABLE_BITS[n],
+                   $sformatf("staging register after a write of byte %0d", lane));
+      end
+    end
     write_settings(RESET_SETTINGS);
     axil_write(FRAME, 32'h0000_0105);
     axil_write(CTRL, 32'hFFFF_FFFF, 4'b1110);
