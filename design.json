@@ -33,7 +33,7 @@
     "files": ["tb/sittella_rsd_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
-    "seconds": 10,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
