@@ -55,3 +55,12 @@ eqcheck: placed-equivalence
 # $error or $fatal, and a run past the time-out ends with 124.
 NETLIST_SIM_TIMEOUT ?= 900
 run-netlist-simulation = timeout $(NETLIST_SIM_TIMEOUT) $(POPPY) sim -nospecify +define+FUNCTIONAL --top $(1) $(2) $(3) > $(4) 2>&1
+
+# run-simulation TOP, FILES, DIR, PLUSARGS: an RTL unit bench in four states. The closing line of the
+# bench and the exit status (1 on $error, $fatal or a failed assertion) decide the result.
+RTL_SIM_TIMEOUT ?= 600
+define run-simulation
+	mkdir -p $(3)
+	timeout $(RTL_SIM_TIMEOUT) $(POPPY) sim --top $(1) $(2) $(4) > $(3)/run.log 2>&1; status=$$?; \
+	  tail -3 $(3)/run.log; exit $$status
+endef
