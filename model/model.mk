@@ -4,7 +4,7 @@ PYTHON    ?= python3
 MODEL_OUT := $(BUILD)/model
 CASES_DIR := tests/cases
 
-.PHONY: model-test cases check-cases score-vectors
+.PHONY: model-test cases check-cases
 
 model-test:
 	$(PYTHON) -m model.test_model
@@ -20,8 +20,3 @@ check-cases:
 	$(PYTHON) -m model.make_cases --quiet --out $(MODEL_OUT)/cases
 	diff -r -q $(CASES_DIR) $(MODEL_OUT)/cases
 
-score-vectors: $(MODEL_OUT)/score_vectors.hex
-
-$(MODEL_OUT)/score_vectors.hex: model/score_vectors.py model/rsd_model.py
-	mkdir -p $(dir $@)
-	$(PYTHON) -m model.score_vectors $@
