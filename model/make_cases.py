@@ -133,20 +133,18 @@ def sameword():
     return case
 
 
-RADIUS_CLAMPS = (0, 31, 21, 10, 16, 15)
-
-
 def radius_k():
     case = Case("radius_k", "discs and holes at every radius driving counts past every clamp, "
-                "clamps 0, 31, 21, 10, 16 and 15 per radius, dump and candidate frames, then "
-                "two-step targets whose scores saturate")
-    n = len(RADIUS_CLAMPS)
+                "each radius meeting every clamp from 0 to 31 over 32 frames, dump and candidate "
+                "frames, then two-step targets whose scores saturate")
+    n = 32
     for index in range(n):
-        k3 = RADIUS_CLAMPS[index]
-        k5 = RADIUS_CLAMPS[(index + 2) % n]
-        k7 = RADIUS_CLAMPS[(index + 4) % n]
-        discs = [(6 + index, 4, 3), (32 + index, 4, 5), (66 + index, 4, 7), (104 + index, 5, 5)]
-        holes = [(18 + index, 4, 3), (48 + index, 4, 5), (86 + index, 4, 7), (118 + index, 4, 3)]
+        k3 = index
+        k5 = (index + 11) % n
+        k7 = (index + 22) % n
+        shift = index % 8
+        discs = [(6 + shift, 4, 3), (32 + shift, 4, 5), (66 + shift, 4, 7), (104 + shift, 5, 5)]
+        holes = [(18 + shift, 4, 3), (48 + shift, 4, 5), (86 + shift, 4, 7), (118 + shift % 4, 4, 3)]
         settings = Settings(lines_m1=19, dump=index % 2, t_red=100, min_mag=48,
                             k3=k3, k5=k5, k7=k7, score_thr=16)
         case.frame(disc_field(20, discs, holes, seed=300 + index), settings)

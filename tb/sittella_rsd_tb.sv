@@ -31,7 +31,7 @@ module sittella_rsd_tb;
   localparam settings_t WRITABLE_BITS  = '{32'h0000_01FF, 32'h07FF_FFFF, 32'h001F_1F1F, 32'h0000_0FFF};
 
   // SIZES
-  localparam int MAX_BEATS   = 1 << 17;
+  localparam int MAX_BEATS   = 1 << 18;
   localparam int MAX_RECORDS = 1 << 16;
   localparam int MAX_FRAMES  = 64;
   localparam int WIDTH       = 256;
