@@ -46,8 +46,6 @@ define check-equivalence
 	  grep -E "Verdict|error" run.log | tail -3; echo "equivalence check: exit $$status"; exit $$status; }
 endef
 
-.PHONY: eqcheck
-eqcheck: placed-equivalence
 
 # SIMULATION OF THE NETLIST
 # run-netlist-simulation TOP, FILES, PLUSARGS, LOG: one command line, four states from X, the kit's functional
