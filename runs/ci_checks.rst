@@ -2,7 +2,7 @@ Checks of the placed design
 ===========================
 
 CI places the design and then runs three checks on the placed database: ``make flow-check``, ``make early``
-and ``make eqcheck``. We ran each on the placement of the third route, and each once on a bad input.
+and ``make placed-equivalence``. We ran each on the placement of the third route, and each once on a bad input.
 
 Flow check
 ----------
@@ -37,7 +37,7 @@ exit 0. It took 25 s. The resets are timed by their set_max_delay bound alone, a
 Equivalence
 -----------
 
-``make eqcheck`` writes the placed database's netlist, scan stitched and without the scan outputs, and
+``make placed-equivalence`` writes the placed database's netlist, scan stitched and without the scan outputs, and
 proves it equal to the RTL with scan_en held at 0, both clocks listed and the SRAMs compared at their pins.
 The checker found them equivalent (exit 0) in 61 s on four threads. The tools notes keep its verdict line.
 
