@@ -201,7 +201,7 @@ Clocks and resets
 Clocks
 ~~~~~~
 
-core_clk runs at 117.5 MHz (8.51 ns). cfg_clk is core_clk divided by two in the SoC's clock controller (17.02 ns), and both arrive edge-aligned within 0.1 ns at the block's pins. The constraints add that alignment error to the uncertainty of every path between the two clocks. Every path between them is timed as a synchronous path, with at least one core_clk period. Values pass between the domains as held levels or toggles, never as one-cycle pulses, because a one-cycle core pulse can fall between cfg_clk edges.
+core_clk runs at 117.5 MHz (8.51 ns). cfg_clk is core_clk divided by two in the SoC's clock controller (17.02 ns), and both arrive edge-aligned within 0.1 ns at the block's pins. The constraints add that alignment error to the uncertainty of every path between the two clocks. Inside the block both trees are built with a skew bound of 0.15 ns, and the cfg_clk tree, which has about 200 registers against about 7,000 on core_clk, gets delay buffers next to its port until the mean register latencies of the two clocks are equal at the slow corner. The SRAM clock pins are balanced with the flops of core_clk, because the hold budget of their pins assumes it. Every path between them is timed as a synchronous path, with at least one core_clk period. Values pass between the domains as held levels or toggles, never as one-cycle pulses, because a one-cycle core pulse can fall between cfg_clk edges.
 
 Resets
 ~~~~~~
