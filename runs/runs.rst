@@ -14,6 +14,8 @@ route 1                first_route         finished, GDS    +0.752 ns  0        
 route 2                first_route         finished, GDS    +0.657 ns  0         +0.152 / +0.036    0         0            1.819 mm2   electrical fails, setup +0.998, hold +0.041
 route 3                first_route         finished, GDS    +0.633 ns  0         +0.152 / +0.045    0         0            1.819 mm2   13 checks pass, setup +1.001, hold +0.018
 ECO, 0.05 ns margin    eco                 ECO, GDS         +0.633 ns  0         +0.196 / +0.095              0            1.819 mm2   7 checks pass, setup +1.001, hold +0.074
+full sign-off 1        signoff_run         sign-off         +0.947 ns  0         +0.156 / +0.028    0         0            1.843 mm2   FAIL: structure (unlisted fixed pins), record
+full sign-off 2        signoff_run         sign-off         +0.947 ns  0         +0.156 / +0.028    0         0            1.843 mm2   PASS, 29 checks, figures recorded
 =====================  ==================  ===============  =========  ========  =================  ========  ===========  ==========  ===========================================
 
 Areas are of cells and SRAMs together, fill left out. The first placement and the clock tree trial came from
