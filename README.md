@@ -6,7 +6,7 @@ Sittella-RSD is the traffic-sign shape detector of an ADAS camera SoC, built as 
 
 ## Targets and results
 
-Figures come from the full sign-off run on commit a691b8d (RTL, constraints and flow as of that commit), recorded in [runs/signoff_run.rst](runs/signoff_run.rst), unless the row says otherwise.
+Figures come from the recorded full sign-off run on commit 6f14cbe, which gave SIGNOFF PASS (the record is [runs/signoff_run.rst](runs/signoff_run.rst), the figures are in [runs/signoff.csv](runs/signoff.csv)).
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -19,7 +19,7 @@ Figures come from the full sign-off run on commit a691b8d (RTL, constraints and 
 | keep-out | 150 x 150 um, northeast | placement and routing blockage on every layer, checked by `make check-floorplan` | met |
 | pin edges | pixel west, candidate east, AXI4-Lite and irq south | checked by `make check-floorplan` | met |
 | layers | Metal1 to TopMetal1, no TopMetal2 | no wire on TopMetal2, signals on Metal2 to Metal5 | met |
-| static IR drop | 3% per rail | 0.12% with ideal supplies on every strap; see the open items for the chip-grid feed | see below |
+| static IR drop | 3% per rail | 0.119% (1.43 mV), fed where a chip TopMetal2 grid of 120 um pitch per net lands | met |
 | throughput | 0.9 pixels per cycle | 0.9947 on RTL and on the routed netlist (gate-level workload) | met |
 | same-word votes in every bank | bit for bit with the model | testbench run `sameword`, passing | met |
 | score arithmetic | bit for bit for every radius and clamp | `make score-unit`, every count and magnitude at each radius | met |
@@ -29,21 +29,21 @@ Figures come from the full sign-off run on commit a691b8d (RTL, constraints and 
 
 ## Status
 
-Closed:
+Signed off: the full sign-off run on commit 6f14cbe gave SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and record not applicable), and the project's own checks (`make own-checks`) passed on the same layout. signoff/pending is empty.
 
-- Specification, model, RTL, testbench and the sign-off set-up; all twelve testbench runs pass against the model, coverage is 99.8% of lines and 98.1% of branches, and 29 of 30 drawn mutants plus 19 of 20 control mutants are caught.
-- The layout from synthesis through floorplan, scan, clock tree, repair, routing, ECO and the hand-off views.
-- In the full sign-off run on a691b8d every check passed except `structure` (the constant OKAY responses and the unused AXI4-Lite address and data bits were not listed yet; they are now, with their reasons) and `record` (no recorded figures yet).
-- The project's own checks: scan shift through all eight chains, the four-state reset check, the clock tree report, the floorplan and scan check and the placed-design flow check.
+- All twelve testbench runs pass against the model, on RTL and at gate level (three random starts and all ones). Coverage is 99.8% of lines and 98.1% of branches, and all 30 drawn mutants and all 20 control mutants are caught.
+- The layout goes from synthesis through floorplan, scan, clock tree, repair, routing, ECO and the hand-off views in about two minutes. DRC takes about 24 minutes of the sign-off run.
+- The project's own checks cover the scan shift through all eight chains, the four-state reset check, the clock tree report, the floorplan and scan targets and the placed-design flow check.
 
-Open:
+Open or unchecked:
 
-- SIGNOFF PASS has not been reached in one run yet. The open items and their figures are in [signoff/pending](signoff/pending) and [runs/runs.rst](runs/runs.rst).
-- RTL freeze: see [RTL freeze](#rtl-freeze).
+- Density rules are not checked, because the layout has no metal fill.
+- The IR drop is static, with the chip's grid modelled only by its landing points.
+- Fast-corner hold has 28 ps of margin. The ECO stage can raise it with a larger hold margin, as runs/eco.rst shows.
 
 ## RTL freeze
 
-The RTL is frozen at the commit named in the run records that follows the last RTL change. The outline for that netlist, at 1.4:1 and 52% starting utilization, is 2151.36 x 1534.68 um (die_area_um2 = 3,301,649). Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit b679495, the last commit that changed rtl/ (it set the queue depth to 9). The outline for that netlist, at 1.4:1 and 52% starting utilization, is 2151.36 x 1534.68 um (die_area_um2 = 3,301,649.16). Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
