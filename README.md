@@ -29,7 +29,7 @@ Figures come from the recorded full sign-off run on commit 6f14cbe, which gave S
 
 ## Status
 
-Signed off: the full sign-off run on commit 6f14cbe gave SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and record not applicable), and the project's own checks (`make own-checks`) passed on the same layout. signoff/pending is empty.
+Signed off: the full sign-off run on commit 6f14cbe gave SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and record not applicable), and the project's own checks (`make own-checks`) passed on the same layout. No item is pending, so there is no signoff/pending file.
 
 - All twelve testbench runs pass against the model, on RTL and at gate level (three random starts and all ones). Coverage is 99.8% of lines and 98.1% of branches, and all 30 drawn mutants and all 20 control mutants are caught.
 - The layout goes from synthesis through floorplan, scan, clock tree, repair, routing, ECO and the hand-off views in about two minutes. DRC takes about 24 minutes of the sign-off run.
