@@ -302,7 +302,19 @@ A passing pixel sends on average one vote to each bank, and retirement takes 32 
 Outline
 ~~~~~~~
 
-The outline is a rectangle of 1.4:1 at 52% starting utilization, computed from the first synthesis of the full design and fixed at RTL freeze. The eight macros take 1.096 mm2, so about 30,000 cells give a core of about 2.1 x 1.5 mm. The figures of the first synthesis and the resulting outline are in the run records.
+The outline is a rectangle of 1.4:1 at 52% starting utilization, computed from the synthesized netlist and fixed at RTL freeze. The frozen netlist has 0.581 mm2 of standard cells and 1.096 mm2 of SRAMs, so the core needs 1.677 / 0.52 = 3.23 mm2. Rounded to whole rows and sites with margins of about 10 um, that gives:
+
+=========================  ==========================================================
+figure                     value
+=========================  ==========================================================
+die                        2151.36 x 1534.68 um (1.402:1), 3.302 mm2
+core                       2131.2 x 1512.0 um
+west column                three 512x32 banks (219.77 um each) and the luma lines (136.97 um), 796 um of macros, so channels A and B get about 353 um each
+east column                the same with the score lines, starting about 155 um lower below the keep-out, so its channels get about 281 um each
+spine                      2131.2 - 685.49 - 702.83 = 743 um between the columns at their widest
+=========================  ==========================================================
+
+The channels are far wider than the hold band of one or two delay cells per pin, so the bank pipelines and their hold buffers fit along the pin edges with room to spare.
 
 Floorplan
 ---------
