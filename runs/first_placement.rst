@@ -124,7 +124,8 @@ Not run or unchecked
 - The early sign-off run on the placed DEF: not run, because the sign-off configuration was not in
   place yet.
 - Equivalence of the placed netlist with the RTL: not run.
-- The specification states no alignment error between core_clk and cfg_clk, so the constraints use
-  each clock's own uncertainty between them.
+- At the time of this run the specification stated no alignment error between core_clk and cfg_clk,
+  so the constraints used each clock's own uncertainty between them. It now gives 0.1 ns, which the
+  constraints add between the clocks.
 - The floorplan check passes on this placement and fails on the deliberately bad one in
   tests/faults/floorplan, with six of its seven items failing.
