@@ -1,5 +1,3 @@
-# Top-level targets of Sittella-RSD. Build outputs go to build/.
-
 TOP    := sittella_rsd
 CONFIG := signoff/$(TOP).toml
 BUILD  := build

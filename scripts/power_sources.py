@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the IR-drop feed points where the chip's TopMetal2 grid lands on the block's TopMetal1 straps."""
 import argparse
 import re
 import sys
