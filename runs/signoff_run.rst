@@ -60,3 +60,8 @@ Not checked here:
 - Density rules, because the layout has no metal fill.
 - The inside of the SRAM macros, which are the kit's black boxes.
 - The IR drop is static and the chip's own grid and bumps are not modelled. The fast-corner hold margin of 28 ps is thin but positive; the ECO stage can raise it (``ECO_HOLD_MARGIN``), as the ECO record shows.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` in a fresh clone of commit 6b10776, with an empty build folder and an empty HOME, rebuilt the layout from synthesis to the hand-off views, ran the sign-off command and then the project's own checks, and exited 0 after 32 minutes. The run gave SIGNOFF PASS with the same figures, and its record check compared all 16 figures with runs/signoff.csv and passed. The clone had no locked limits beside it, so the lock check was not applicable there; the recorded run above compared them and passed.
