@@ -342,7 +342,7 @@ The block has its own grid: Metal1 rails along the rows, Metal5 straps east-west
 Design for test
 ---------------
 
-Every flop is a scan flop. The chains are kept within one clock domain and stitched by location after global placement: scan_in[6:0] and scan_out[6:0] are the core_clk chains and scan_in[7] and scan_out[7] the cfg_clk chain. No chain ends on a synchronizer's first stage. Each scan output is the chain's last flop ANDed with scan_mode, so the outputs are low in functional mode. Clock gates are instances of the clock_gate wrapper around sg13g2_slgcp_1, with scan_mode as their test enable. They gate the bank pipelines, the candidate list and the register file. In shift mode both clocks run at 40 ns, scan_en and scan_mode are high and both resets are held inactive by scan_mode.
+Every flop is a scan flop. The chains are kept within one clock domain and stitched by location after global placement: scan_in[6:0] and scan_out[6:0] are the core_clk chains and scan_in[7] and scan_out[7] the cfg_clk chain. No chain ends on a synchronizer's first stage. Each scan output is the chain's last flop ANDed with scan_mode, so the outputs are low in functional mode. Clock gates are instances of the clock_gate wrapper around sg13g2_slgcp_1, with scan_mode as their test enable. They gate the bank pipelines, the front end's pipeline and settings sets, the candidate list entries and the register file. In shift mode both clocks run at 40 ns, scan_en and scan_mode are high and both resets are held inactive by scan_mode.
 
 Reference model and test cases
 ------------------------------
