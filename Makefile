@@ -13,6 +13,9 @@ all: views
 -include tests/unit/unit.mk
 -include flow/flow.mk
 -include scripts/netlist_checks.mk
+-include flow/abstract.mk
+-include scripts/handoff_checks.mk
+-include flow/fill.mk
 
 # TESTBENCH
 bench:

@@ -80,3 +80,9 @@ load_ff = 30
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 0.9
+
+# Outline fixed at RTL freeze: 1.4:1 at 52% starting utilization of the frozen netlist (2151.36 x 1534.68 um)
+[[goal]]
+figure = "die_area_um2"
+min = 3301640
+max = 3301660
