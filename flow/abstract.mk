@@ -1,1 +1,42 @@
 # ABSTRACT VIEW
+# The abstract is written again from the final database at every call, so it follows each ECO.
+ABSTRACT_BUILD := build/abstract
+ABSTRACT_LEF   ?= $(ABSTRACT_BUILD)/sittella_rsd.lef
+ABSTRACT_DB    ?= $(ECO_RESULTS)/6_final.odb
+ABSTRACT_RAW   := $(ABSTRACT_BUILD)/sittella_rsd.raw.lef
+ABSTRACT_FACTS := $(ABSTRACT_BUILD)/sittella_rsd.facts.txt
+ABSTRACT_CHECK  = $(PYTHON) scripts/check_floorplan.py $(addprefix --lef ,$(SYNTH_TECH_LEF) $(SYNTH_LEF_FILES)) \
+                 --abstract-facts $(ABSTRACT_FACTS) --abstract
+
+.PHONY: views-abstract views-abstract-run check-abstract check-abstract-fault
+
+views-abstract: eco
+	$(MAKE) --no-print-directory views-abstract-run
+
+views-abstract-run:
+	mkdir -p $(ABSTRACT_BUILD)/logs $(dir $(ABSTRACT_LEF))
+	ABSTRACT_DB=$(abspath $(ABSTRACT_DB)) ABSTRACT_RAW_LEF=$(abspath $(ABSTRACT_RAW)) \
+	  ABSTRACT_FACTS=$(abspath $(ABSTRACT_FACTS)) $(PNR_EXE) -exit flow/abstract.tcl \
+	  > $(ABSTRACT_BUILD)/logs/abstract.log 2>&1 || { tail -20 $(ABSTRACT_BUILD)/logs/abstract.log; exit 1; }
+	$(PYTHON) scripts/lef_abstract.py --raw $(ABSTRACT_RAW) --facts $(ABSTRACT_FACTS) \
+	  $(addprefix --lef ,$(SYNTH_LEF_FILES)) --out $(ABSTRACT_LEF)
+
+check-abstract: views-abstract
+	$(ABSTRACT_CHECK) $(ABSTRACT_LEF)
+
+# BAD INPUT
+# The damaged copy closes the keep-out again, obstructs TopMetal2, drops the footprint, moves a pin to
+# TopMetal1 and changes or drops antenna figures. Every one of those items must fail.
+ABSTRACT_FAULT := $(ABSTRACT_BUILD)/fault/sittella_rsd.lef
+
+check-abstract-fault: views-abstract
+	$(PYTHON) tests/faults/floorplan/damage_abstract.py --lef $(ABSTRACT_LEF) --out $(ABSTRACT_FAULT)
+	@$(ABSTRACT_CHECK) $(ABSTRACT_FAULT) > $(ABSTRACT_FAULT).log; status=$$?; cat $(ABSTRACT_FAULT).log; \
+	missed=""; \
+	for item in keep-out "chip layer" obstructions footprint pins antennas; do \
+	  grep -q "^FAIL abstract $$item:" $(ABSTRACT_FAULT).log || missed="$$missed, $$item"; \
+	done; \
+	if [ $$status -ne 1 ] || [ -n "$$missed" ]; then \
+	  echo "check-abstract-fault: exit $$status on the damaged abstract, not failed$${missed#,}"; exit 1; \
+	fi; \
+	echo "check-abstract-fault: the check failed on the damaged abstract as it must"

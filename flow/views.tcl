@@ -6,29 +6,7 @@ set design $::env(DESIGN_NAME)
 
 if {$::env(VIEWS_STEP) eq "layout"} {
   # LAYOUT VIEWS
-  # The abstract closes every layer that the block uses over its whole area. The keep-out's obstruction puts
-  # TopMetal2 among them, but TopMetal2 belongs to the chip, so there it is cut back to the keep-out alone.
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set keepout ""
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq "TopMetal2"} {
-      set keepout [format "%.3f %.3f %.3f %.3f" [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-          [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-    }
-  }
-  set lef [open $views/$design.lef]
-  set text [read $lef]
-  close $lef
-  if {$keepout eq "" || ![regsub {(LAYER TopMetal2 ;\s*RECT\s+)[^;]+;} $text "\\1$keepout ;" text]} {
-    utl::error FLW 931 "The abstract's TopMetal2 obstruction was not cut back to the keep-out."
-  }
-  set lef [open $views/$design.lef w]
-  puts -nonewline $lef $text
-  close $lef
-
+  # The abstract comes from flow/abstract.tcl, on the same database.
   write_verilog -remove_cells [find_physical_only_masters] $views/$design.v
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $views/$design.nominal.spef

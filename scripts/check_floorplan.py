@@ -4,6 +4,8 @@ import os
 import re
 import sys
 
+from lef_abstract import read_facts
+
 # SPECIFICATION TARGETS
 UTILIZATION_PCT = 52.0
 ASPECT_RATIO = 1.4
@@ -12,6 +14,8 @@ SPINE_UM = 650.0
 SIGNAL_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
 SUPPLY_PIN_LAYER = "TopMetal1"
 CHIP_LAYER = "TopMetal2"
+FOOTPRINT_LAYER = "OVERLAP"
+ANTENNA_TOLERANCE_UM2 = 0.0005
 COLUMNS = {
     "west": ("*bank_r3_even*", "*bank_r5_even*", "*bank_r7_even*", "*luma_lines*"),
     "east": ("*bank_r3_odd*", "*bank_r5_odd*", "*bank_r7_odd*", "*score_lines*"),
@@ -43,7 +47,7 @@ def read_config(path):
 
 
 def read_lefs(paths):
-    sizes, directions, routing_layers = {}, {}, []
+    sizes, directions, routing_layers, antennas = {}, {}, [], {}
     for path in paths:
         macro = pin = layer = None
         for line in open(path):
@@ -62,9 +66,12 @@ def read_lefs(paths):
                 pin = words[1]
             elif words[0] == "DIRECTION" and macro and pin:
                 directions[(macro, pin)] = words[1]
+            elif words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and macro and pin:
+                entry = antennas.setdefault((macro, pin), {})
+                entry[words[0]] = max(entry.get(words[0], 0.0), float(words[1]))
             elif words[0] == "END" and len(words) == 2 and words[1] == macro:
                 macro = None
-    return sizes, directions, routing_layers
+    return sizes, directions, routing_layers, antennas
 
 
 def statements(text):
@@ -138,6 +145,84 @@ def read_def(path):
                 layers.add(words[index + 1])
         design["nets"][words[0]] = (pins, layers)
     return design
+
+
+def read_abstract(path):
+    text = "\n".join(line.split("#")[0] for line in open(path).read().splitlines())
+    tokens = text.replace(";", " ; ").split()
+    macro = {"class": None, "size": None, "pins": {}, "obstructions": {}}
+    found = 0
+    position = 0
+
+    def statement():
+        nonlocal position
+        end = tokens.index(";", position)
+        words = tokens[position:end]
+        position = end + 1
+        return words
+
+    def shapes(into):
+        nonlocal position
+        layer = None
+        while tokens[position] != "END":
+            words = statement()
+            if words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] in ("RECT", "POLYGON") and layer:
+                values = [round(float(value), 4) for value in words[1:]]
+                if len(values) < 4 or len(values) % 2 or (words[0] == "RECT" and len(values) != 4):
+                    raise ValueError("a %s with %d values on %s" % (words[0], len(values), layer))
+                points = list(zip(values[0::2], values[1::2]))
+                if words[0] == "RECT":
+                    (x0, y0), (x1, y1) = points
+                    points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+                into.setdefault(layer, []).append(points)
+            else:
+                raise ValueError("unparsed shape statement: %s" % " ".join(words))
+        position += 1
+
+    while position < len(tokens):
+        word = tokens[position]
+        if word == "MACRO":
+            found += 1
+            position += 2
+            while tokens[position] != "END":
+                word = tokens[position]
+                if word == "PIN":
+                    name = tokens[position + 1]
+                    pin = {"direction": None, "use": "SIGNAL", "antennas": {}, "shapes": {}}
+                    position += 2
+                    while tokens[position] != "END":
+                        if tokens[position] == "PORT":
+                            position += 1
+                            shapes(pin["shapes"])
+                            continue
+                        words = statement()
+                        if words[0] == "DIRECTION":
+                            pin["direction"] = words[1]
+                        elif words[0] == "USE":
+                            pin["use"] = words[1]
+                        elif words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+                            pin["antennas"][words[0]] = max(pin["antennas"].get(words[0], 0.0), float(words[1]))
+                    if tokens[position + 1] != name:
+                        raise ValueError("pin %s ends as %s" % (name, tokens[position + 1]))
+                    position += 2
+                    macro["pins"][name] = pin
+                elif word == "OBS":
+                    position += 1
+                    shapes(macro["obstructions"])
+                else:
+                    words = statement()
+                    if words[0] == "CLASS":
+                        macro["class"] = words[1]
+                    elif words[0] == "SIZE":
+                        macro["size"] = (round(float(words[1]), 4), round(float(words[3]), 4))
+            position += 2
+        else:
+            position += 1
+    if found != 1 or macro["size"] is None:
+        raise ValueError("%s holds %d macros, and a macro needs a SIZE" % (path, found))
+    return macro
 
 
 # GEOMETRY
@@ -431,13 +516,162 @@ def check_scan(report, design, directions, settings):
                 % (len(clocks), " ".join(map(str, lengths))))
 
 
+def inside(points, x, y):
+    crossings = 0
+    for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]):
+        if (y0 > y) != (y1 > y) and x < x0 + (y - y0) * (x1 - x0) / (y1 - y0):
+            crossings += 1
+    return crossings % 2 == 1
+
+
+def grid_cells(shapes, boxes):
+    xs = sorted({x for shape in shapes for x, y in shape} | {box[k] for box in boxes for k in (0, 2)})
+    ys = sorted({y for shape in shapes for x, y in shape} | {box[k] for box in boxes for k in (1, 3)})
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            yield (x0, y0, x1, y1)
+
+
+# Compares the union of the shapes with a wanted region, cell by cell of the grid that all edges span.
+def region_difference(shapes, wanted, boxes):
+    missing = extra = 0.0
+    for cell in grid_cells(shapes, boxes):
+        x, y = (cell[0] + cell[2]) / 2, (cell[1] + cell[3]) / 2
+        area = (cell[2] - cell[0]) * (cell[3] - cell[1])
+        covered = any(inside(shape, x, y) for shape in shapes)
+        if covered and not wanted(x, y):
+            extra += area
+        elif wanted(x, y) and not covered:
+            missing += area
+    return missing, extra
+
+
+def shape_box(points):
+    xs, ys = [x for x, y in points], [y for x, y in points]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
+def check_abstract(report, macro, facts, routing_layers, antennas):
+    width, height = macro["size"]
+    die = (0.0, 0.0, width, height)
+    keepout = (round(width - KEEPOUT_UM, 4), round(height - KEEPOUT_UM, 4), width, height)
+
+    def in_footprint(x, y):
+        return 0 <= x <= width and 0 <= y <= height and not (keepout[0] < x and keepout[1] < y)
+
+    problems = []
+    if macro["class"] != "BLOCK":
+        problems.append("class %s" % macro["class"])
+    if abs(width / height - ASPECT_RATIO) > 0.01 * ASPECT_RATIO:
+        problems.append("size %.2f x %.2f um, %.3f:1" % (width, height, width / height))
+    report.item("abstract outline", problems, "block of %.2f x %.2f um (%.3f:1)" % (width, height, width / height))
+
+    # KEEP-OUT AND CHIP LAYER
+    problems = []
+    shapes = [(layer, shape, "obstruction") for layer, found in macro["obstructions"].items() for shape in found]
+    shapes += [(layer, shape, "pin " + name) for name, pin in macro["pins"].items()
+               for layer, found in pin["shapes"].items() for shape in found]
+    for layer, shape, owner in shapes:
+        missing, extra = region_difference([shape], lambda x, y: not (keepout[0] < x and keepout[1] < y), [die, keepout])
+        if extra > 0:
+            problems.append("%s on %s covers %.0f um2 of it" % (owner, layer, extra))
+    report.item("abstract keep-out", problems, "%.0f x %.0f um at the northeast corner free on every layer"
+                % (KEEPOUT_UM, KEEPOUT_UM))
+    problems = ["%s has a shape on %s" % (owner, layer) for layer, shape, owner in shapes if layer == CHIP_LAYER]
+    report.item("abstract chip layer", problems, "nothing on %s" % CHIP_LAYER)
+
+    # OBSTRUCTIONS AND FOOTPRINT
+    problems = []
+    block_layers = routing_layers[:routing_layers.index(CHIP_LAYER)] if CHIP_LAYER in routing_layers else []
+    if not block_layers:
+        problems.append("the technology LEF gives no routing layers below %s" % CHIP_LAYER)
+    for layer in block_layers:
+        missing, extra = region_difference(macro["obstructions"].get(layer, []), in_footprint, [die, keepout])
+        if missing > 0:
+            problems.append("%s leaves %.0f um2 of the footprint open" % (layer, missing))
+        if extra > 0:
+            problems.append("%s reaches %.0f um2 into the keep-out" % (layer, extra))
+    report.item("abstract obstructions", problems, "%s to %s cover the die less the keep-out"
+                % (block_layers[0] if block_layers else "?", block_layers[-1] if block_layers else "?"))
+    problems = []
+    footprint = macro["obstructions"].get(FOOTPRINT_LAYER, [])
+    if not footprint:
+        problems.append("no %s shape" % FOOTPRINT_LAYER)
+    else:
+        missing, extra = region_difference(footprint, in_footprint, [die, keepout])
+        if missing > 0 or extra > 0:
+            problems.append("the %s shapes miss %.0f um2 of the die less the keep-out and add %.0f um2"
+                            % (FOOTPRINT_LAYER, missing, extra))
+    report.item("abstract footprint", problems, "%s shape equal to the die less the keep-out, %.3f mm2"
+                % (FOOTPRINT_LAYER, (width * height - KEEPOUT_UM ** 2) / 1e6))
+
+    # PINS
+    problems = []
+    signals = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    for name, pin in macro["pins"].items():
+        allowed = SIGNAL_LAYERS if name in signals else (SUPPLY_PIN_LAYER,)
+        if not pin["shapes"]:
+            problems.append("%s has no shape" % name)
+        for layer in pin["shapes"]:
+            if layer not in allowed:
+                problems.append("%s is on %s" % (name, layer))
+    for name, pin in signals.items():
+        base = re.sub(r"\[\d+\]$", "", name)
+        wanted = [side for side, prefixes in SIDES.items() if any(base.startswith(prefix) for prefix in prefixes)]
+        boxes = [shape_box(shape) for found in pin["shapes"].values() for shape in found]
+        if not boxes:
+            continue
+        box = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+        distances = {"west": box[0], "east": width - box[2], "south": box[1], "north": height - box[3]}
+        side = min(distances, key=distances.get)
+        if distances[side] > 0 or wanted != [side]:
+            problems.append("%s is %.2f um from the %s edge" % (name, distances[side], side))
+    if facts is not None:
+        for name in sorted(set(facts["pins"]) ^ set(signals)):
+            problems.append("%s is %s" % (name, "missing" if name in facts["pins"] else "not a port of the layout"))
+    report.item("abstract pins", problems, "%d signal pins on their edges on %s to %s, supply pins on %s"
+                % (len(signals), SIGNAL_LAYERS[0], SIGNAL_LAYERS[-1], SUPPLY_PIN_LAYER))
+
+    # ANTENNA FIGURES
+    problems = []
+    kinds = {"INPUT": "ANTENNAGATEAREA", "OUTPUT": "ANTENNADIFFAREA"}
+    compared = 0
+    for name, pin in sorted(signals.items()):
+        kind = kinds.get(pin["direction"])
+        if kind is None:
+            problems.append("%s has direction %s" % (name, pin["direction"]))
+        elif kind not in pin["antennas"]:
+            problems.append("%s (%s) has no %s" % (name, pin["direction"].lower(), kind))
+        if facts is None or name not in facts["pins"]:
+            continue
+        layout = {"ANTENNAGATEAREA": 0.0, "ANTENNADIFFAREA": 0.0}
+        for instance, master, terminal, direction in facts["pins"][name]["cells"]:
+            for key in layout:
+                layout[key] += antennas.get((master, terminal), {}).get(key, 0.0)
+        for key, value in layout.items():
+            given = pin["antennas"].get(key)
+            if given is None and value > 0 and key != kind:
+                problems.append("%s has no %s, the layout gives %.4f" % (name, key, value))
+            elif given is not None and abs(given - value) > ANTENNA_TOLERANCE_UM2:
+                problems.append("%s %s is %g, the layout gives %.4f" % (name, key, given, value))
+        compared += 1
+    report.item("abstract antennas", problems, "gate area on every input, diffusion on every output, %d pins "
+                "equal to the layout's cells" % compared)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
-    parser.add_argument("--floorplan-log", required=True)
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--config")
+    parser.add_argument("--floorplan-log")
+    parser.add_argument("--abstract", help="the block's LEF abstract")
+    parser.add_argument("--abstract-facts", help="cell pins behind each signal pin, from flow/abstract.tcl")
     parser.add_argument("--lef", action="append", default=[])
     arguments = parser.parse_args()
+    if not arguments.def_file and not arguments.abstract:
+        parser.error("give --def, --abstract or both")
+    if arguments.def_file and not (arguments.config and arguments.floorplan_log):
+        parser.error("--def needs --config and --floorplan-log")
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
@@ -448,17 +682,22 @@ def main():
         os.path.join(pdk_root, "ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"),
     ]
     try:
-        settings = read_config(arguments.config)
-        sizes, directions, routing_layers = read_lefs(lefs)
-        design = read_def(arguments.def_file)
+        sizes, directions, routing_layers, antennas = read_lefs(lefs)
         report = Report()
-        check_settings(report, settings)
-        check_outline(report, design, arguments.floorplan_log)
-        check_keepout(report, design, sizes, routing_layers)
-        found, columns = check_macros(report, design, sizes, settings)
-        check_pins(report, design, columns)
-        check_layers(report, design)
-        check_scan(report, design, directions, settings)
+        if arguments.def_file:
+            settings = read_config(arguments.config)
+            design = read_def(arguments.def_file)
+            check_settings(report, settings)
+            check_outline(report, design, arguments.floorplan_log)
+            check_keepout(report, design, sizes, routing_layers)
+            found, columns = check_macros(report, design, sizes, settings)
+            check_pins(report, design, columns)
+            check_layers(report, design)
+            check_scan(report, design, directions, settings)
+        if arguments.abstract:
+            macro = read_abstract(arguments.abstract)
+            facts = read_facts(arguments.abstract_facts) if arguments.abstract_facts else None
+            check_abstract(report, macro, facts, routing_layers, antennas)
     except (OSError, KeyError, ValueError, AttributeError, IndexError) as error:
         print("FAIL floorplan check could not run: %s: %s" % (type(error).__name__, error))
         return 2
