@@ -46,10 +46,22 @@ ROUTED_PICTURE  := $(FLOW_BUILD)/sittella_rsd_routed.png
 GRT_DEF         := $(FLOW_BUILD)/sittella_rsd.grt.def
 CONGESTION_PICTURE := $(FLOW_BUILD)/sittella_rsd_congestion.png
 
+# extract-corners DEF, STEM, LOG: OpenROAD's extractor on a routed DEF, as sign-off extracts, writes STEM_slow.spef
+# and STEM_fast.spef. The layout tool's own extraction read about 4% more capacitance on this block and so
+# judged fast-corner hold about 10 ps kinder than sign-off.
+PARASITICS_DIR := $(FLOW_BUILD)/parasitics
+
+define extract-corners
+	@mkdir -p $(dir $(2)) $(dir $(3))
+	EXTRACT_DEF=$(abspath $(1)) EXTRACT_STEM=$(abspath $(2)) EXTRACT_LEFS="$(SYNTH_TECH_LEF) $(SYNTH_LEF_FILES)" \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules openroad -no_splash -threads 4 -exit flow/extract.tcl > $(3) 2>&1 \
+	  || { tail -20 $(3); exit 1; }
+endef
+
 # stage-timing STAGE, PARASITICS, REPORT: setup and hold at both corners, size and design rules of a saved stage.
 define stage-timing
 	@mkdir -p $(dir $(3))
-	STAGE=$(1) STAGE_PARASITICS=$(2) $(ORFS) run RUN_SCRIPT=$(abspath flow/stage_timing.tcl) RUN_LOG_NAME_STEM=timing_$(1) \
+	STAGE=$(1) STAGE_PARASITICS=$(2) STAGE_SPEF_STEM=$(abspath $(PARASITICS_DIR))/$(1) $(ORFS) run RUN_SCRIPT=$(abspath flow/stage_timing.tcl) RUN_LOG_NAME_STEM=timing_$(1) \
 	  > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 	@grep -E "^(Cells|WNS|TNS|Hold)" $(3)
 endef
@@ -136,20 +148,21 @@ finish-run:
 	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
 
 # ECO ON THE ROUTED DATABASE
-# The ECO starts from the routed database each time. Sign-off's parasitics are read when they belong to that
-# layout. The result is finished as a variant of its own and becomes the final DEF and GDS.
+# The ECO starts from the routed database each time and times both corners on the routed DEF's extraction.
+# The result is finished as a variant of its own, becomes the final DEF and GDS, and is extracted again.
 ECO_RESULTS     := $(FLOW_WORK)/results/ihp-sg13g2/sittella_rsd/eco
-ECO_SPEF_DIR    ?= build/signoff/sittella_rsd/parasitics
-ECO_HOLD_MARGIN ?= 0.0
+# ECO_HOLD_MARGIN overrides the hold target of flow/eco.tcl for a trial. The stage's stamp does not see it.
+ECO_HOLD_MARGIN ?=
 
 eco: finish
-	$(call when-changed,$(FLOW_BUILD)/stamps/eco,$(FLOW_BUILD)/stamps/finish flow/eco.tcl,$(ECO_RESULTS)/6_final.gds,eco-run)
+	$(call when-changed,$(FLOW_BUILD)/stamps/eco,$(FLOW_BUILD)/stamps/finish flow/eco.tcl flow/extract.tcl \
+	  scripts/scale_spef.py flow/final_timing.tcl,$(ECO_RESULTS)/6_final.gds,eco-run)
 
 eco-run:
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_ROUTED_DEF=$(abspath $(ROUTED_DEF)) ECO_FINAL_DEF=$(abspath $(FINAL_DEF)) \
-	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(call extract-corners,$(ROUTED_DEF),$(PARASITICS_DIR)/routed,$(FLOW_BUILD)/logs/extract_routed.log)
+	ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF_STEM=$(abspath $(PARASITICS_DIR))/routed \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco > $(FLOW_BUILD)/logs/eco.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/logs/eco.log; exit 1; }
 	@grep "^ECO" $(FLOW_BUILD)/logs/eco.log
@@ -157,23 +170,23 @@ eco-run:
 	ODB_FILE=$(ECO_RESULTS)/6_final.odb DEF_FILE=$(abspath $(FINAL_DEF)) $(PNR_EXE) -exit flow/write_def.tcl \
 	  > $(FLOW_BUILD)/logs/write_final_def.log 2>&1
 	cp $(ECO_RESULTS)/6_final.gds $(FINAL_GDS)
+	$(call extract-corners,$(FINAL_DEF),$(PARASITICS_DIR)/final,$(FLOW_BUILD)/logs/extract_final.log)
+	$(MAKE) --no-print-directory final-timing-run
 
 # HAND-OFF VIEWS
-# Sign-off reads this rules file's capacitance times 1.12 at slow and 0.88 at fast, and the views do the same.
+# The SPEF views are the final layout's extraction, which the ECO stage wrote.
 VIEWS_DIR  := build/views
 VIEWS_RUN   = VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(abspath constraints/func.sdc) $(ORFS) FLOW_VARIANT=eco
 
 views: eco
-	$(call when-changed,$(FLOW_BUILD)/stamps/views,$(FLOW_BUILD)/stamps/eco flow/views.tcl scripts/scale_spef.py \
+	$(call when-changed,$(FLOW_BUILD)/stamps/views,$(FLOW_BUILD)/stamps/eco flow/views.tcl \
 	  constraints/func.sdc constraints/shift.sdc,$(VIEWS_DIR)/sittella_rsd_fast.lib,views-run)
 
 views-run:
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	VIEWS_STEP=layout $(VIEWS_RUN) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_layout \
 	  > $(FLOW_BUILD)/logs/views_layout.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/views_layout.log; exit 1; }
-	$(PYTHON) scripts/scale_spef.py $(VIEWS_DIR)/sittella_rsd.nominal.spef 1.12 -o $(VIEWS_DIR)/sittella_rsd_slow.spef
-	$(PYTHON) scripts/scale_spef.py $(VIEWS_DIR)/sittella_rsd.nominal.spef 0.88 -o $(VIEWS_DIR)/sittella_rsd_fast.spef
-	rm $(VIEWS_DIR)/sittella_rsd.nominal.spef
+	for corner in slow fast; do cp $(PARASITICS_DIR)/final_$$corner.spef $(VIEWS_DIR)/sittella_rsd_$$corner.spef; done
 	for corner in slow fast; do \
 	  VIEWS_STEP=timing $(VIEWS_RUN) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/views.tcl) \
 	    RUN_LOG_NAME_STEM=views_$$corner > $(FLOW_BUILD)/logs/views_$$corner.log 2>&1 \
@@ -244,6 +257,9 @@ grt-timing: grt
 	$(call stage-timing,5_1_grt,global_routing,$(FLOW_BUILD)/reports/grt_timing.rpt)
 
 route-timing: route
+	ODB_FILE=$(ROUTE_ODB) DEF_FILE=$(abspath $(FLOW_BUILD))/sittella_rsd.route.def $(PNR_EXE) -exit flow/write_def.tcl \
+	  > $(FLOW_BUILD)/logs/write_route_def.log 2>&1
+	$(call extract-corners,$(FLOW_BUILD)/sittella_rsd.route.def,$(PARASITICS_DIR)/5_route,$(FLOW_BUILD)/logs/extract_route.log)
 	$(call stage-timing,5_route,extracted,$(FLOW_BUILD)/reports/route_timing.rpt)
 
 clock-report: cts
@@ -251,3 +267,28 @@ clock-report: cts
 	CLOCK_DB=$(notdir $(CTS_ODB)) CLOCK_SDC=4_cts.sdc $(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
 	  RUN_LOG_NAME_STEM=clock_report > $(CLOCK_REPORT) 2>&1; status=$$?; \
 	  sed -n '/^CLOCKS/,$$p' $(CLOCK_REPORT); exit $$status
+
+# FINAL TIMING AND CORRELATION
+# The final layout is timed one mode and one corner a session, as sign-off times it, and can be set against
+# the last sign-off run of the same layout.
+FINAL_TIMING_DB   ?= $(ECO_RESULTS)/6_final.odb
+FINAL_SPEF_STEM   ?= $(PARASITICS_DIR)/final
+FINAL_TIMING_DIR  ?= $(FLOW_BUILD)/reports/final_timing
+SIGNOFF_REPORT    ?= build/signoff/sittella_rsd/report.json
+
+.PHONY: final-timing final-timing-run correlation
+
+final-timing: eco final-timing-run
+
+final-timing-run:
+	@mkdir -p $(FINAL_TIMING_DIR)
+	for mode in func shift; do for corner in slow fast; do \
+	  FINAL_TIMING_DB=$(abspath $(FINAL_TIMING_DB)) FINAL_TIMING_MODE=$$mode \
+	  FINAL_TIMING_SPEF=$(abspath $(FINAL_SPEF_STEM))_$$corner.spef FINAL_TIMING_SDC=$(abspath constraints/$$mode.sdc) \
+	  $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/final_timing.tcl) RUN_LOG_NAME_STEM=final_timing_$${mode}_$$corner \
+	    > $(FINAL_TIMING_DIR)/$${mode}_$$corner.rpt 2>&1 || { tail -20 $(FINAL_TIMING_DIR)/$${mode}_$$corner.rpt; exit 1; }; \
+	done; done
+	@grep -h "^FINAL" $(FINAL_TIMING_DIR)/*.rpt
+
+correlation:
+	$(PYTHON) scripts/correlation.py --reports $(FINAL_TIMING_DIR) --signoff $(SIGNOFF_REPORT)

@@ -3,18 +3,14 @@ load_design $::env(STAGE).odb $::env(STAGE).sdc
 
 # PARASITICS
 # Before the tree the clocks are ideal. Global routes give the wires' estimate from the route stage on, and
-# routed stages are extracted with the platform's rules. Timing sees an extraction only once it is read back
-# as SPEF, and both corners take the same nominal wires.
+# routed stages are read from the extraction of their DEF, scaled per corner as sign-off scales it.
 if {$::env(STAGE) ni {3_place}} {
   set_propagated_clock [all_clocks]
 }
 switch $::env(STAGE_PARASITICS) {
   extracted {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef [file join $::env(RESULTS_DIR) $::env(STAGE).spef]
-    write_spef $spef
     foreach corner {slow fast} {
-      read_spef -corner $corner $spef
+      read_spef -corner $corner $::env(STAGE_SPEF_STEM)_$corner.spef
     }
   }
   global_routing { estimate_parasitics -global_routing }

@@ -8,8 +8,6 @@ if {$::env(VIEWS_STEP) eq "layout"} {
   # LAYOUT VIEWS
   # The abstract comes from flow/abstract.tcl, on the same database.
   write_verilog -remove_cells [find_physical_only_masters] $views/$design.v
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $views/$design.nominal.spef
   exit
 }
 
