@@ -179,7 +179,7 @@ VIEWS_DIR  := build/views
 VIEWS_RUN   = VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(abspath constraints/func.sdc) $(ORFS) FLOW_VARIANT=eco
 
 views: eco
-	$(call when-changed,$(FLOW_BUILD)/stamps/views,$(FLOW_BUILD)/stamps/eco flow/views.tcl \
+	$(call when-changed,$(FLOW_BUILD)/stamps/views,$(FLOW_BUILD)/stamps/eco flow/views.tcl flow/abstract.tcl scripts/lef_abstract.py \
 	  constraints/func.sdc constraints/shift.sdc,$(VIEWS_DIR)/sittella_rsd_fast.lib,views-run)
 
 views-run:
@@ -187,6 +187,7 @@ views-run:
 	VIEWS_STEP=layout $(VIEWS_RUN) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_layout \
 	  > $(FLOW_BUILD)/logs/views_layout.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/views_layout.log; exit 1; }
 	for corner in slow fast; do cp $(PARASITICS_DIR)/final_$$corner.spef $(VIEWS_DIR)/sittella_rsd_$$corner.spef; done
+	$(MAKE) --no-print-directory views-abstract-run ABSTRACT_LEF=$(VIEWS_DIR)/sittella_rsd.lef
 	for corner in slow fast; do \
 	  VIEWS_STEP=timing $(VIEWS_RUN) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/views.tcl) \
 	    RUN_LOG_NAME_STEM=views_$$corner > $(FLOW_BUILD)/logs/views_$$corner.log 2>&1 \
