@@ -23,3 +23,47 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -forma
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 4
 report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout} -digits 4
+
+# CLOCK ARRIVAL AT THE REGISTERS
+# Clock pins that the mode's case analysis leaves without a clock are skipped.
+foreach clock {core_clk cfg_clk} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock == 1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e3} {
+      lappend arrivals $arrival
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "CLOCK %s %s %s sinks %d latency min %.4f mean %.4f max %.4f spread %.4f" $mode $corner $clock \
+      [llength $arrivals] \
+      [lindex $arrivals 0] $mean [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+
+# PORTS BY INTERFACE
+proc port_slack {ports side direction} {
+  if {$direction eq "input"} {
+    set paths [find_timing_paths -from $ports -path_delay $side -group_path_count 1]
+  } else {
+    set paths [find_timing_paths -to $ports -path_delay $side -group_path_count 1]
+  }
+  if {[llength $paths] == 0} {
+    return "none"
+  }
+  return [format %.4f [get_property [lindex $paths 0] slack]]
+}
+
+foreach {interface patterns} {
+  pixel {s_axis_pix_*}
+  candidate {m_axis_cand_*}
+  registers {s_axil_* irq}
+  scan {scan_*}
+} {
+  foreach direction {input output} {
+    set ports [get_ports -quiet -filter "direction == $direction" $patterns]
+    if {[llength $ports] == 0} continue
+    puts [format "PORT %s %s %s %s setup %s hold %s" $mode $corner $interface $direction \
+        [port_slack $ports max $direction] [port_slack $ports min $direction]]
+  }
+}
