@@ -156,7 +156,7 @@ ECO_HOLD_MARGIN ?=
 
 eco: finish
 	$(call when-changed,$(FLOW_BUILD)/stamps/eco,$(FLOW_BUILD)/stamps/finish flow/eco.tcl flow/extract.tcl \
-	  scripts/scale_spef.py flow/final_timing.tcl,$(ECO_RESULTS)/6_final.gds,eco-run)
+	  scripts/scale_spef.py,$(ECO_RESULTS)/6_final.gds,eco-run)
 
 eco-run:
 	mkdir -p $(ECO_RESULTS)
@@ -171,7 +171,6 @@ eco-run:
 	  > $(FLOW_BUILD)/logs/write_final_def.log 2>&1
 	cp $(ECO_RESULTS)/6_final.gds $(FINAL_GDS)
 	$(call extract-corners,$(FINAL_DEF),$(PARASITICS_DIR)/final,$(FLOW_BUILD)/logs/extract_final.log)
-	$(MAKE) --no-print-directory final-timing-run
 
 # HAND-OFF VIEWS
 # The SPEF views are the final layout's extraction, which the ECO stage wrote.
@@ -179,7 +178,7 @@ VIEWS_DIR  := build/views
 VIEWS_RUN   = VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(abspath constraints/func.sdc) $(ORFS) FLOW_VARIANT=eco
 
 views: eco
-	$(call when-changed,$(FLOW_BUILD)/stamps/views,$(FLOW_BUILD)/stamps/eco flow/views.tcl flow/abstract.tcl scripts/lef_abstract.py \
+	$(call when-changed,$(FLOW_BUILD)/stamps/views,$(FLOW_BUILD)/stamps/eco flow/views.tcl flow/abstract.tcl scripts/lef_abstract.py flow/final_timing.tcl \
 	  constraints/func.sdc constraints/shift.sdc,$(VIEWS_DIR)/sittella_rsd_fast.lib,views-run)
 
 views-run:
@@ -188,6 +187,7 @@ views-run:
 	  > $(FLOW_BUILD)/logs/views_layout.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/views_layout.log; exit 1; }
 	for corner in slow fast; do cp $(PARASITICS_DIR)/final_$$corner.spef $(VIEWS_DIR)/sittella_rsd_$$corner.spef; done
 	$(MAKE) --no-print-directory views-abstract-run ABSTRACT_LEF=$(VIEWS_DIR)/sittella_rsd.lef
+	$(MAKE) --no-print-directory final-timing-run
 	for corner in slow fast; do \
 	  VIEWS_STEP=timing $(VIEWS_RUN) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/views.tcl) \
 	    RUN_LOG_NAME_STEM=views_$$corner > $(FLOW_BUILD)/logs/views_$$corner.log 2>&1 \
@@ -279,7 +279,7 @@ SIGNOFF_REPORT    ?= build/signoff/sittella_rsd/report.json
 
 .PHONY: final-timing final-timing-run correlation
 
-final-timing: eco final-timing-run
+final-timing: views
 
 final-timing-run:
 	@mkdir -p $(FINAL_TIMING_DIR)
