@@ -40,3 +40,31 @@ check-abstract-fault: views-abstract
 	  echo "check-abstract-fault: exit $$status on the damaged abstract, not failed$${missed#,}"; exit 1; \
 	fi; \
 	echo "check-abstract-fault: the check failed on the damaged abstract as it must"
+
+# CHIP TRIAL
+# A small chip places a stand-in for the sensor in the keep-out, routes to it and to two of the block's
+# inputs, and routes one net straight across the block, where only TopMetal2 is open.
+ABSTRACT_TRIAL := $(ABSTRACT_BUILD)/trial
+
+# abstract-trial LEF, DIR: placement, routes, DRC and antennas of the trial chip with the abstract LEF.
+define abstract-trial
+	rm -rf $(2) && mkdir -p $(2)
+	TRIAL_DIR=$(abspath $(2)) TRIAL_LEF=$(abspath $(1)) TECH_LEF=$(SYNTH_TECH_LEF) \
+	  CELL_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef TRACKS_TCL=$(PLATFORM_DIR)/make_tracks.tcl \
+	  $(PNR_EXE) -threads 4 -exit flow/abstract_trial.tcl > $(2)/trial.log 2>&1; status=$$?; \
+	  grep -E "^TRIAL|overlaps|ERROR" $(2)/trial.log; exit $$status
+endef
+
+.PHONY: abstract-trial abstract-trial-fault
+
+abstract-trial: views-abstract
+	$(call abstract-trial,$(ABSTRACT_LEF),$(ABSTRACT_TRIAL))
+
+# The damaged copy of check-abstract-fault must fail the trial.
+abstract-trial-fault: check-abstract-fault
+	@if $(MAKE) --no-print-directory -o views-abstract abstract-trial ABSTRACT_LEF=$(ABSTRACT_FAULT) \
+	    ABSTRACT_TRIAL=$(ABSTRACT_TRIAL)-fault; then \
+	  echo "abstract-trial-fault: the trial passed the damaged abstract"; exit 1; \
+	else \
+	  echo "abstract-trial-fault: the trial failed on the damaged abstract as it must"; \
+	fi
