@@ -3,8 +3,9 @@
 ABSTRACT_BUILD := build/abstract
 ABSTRACT_LEF   ?= $(ABSTRACT_BUILD)/sittella_rsd.lef
 ABSTRACT_DB    ?= $(ECO_RESULTS)/6_final.odb
-ABSTRACT_RAW   := $(ABSTRACT_BUILD)/sittella_rsd.raw.lef
-ABSTRACT_FACTS := $(ABSTRACT_BUILD)/sittella_rsd.facts.txt
+ABSTRACT_WORK   = $(ABSTRACT_BUILD)/work/$(subst /,_,$(basename $(ABSTRACT_LEF)))
+ABSTRACT_RAW    = $(ABSTRACT_WORK)/raw.lef
+ABSTRACT_FACTS  = $(ABSTRACT_WORK)/facts.txt
 ABSTRACT_CHECK  = $(PYTHON) scripts/check_floorplan.py $(addprefix --lef ,$(SYNTH_TECH_LEF) $(SYNTH_LEF_FILES)) \
                  --abstract-facts $(ABSTRACT_FACTS) --abstract
 
@@ -14,10 +15,10 @@ views-abstract: eco
 	$(MAKE) --no-print-directory views-abstract-run
 
 views-abstract-run:
-	mkdir -p $(ABSTRACT_BUILD)/logs $(dir $(ABSTRACT_LEF))
+	mkdir -p $(ABSTRACT_WORK) $(dir $(ABSTRACT_LEF))
 	ABSTRACT_DB=$(abspath $(ABSTRACT_DB)) ABSTRACT_RAW_LEF=$(abspath $(ABSTRACT_RAW)) \
 	  ABSTRACT_FACTS=$(abspath $(ABSTRACT_FACTS)) $(PNR_EXE) -exit flow/abstract.tcl \
-	  > $(ABSTRACT_BUILD)/logs/abstract.log 2>&1 || { tail -20 $(ABSTRACT_BUILD)/logs/abstract.log; exit 1; }
+	  > $(ABSTRACT_WORK)/abstract.log 2>&1 || { tail -20 $(ABSTRACT_WORK)/abstract.log; exit 1; }
 	$(PYTHON) scripts/lef_abstract.py --raw $(ABSTRACT_RAW) --facts $(ABSTRACT_FACTS) \
 	  $(addprefix --lef ,$(SYNTH_LEF_FILES)) --out $(ABSTRACT_LEF)
 
