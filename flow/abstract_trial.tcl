@@ -38,8 +38,8 @@ read_lef $::env(TRIAL_LEF)
 read_lef $work/sensor.lef
 
 # CHIP
-# The block sits in a margin of its own, the sensor in the middle of the keep-out. Four nets reach the
-# sensor, an input with no gate behind it, an input with one, and across the block from west to east.
+# The block sits in a margin of its own and the sensor in the middle of the keep-out. Four nets go to the
+# sensor, to an input with no gate behind it, to an input with one, and across the block from west to east.
 set block_master [[ord::get_db] findMaster sittella_rsd]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set width [expr {double([$block_master getWidth]) / $dbu}]
