@@ -1,0 +1,120 @@
+Flow and sign-off timing
+========================
+
+Until commit 8b8e689 the flow judged the routed layout on other parasitics than sign-off. Its stage
+reports, the repair after global route and the ECO read the layout tool's own extraction at nominal
+capacitance for both corners, with the via resistance that the platform's RC script sets for wire
+estimates. Sign-off extracts the final DEF with OpenROAD's extractor and the kit's rules, keeps the
+technology LEF's resistance per cut, and scales capacitance by 1.12 at slow and 0.88 at fast. The ECO saw
+sign-off's figures only when a sign-off extraction newer than the layout happened to exist.
+
+Cause
+-----
+
+We timed the layout of the recorded sign-off run (commit 6f14cbe) one mode and one corner per session, as
+sign-off does, and changed one ingredient at a time. Three things differed:
+
+- Capacitance scaling. Nominal capacitance at both corners makes fast-corner wires 12% too heavy and
+  slow-corner wires 11% too light.
+- Via resistance. The platform's RC script sets Via1 to Via4 at 2 ohm per cut (the LEF has 20) and
+  TopVia1 at 0.4 ohm (the LEF has 4), and the layout tool's extraction read those values.
+- The extractor. The layout tool extracts with an engine of its own. With the LEF's via resistance and
+  sign-off's scaling it still read a median of 7% more capacitance per net than OpenROAD's extractor on the
+  same DEF. On the worst hold path (``u_bank_r7_even.read_op[19]`` to the A_ADDR[4] pin of its SRAM) each
+  stage then came out 1 to 2.5 ps slower, which put hold 8.6 ps above sign-off's figure.
+
+The timer itself was not the cause. Sign-off's own SPEF files, read into the flow's timing sessions, gave
+sign-off's eight figures within 0.3 ps.
+
+Fix
+---
+
+- ``flow/extract.tcl`` runs OpenROAD's extractor on a routed DEF with the kit's rules and writes one SPEF
+  per corner, with capacitance scaled by 1.12 at slow and 0.88 at fast (``scripts/scale_spef.py``).
+- The ECO stage extracts the routed DEF before it starts and reads those files for both corners. After the
+  ECO the final DEF is extracted again. Those files are also the hand-off SPEF views.
+- ``flow/final_timing.tcl`` times the final layout once per mode and corner, with the test inputs held as
+  in sign-off, and reports slack, clock arrival per clock and port slack per interface.
+  ``make correlation`` sets its figures against a sign-off report.
+- ``make route-timing`` extracts the routed stage in the same way.
+
+Correlation
+-----------
+
+Slack in ns on the layout of commit 6f14cbe, against the recorded sign-off run of that commit. "Before" is
+the flow's old parasitics (the layout tool's nominal SPEF at both corners), "LEF vias" the layout tool's
+extraction with the LEF's via resistance and sign-off's scaling, and "after" the flow as it is now.
+
+=====  ======  ======  ========  =========  ========  ========  ===================
+mode   corner  check   before    LEF vias   after     sign-off  after minus sign-off
+=====  ======  ======  ========  =========  ========  ========  ===================
+func   slow    setup   0.9525    0.9487     0.9469    0.9470    -0.1 ps
+func   slow    hold    0.1530    0.1681     0.1560    0.1560    0.0 ps
+func   fast    setup   3.4900    3.5037     3.5080    3.5083    -0.3 ps
+func   fast    hold    0.0515    0.0366     0.0279    0.0280    -0.1 ps
+shift  slow    setup   8.2092    8.1766     8.1851    8.1853    -0.2 ps
+shift  slow    hold    0.1530    0.1681     0.1561    0.1560    0.1 ps
+shift  fast    setup   9.2536    9.2493     9.2514    9.2513    0.1 ps
+shift  fast    hold    0.0515    0.0366     0.0279    0.0280    -0.1 ps
+=====  ======  ======  ========  =========  ========  ========  ===================
+
+The old flow read fast-corner hold 23.5 ps kinder than sign-off, and the stage report of the third route,
+which also left the test inputs free, 27 ps kinder. After the fix every figure is within 0.3 ps. We did not
+trace that rest. The flow scales each value and prints it to six significant digits, where sign-off scales
+the SPEF's capacitance unit instead.
+
+The same comparison after the ECO below, on the layout that commit 8b8e689 builds, against a full sign-off
+run of that layout without --record:
+
+=====  ======  ======  ========  ========  ==========
+mode   corner  check   flow      sign-off  difference
+=====  ======  ======  ========  ========  ==========
+func   slow    setup   0.9470    0.9471    -0.1 ps
+func   slow    hold    0.1902    0.1907    -0.5 ps
+func   fast    setup   3.5080    3.5082    -0.2 ps
+func   fast    hold    0.0807    0.0805    +0.2 ps
+shift  slow    setup   8.1851    8.1853    -0.2 ps
+shift  slow    hold    0.1902    0.1907    -0.5 ps
+shift  fast    setup   9.2514    9.2513    +0.1 ps
+shift  fast    hold    0.0807    0.0805    +0.2 ps
+=====  ======  ======  ========  ========  ==========
+
+Hold target after routing
+-------------------------
+
+With the flow and sign-off in agreement, the remaining error is that of the repair itself: it sizes hold
+buffers on estimated wires, and the router then draws them. The ECO's hold target is now 0.05 ns at every
+corner by default (``flow/eco.tcl``), on top of the 0.05 ns hold uncertainty of the constraints, which it
+does not use. On the routed layout it found two endpoints under that target::
+
+    ECO before: setup 0.602 / 1.259 ns, TNS 0.000 / 0.000 ns, hold 0.156 / 0.028 ns (slow / fast), 0 slew, load or fanout misses
+    [INFO RSZ-0132] Resized 49 instances.
+    [INFO RSZ-0032] Inserted 120 hold buffers.
+    ECO: 334 nets to route again
+    [INFO DRT-0199]   Number of violations = 0.
+
+The repair's own estimate at its end was +0.079 ns at fast, and the routed, extracted result +0.0807 ns,
+so the router added 1.7 ps. The target therefore leaves about 80 ps of signed-off fast hold in the default
+build, where the earlier 28 ps rested on the flow's error. The setup figure of the flow is lower than
+sign-off's because the flow leaves the test inputs free, and its worst path then ends at scan_out[7].
+
+====================================  ==============  ==============
+figure                                routed layout   after the ECO
+====================================  ==============  ==============
+sign-off setup, func slow             +0.947 ns       +0.947 ns
+sign-off hold, fast                   +0.028 ns       +0.0805 ns
+sign-off hold, slow                   +0.156 ns       +0.1907 ns
+cells (fill and tap aside)            39,932          40,052
+cell and SRAM area                    1,842,553 um2   1,843,453 um2
+hold buffers                          903             1,023
+ECO stage time                                        45 s
+====================================  ==============  ==============
+
+The cost is 120 buffers (0.3% of the cells), 900 um2 (0.05% of the area) and no setup.
+
+Not checked
+-----------
+
+- The typical corner is not timed by the flow. Sign-off reads +0.145 ns of hold there after the ECO.
+- A larger or smaller target was not tried on the routed layout of this commit. The earlier trial with
+  0.05 ns on the flow's old parasitics is in runs/eco.rst.
