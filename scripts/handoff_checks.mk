@@ -1,6 +1,4 @@
 # HAND-OFF CONSTRAINTS AND TIMING MODEL CHECKS
-# The resolved SDC files, one for each mode and corner, are written from the final database. The checks
-# read only the views, the kit's Liberty and those files in plain sessions of the static timer.
 
 HANDOFF_BUILD   := build/handoff
 HANDOFF_DIR     ?= $(HANDOFF_BUILD)/views
