@@ -179,6 +179,7 @@ VIEWS_RUN   = VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(abspath constraints/
 
 views: eco
 	$(call when-changed,$(FLOW_BUILD)/stamps/views,$(FLOW_BUILD)/stamps/eco flow/views.tcl flow/abstract.tcl scripts/lef_abstract.py flow/final_timing.tcl \
+	  flow/handoff_sdc.tcl scripts/handoff_check.py \
 	  constraints/func.sdc constraints/shift.sdc,$(VIEWS_DIR)/sittella_rsd_fast.lib,views-run)
 
 views-run:
@@ -194,8 +195,7 @@ views-run:
 	    || { tail -20 $(FLOW_BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
 	cp $(FINAL_GDS) $(VIEWS_DIR)/sittella_rsd.gds
-	cp constraints/func.sdc $(VIEWS_DIR)/sittella_rsd_func.sdc
-	cp constraints/shift.sdc $(VIEWS_DIR)/sittella_rsd_shift.sdc
+	$(MAKE) --no-print-directory handoff-sdc HANDOFF_DIR=$(VIEWS_DIR)
 	@ls $(VIEWS_DIR)
 
 # REPORTS ON THE PLACED DESIGN

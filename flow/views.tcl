@@ -39,3 +39,21 @@ set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 1
 report_checks -path_delay min -group_path_count 1
 write_timing_model -scene $corner -library_name ${design}_$corner $views/${design}_$corner.lib
+
+# CLOCK PIN LIMITS
+# The model takes the design's 1.0 ns transition limit at every input. The clock pins get the constraints'
+# 0.5 ns clock-path limit instead, less what their nets inside the block add.
+set model $views/${design}_$corner.lib
+set source [open $model]
+set text [read $source]
+close $source
+foreach clock {core_clk cfg_clk} {
+  set pattern [string map [list CLOCK $clock] {pin\("CLOCK"\) \{[^\}]*?max_transition : ([0-9.]+);}]
+  if {![regexp -indices $pattern $text - span]} {
+    utl::error FLW 932 "The model gives $clock no max_transition."
+  }
+  set text [string replace $text {*}$span [format %.5f [expr {[string range $text {*}$span] - (1.0 - 0.5)}]]]
+}
+set source [open $model w]
+puts -nonewline $source $text
+close $source
