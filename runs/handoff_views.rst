@@ -56,8 +56,9 @@ plain, views' SPEF (before)     0.9486        0.1666
 
 Since the views are extracted as sign-off extracts, the sessions agree on the current layout. The
 sign-off figures below come from ``signoff run --only slack`` on that layout (``SIGNOFF_DIR`` pointed at
-its output), because the last full report belongs to the layout before, and ``make handoff-sta`` fails
-on it at the layout hash as it should. The largest difference is 1.0 ps (func setup at fast):
+its output), because the last full report then belonged to the layout before, and ``make handoff-sta``
+failed on it at the layout hash as it should. A full sign-off run of the same layout gave the same
+figures. The largest difference is 1.0 ps (func setup at fast):
 
 ======  ======  ================  ================  ================  ================
 mode    corner  setup, sign-off   setup, plain      hold, sign-off    hold, plain
@@ -119,8 +120,7 @@ one sg13g2_buf_16 input and its wire).
 
 The transition limits do not hold on the clock pins. The models take the design's 1.0 ns limit at every
 input, so core_clk allows 0.981 ns and cfg_clk 0.999 ns, where the constraints limit the clock paths to
-0.5 ns. ``make handoff-models`` fails on these four pins until the views step lowers the clock pins'
-``max_transition`` by the difference of the two limits::
+0.5 ns. ``make handoff-models`` failed on these four pins::
 
     FAIL slow cfg_clk: model max_transition 0.999 ns, first loads sg13g2_buf_4/A allow 0.500 ns
     FAIL slow core_clk: model max_transition 0.981 ns, first loads sg13g2_buf_16/A allow 0.500 ns
@@ -128,8 +128,9 @@ input, so core_clk allows 0.981 ns and cfg_clk 0.999 ns, where the constraints l
     FAIL fast core_clk: model max_transition 0.982 ns, first loads sg13g2_buf_16/A allow 0.500 ns
     handoff-models: 4 failed
 
-On copies of both models with that change (core_clk 0.481 ns, cfg_clk 0.499 ns at slow) the check
-passed with every group as above. Data inputs are within the 1.0 ns limit of their
+The views step now lowers each clock pin's ``max_transition`` by the difference of the two limits
+(``flow/views.tcl``), which gives core_clk 0.481 ns and cfg_clk 0.499 ns at slow, and the check passes on
+the views of commit de916c8 with every group as above. Data inputs are within the 1.0 ns limit of their
 first loads. Nine inputs that the block does not read (``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``,
 ``s_axil_wdata[31:27]``) have no load and carry the kit's default of 2.507 ns, which we leave as it is.
 
