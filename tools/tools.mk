@@ -35,15 +35,32 @@ define equivalence-reference
 	  > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
 endef
 
-# check-equivalence TOP, DIR: proves DIR/in/netlist.v equal to DIR/in/ref.v with the job of tools/equivalence.yaml,
-# with both clocks listed, scan_en held at 0 and the rule on clock and reset pulses off. The checker refuses a
-# path through a symbolic link and inputs in its own folder, so it runs in the real folder with its inputs one
-# below. Only exit 0 is a pass; 2 is no answer.
-define check-equivalence
+# equivalence-job TOP, DIR: DIR/job.yaml from tools/equivalence.yaml, with both clocks listed, scan_en held at 0
+# and the rule on clock and reset pulses off.
+define equivalence-job
 	libs=$$(printf "'%s', " $(SYNTH_LIB_FILES) | sed 's/, $$//'); \
 	  sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$$libs|" tools/equivalence.yaml > $(2)/job.yaml
+endef
+
+# check-equivalence TOP, DIR: proves DIR/in/netlist.v equal to DIR/in/ref.v. The checker refuses a path through a
+# symbolic link and inputs in its own folder, so it runs in the real folder with its inputs one below. Only exit 0
+# is a pass; 2 is no answer.
+define check-equivalence
+	$(call equivalence-job,$(1),$(2))
 	cd $$(realpath $(2)) && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -E "Verdict|error" run.log | tail -3; echo "equivalence check: exit $$status"; exit $$status; }
+endef
+
+# check-difference TOP, DIR: the same job on a broken copy in DIR/in. It passes only when the checker finds a
+# difference, which is exit 1 with the verdict NOT-EQUIVALENT in report.json. A proof, no answer (exit 2), a
+# refused input or a missing report fails.
+define check-difference
+	$(call equivalence-job,$(1),$(2))
+	cd $$(realpath $(2)) && { rm -f run.log report.json; $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -E "Found difference|Verdict|error" run.log | tail -3; \
+	  verdict=$$(python3 -c 'import json; print(json.load(open("report.json"))["verdict"])' 2>/dev/null); \
+	  echo "equivalence check: exit $$status, verdict $${verdict:-missing}"; \
+	  [ $$status -eq 1 ] && [ "$$verdict" = NOT-EQUIVALENT ]; }
 endef
 
 
