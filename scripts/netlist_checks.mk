@@ -73,3 +73,23 @@ xcheck-fault:
 	else \
 	  echo "xcheck-fault: the check failed on a flop with its reset pin open, as it must"; \
 	fi
+
+# PLACED-NETLIST EQUIVALENCE
+# The checker must report a difference, not merely fail, on the netlist of placed-equivalence with two bits of
+# s_axil_rdata swapped. The target reads that netlist and does not rebuild it.
+EQUIVALENCE_FAULT_SOURCE ?= build/flow/equivalence/in
+EQUIVALENCE_FAULT_DIR    ?= $(NETCHECK_DIR)/equivalence_fault
+EQUIVALENCE_FAULT_ARGS   ?=
+
+.PHONY: placed-equivalence-fault
+
+placed-equivalence-fault:
+	@test -f $(EQUIVALENCE_FAULT_SOURCE)/netlist.v -a -f $(EQUIVALENCE_FAULT_SOURCE)/ref.v || \
+	  { echo "placed-equivalence-fault: no netlist or reference in $(EQUIVALENCE_FAULT_SOURCE) (make placed-equivalence)"; exit 1; }
+	rm -rf $(EQUIVALENCE_FAULT_DIR)
+	mkdir -p $(EQUIVALENCE_FAULT_DIR)/in
+	cp $(EQUIVALENCE_FAULT_SOURCE)/ref.v $(EQUIVALENCE_FAULT_SOURCE)/ref.v.boxes $(EQUIVALENCE_FAULT_DIR)/in/
+	$(PYTHON) tests/faults/netlist/swap_output_bits.py --netlist $(EQUIVALENCE_FAULT_SOURCE)/netlist.v \
+	  --out $(EQUIVALENCE_FAULT_DIR)/in/netlist.v $(EQUIVALENCE_FAULT_ARGS)
+	$(call check-difference,sittella_rsd,$(EQUIVALENCE_FAULT_DIR))
+	@echo "placed-equivalence-fault: the checker found the two swapped bits of s_axil_rdata, as it must"
