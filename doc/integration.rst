@@ -12,23 +12,33 @@ Views
 file                            content
 ==============================  ============================================================
 sittella_rsd.gds                layout with the kit's cells and SRAMs merged
-sittella_rsd.lef                abstract with pins, obstructions on Metal1 to TopMetal1
+sittella_rsd.lef                abstract with pins, antenna figures and the footprint
 sittella_rsd_slow.lib           timing model at slow, 1.08 V, 125 C
 sittella_rsd_fast.lib           timing model at fast, 1.32 V, -40 C
 sittella_rsd.v                  routed netlist, scan stitched
 sittella_rsd_slow.spef          parasitics at slow with maximum RC
 sittella_rsd_fast.spef          parasitics at fast with minimum RC
-sittella_rsd_func.sdc           functional constraints
-sittella_rsd_shift.sdc          scan shift constraints
+sittella_rsd_func_slow.sdc      functional constraints at slow, port budgets resolved
+sittella_rsd_func_fast.sdc      functional constraints at fast, port budgets resolved
+sittella_rsd_shift_slow.sdc     scan shift constraints at slow, port budgets resolved
+sittella_rsd_shift_fast.sdc     scan shift constraints at fast, port budgets resolved
 ==============================  ============================================================
 
-Each Liberty view is written in a session with only its corner loaded and from constraints without driving cells, so the clock-to-output times are those of that corner alone. The SDC files compute the port budgets from the mean clock arrival at the port registers with the sign-off command's helper (``at_mean_arrival``), which must be available where they are read.
+The LEF obstructs Metal1 to TopMetal1 over the block less the northeast keep-out, and leaves TopMetal2 free over the whole block. The footprint (the die less the keep-out) is drawn on the OVERLAP layer of the kit's technology LEF. Every input pin carries ANTENNAGATEAREA, the gate area of the cells on its net, and inputs with an antenna diode also carry the diode's ANTENNADIFFAREA. Every output carries the ANTENNADIFFAREA of its driver. The nine unused inputs (s_axil_araddr[1:0], s_axil_awaddr[1:0] and s_axil_wdata[31:27]) reach no cell and carry a gate area of 0.
+
+The SPEF files are extracted from the final DEF with the kit's rules, and their capacitance is scaled by 1.12 at slow and 0.88 at fast, as sign-off reads the layout.
+
+The SDC files are written from the routed database, one for each mode and corner. Each port budget counts from the clock pin of the block's register whose clock arrives nearest the mean at that corner (``-reference_pin``). The register can differ between corners, so each file belongs to its own corner. The files need only the netlist and name no tool, variable or path. A session that reads the corner's Liberty, the netlist, that corner's SPEF and its SDC, with clocks propagated, on-chip variation and recovery, removal and gated clock checks on, gives sign-off's worst setup and hold within 1 ps in both modes at both corners. The source of the constraints stays in constraints/, which needs the sign-off command's helper for the mean clock arrival.
+
+Each Liberty model is written in a session with only its corner loaded and from constraints without driving cells, so the clock-to-output times are those of that corner alone. The models' clock-to-output arcs are nominal, and their setup and hold arcs include the block's 5% derates, so the chip's cell derates must reach the models' delay arcs but not their checks. core_clk and cfg_clk must arrive with at most 0.5 ns of transition, which the models state. Timed in a wrapper with the port budgets, the models agree with the flat block within 17 ps per port group. The run record "Hand-off constraints and timing models" gives the figures, and the document "Timing and power-grid summary" gives the block's timing, clocks, power and grid.
 
 Placement and pins
 ------------------
 
 - The outline is a rectangle of about 2.15 x 1.53 mm (the run records give the exact figures of each build). The macro has no blockage of its own around it.
-- The 150 x 150 um square at the northeast corner is empty on every layer, supply included, for the chip's junction temperature sensor. The LEF leaves TopMetal2 open above it.
+- The 150 x 150 um square at the northeast corner is empty on every layer, supply included, for the chip's junction temperature sensor. The LEF leaves it free on every layer, and its OVERLAP footprint excludes it, so a placement check accepts a macro there. A block without that shape is reported as overlapping.
+- Chip wires in the corner must keep each layer's spacing to the block's obstructions along the two inner edges of the square.
+- TopMetal2 is free over the whole block. The block's obstructions cover Metal1 to TopMetal1 over its footprint.
 - Pixel pins are on the west edge, candidate pins on the east edge, and AXI4-Lite, irq, clocks, resets and scan pins on the south edge, with the clocks and resets near the middle.
 - Signal pins are on Metal2 to Metal5. Nothing of the block is drawn on TopMetal2.
 
