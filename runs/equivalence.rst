@@ -84,9 +84,9 @@ the runs above.
 Placed-netlist equivalence on broken copies
 -------------------------------------------
 
-``make placed-equivalence`` had only ever proved the placed netlist. On a copy with one and2 cell turned into
-an or2 it gave no answer. We tried three more broken copies of the same placed netlist (37,058 cells) with the
-same job on four threads:
+``make placed-equivalence`` had never reported a difference. On a copy with one and2 cell turned into
+an or2 it gave no answer. We tried three more broken copies of a placed netlist from before the RTL freeze
+(37,058 cells) with the same job on four threads:
 
 =============================================================  ==================  =====  =======
 broken copy                                                    verdict             exit   time
@@ -106,14 +106,18 @@ the netlist and reference that ``make placed-equivalence`` left in build/flow/eq
 in build/netcheck/equivalence_fault. It passes only on exit 1 with the non-equivalent verdict in the checker's
 report. A proof, no answer or a missing report fails. ``make placed-equivalence`` still passes only on exit 0.
 
-===================================================  ======================================
-run                                                  result
-===================================================  ======================================
-the job on the unbroken placed netlist               equivalent, exit 0, 61 s
-``make placed-equivalence-fault``                    passed: not equivalent, exit 1, 5 s
-the same with the m_axis_cand_tdata swap             failed: no answer, exit 2, 341 s
-the verdict test alone on the unbroken netlist       failed: equivalent, exit 0
-===================================================  ======================================
+We then ran ``make placed-equivalence`` on the placement of the frozen RTL (38,036 cells, inputs unchanged, so
+only the netlist was written) and the fault target on its netlist:
+
+=============================================  =====================  ======================================
+run                                            placed netlist         result
+=============================================  =====================  ======================================
+``make placed-equivalence``                    frozen RTL             passed: equivalent, exit 0, 57 s
+``make placed-equivalence-fault``              frozen RTL             passed: not equivalent, exit 1, 7 s
+``make placed-equivalence-fault``              before the freeze      passed: not equivalent, exit 1, 5 s
+the same with the m_axis_cand_tdata swap       before the freeze      failed: no answer, exit 2, 341 s
+the verdict test alone, unbroken netlist       before the freeze      failed: equivalent, exit 0
+=============================================  =====================  ======================================
 
 The m_axis_cand_tdata copy was made by the same target with
 ``EQUIVALENCE_FAULT_ARGS="--port m_axis_cand_tdata --first 0 --second 1"``.
@@ -121,10 +125,10 @@ The m_axis_cand_tdata copy was made by the same target with
 Not checked
 -----------
 
-- The placed netlist in build/flow/equivalence was written before the RTL freeze. The pixel front end has
-  not changed since, but the fault target was not run on a netlist of the frozen RTL, because
-  ``make placed-equivalence`` would have rebuilt the layout that another run was using.
+- The m_axis_cand_tdata and arready copies were made only from the netlist from before the freeze.
 - The two synthesis changes were not laid out, so their margins are synthesis's estimate only.
 - A second synthesis run with unchanged inputs gave 32,335 cells, against the 32,316 of the flow's netlist.
   We did not find out why. The s2_gate point stays undecided at 3,000 conflicts in both.
 - The and2 to or2 copy was not run again.
+- Every run of the fault target had its folder set under build/equivwork, so the default folder
+  build/netcheck/equivalence_fault was not used.
