@@ -1,6 +1,6 @@
 # METAL FILL
-# A copy of the final layout is filled. The layout tool adds metal fill to the database around the keep-out,
-# and the fill goes into the top cell of the final GDS beside Activ fill. The final DEF and GDS stay unfilled.
+# The final DEF and GDS stay unfilled. Fill goes only into the copies under build/fill, which the filled
+# sign-off configuration reads.
 FILL_BUILD  := build/fill
 FILL_ODB    := $(ECO_RESULTS)/6_final.odb
 FILL_DEF    := $(FILL_BUILD)/sittella_rsd.final.def
