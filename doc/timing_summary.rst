@@ -1,0 +1,171 @@
+Timing and power-grid summary
+=============================
+
+This note gives the chip team the timing, clocks, power and supply grid of the sittella_rsd macro as it is
+handed over. Every figure comes from the sign-off run of release 1.0 on commit @COMMIT@
+(runs/signoff_run.rst), except the clock arrivals and the port slacks, which come from the flow's final
+timing of the same layout (``make final-timing``). That timing agreed with sign-off within 0.5 ps on every
+setup and hold figure (runs/correlation.rst). The tables were printed by ``scripts/timing_summary.py``
+from those two runs' reports.
+
+Corners are slow (1.08 V, 125 C, maximum RC) and fast (1.32 V, -40 C, minimum RC), with 5% cell derates.
+The functional mode (func) runs core_clk at 8.51 ns and cfg_clk at 17.02 ns. The scan shift mode (shift)
+runs both at 40 ns with scan_mode and scan_en high.
+
+Setup and hold
+--------------
+
+No endpoint has negative slack in either mode at either corner, so every TNS is zero.
+
+=====  ======  =========  =========  ========  ========  ==========  =========
+mode   corner  setup WNS  setup TNS  hold WNS  hold TNS  setup ends  hold ends
+=====  ======  =========  =========  ========  ========  ==========  =========
+func   slow    +0.947     0.000      +0.191    0.000     15812       15810
+func   fast    +3.508     0.000      +0.080    0.000     15812       15810
+shift  slow    +8.185     0.000      +0.191    0.000     14851       14849
+shift  fast    +9.251     0.000      +0.081    0.000     14851       14849
+=====  ======  =========  =========  ========  ========  ==========  =========
+
+Worst path per path group, slack in ns. The asynchronous group holds the recovery and removal checks of
+the synchronized resets, and the path delay group the maximum delay from each reset pin to the first
+stage of its synchronizer.
+
+=====  ======  =====  ============  =======  ==============================================================================
+mode   corner  check  path group    slack    worst path
+=====  ======  =====  ============  =======  ==============================================================================
+func   slow    setup  asynchronous  +3.881   u_core_reset.stage2$_DFF_P_ to u_bank_r5_odd.credit_return$_DFF_PP0_
+func   slow    setup  cfg_clk       +4.550   s_axil_araddr[6] to u_axil_regs.rdata[2]$_DFFE_PP_
+func   slow    setup  core_clk      +0.947   u_bank_r7_even.u_sram.g_512.u_sram to u_bank_r7_even.captured_data[19]$_DFF_P_
+func   slow    setup  path delay    +6.695   cfg_rst_n to u_cfg_reset.stage1$_DFF_P_
+func   slow    hold   asynchronous  +0.968   u_cfg_reset.stage2$_DFF_P_ to u_axil_regs.staging[0]$_DFFE_PP0P_
+func   slow    hold   cfg_clk       +0.333   s_axil_wdata[17] to u_axil_regs.staging[13]$_DFFE_PP1P_
+func   slow    hold   core_clk      +0.191   u_pix_front.write_data[13]$_DFF_P_ to u_pix_front.u_luma_lines.g_256.u_sram
+func   fast    setup  asynchronous  +6.536   u_core_reset.stage2$_DFF_P_ to u_bank_r5_odd.credit_return$_DFF_PP0_
+func   fast    setup  cfg_clk       +6.773   u_core_reset.stage2$_DFF_P_ to u_axil_regs.frame_count[15]$_DFF_PP0_
+func   fast    setup  core_clk      +3.508   m_axis_cand_tready to u_cand_list.u_output.skid_data[12]$_DFFE_PP_
+func   fast    setup  path delay    +7.761   cfg_rst_n to u_cfg_reset.stage1$_DFF_P_
+func   fast    hold   asynchronous  +0.347   u_cfg_reset.stage2$_DFF_P_ to u_axil_regs.staging[0]$_DFFE_PP0P_
+func   fast    hold   cfg_clk       +0.094   s_axil_wdata[17] to u_axil_regs.staging[13]$_DFFE_PP1P_
+func   fast    hold   core_clk      +0.081   u_nms.read_enable$_DFF_PP0_ to u_nms.u_score_lines.g_256.u_sram
+shift  slow    setup  cfg_clk       +26.030  s_axil_araddr[6] to u_axil_regs.rdata[2]$_DFFE_PP_
+shift  slow    setup  core_clk      +27.362  m_axis_cand_tready to u_cand_list.u_output.m_tlast$_DFFE_PP_
+shift  slow    setup  path delay    +8.185   cfg_rst_n to u_cfg_reset.stage1$_DFF_P_
+shift  slow    hold   cfg_clk       +0.333   s_axil_wdata[17] to u_axil_regs.staging[13]$_DFFE_PP1P_
+shift  slow    hold   core_clk      +0.191   u_pix_front.write_data[13]$_DFF_P_ to u_pix_front.u_luma_lines.g_256.u_sram
+shift  fast    setup  cfg_clk       +28.326  s_axil_araddr[6] to u_axil_regs.rdata[2]$_DFFE_PP_
+shift  fast    setup  core_clk      +28.798  m_axis_cand_tready to u_cand_list.u_output.skid_data[12]$_DFFE_PP_
+shift  fast    setup  path delay    +9.251   cfg_rst_n to u_cfg_reset.stage1$_DFF_P_
+shift  fast    hold   cfg_clk       +0.094   s_axil_wdata[17] to u_axil_regs.staging[13]$_DFFE_PP1P_
+shift  fast    hold   core_clk      +0.081   u_nms.read_enable$_DFF_PP0_ to u_nms.u_score_lines.g_256.u_sram
+=====  ======  =====  ============  =======  ==============================================================================
+
+The core_clk setup limit at slow is the read of a vote bank's SRAM into its capture register. Hold is
+closest at the SRAMs' input pins, which ask for 0.35 ns of hold at fast. Scan shift has more than 8 ns of
+setup slack everywhere.
+
+Clocks
+------
+
+Latency from the clock pin to the register clock pins, in ns, in the functional mode. The spread is the
+difference between the earliest and the latest register. Sign-off's clock check gives a clock skew of
+0.150 ns and a spread of 0.064 ns among the port registers (its figures clock_skew_ns and port_skew_ns).
+
+========  ======  =========  ===========  ======  ======  ======
+clock     corner  registers  latency min  mean    max     spread
+========  ======  =========  ===========  ======  ======  ======
+core_clk  slow    6986       1.1767       1.2770  1.3675  0.1908
+cfg_clk   slow    196        1.3346       1.3478  1.3560  0.0215
+core_clk  fast    6986       0.4858       0.5418  0.5891  0.1033
+cfg_clk   fast    196        0.5553       0.5657  0.5720  0.0167
+========  ======  =========  ===========  ======  ======  ======
+
+The cfg_clk registers are clocked 71 ps after the mean of core_clk at slow and 24 ps after it at fast.
+The constraints time every path between the two clocks with these latencies, and their inter-clock
+uncertainty adds the 0.1 ns alignment error at the pins. The chip must bring both clocks to the pins within
+that 0.1 ns, with at most 0.5 ns of transition.
+
+Ports
+-----
+
+Worst slack per interface in ns, in the functional mode with the specification's budgets (pixel stream
+3.4 ns, candidate stream 3.8 ns, AXI4-Lite and irq 8.5 ns, counted from the mean clock arrival at the port
+registers). scan_out is held at 0 in this mode.
+
+=========  =========  ======  ===========  ==========
+interface  direction  corner  setup slack  hold slack
+=========  =========  ======  ===========  ==========
+pixel      input      slow    3.2754       0.4533
+pixel      output     slow    3.8636       0.6171
+candidate  input      slow    2.0722       0.6166
+candidate  output     slow    2.7959       0.5359
+registers  input      slow    4.5501       0.3324
+registers  output     slow    7.3837       0.4386
+scan       input      slow    11.6592      0.3756
+pixel      input      fast    4.2300       0.1572
+pixel      output     fast    4.4935       0.1949
+candidate  input      fast    3.5080       0.2143
+candidate  output     fast    3.8317       0.1702
+registers  input      fast    6.8459       0.0939
+registers  output     fast    7.9242       0.1435
+scan       input      fast    12.1649      0.1183
+=========  =========  ======  ===========  ==========
+
+Power
+-----
+
+Power at the typical corner on the testbench's workload run (a stream of frames at one pixel per cycle,
+117.5 MHz), from sign-off's power analysis with the routed parasitics:
+
+=============  =====
+power          mW
+=============  =====
+total          40.62
+clock network  7.69
+SRAMs          7.83
+registers      23.05
+logic          2.04
+leakage        0.01
+=============  =====
+
+The register figure holds the internal power of the flip-flops, most of which comes from their clock pins.
+
+Supply grid
+-----------
+
+=============  ===============================  ========  ==========  ==============================
+layer          use                              width     pitch       count per net
+=============  ===============================  ========  ==========  ==============================
+Metal1         rails along the rows             0.44 um   7.56 um     200 (VDD), 201 (VSS)
+Metal5         straps east-west over the SRAMs  2.0 um    20 um       80
+TopMetal1      straps north-south, supply pins  2.2 um    75.6 um     28 (VDD), 29 (VSS)
+=============  ===============================  ========  ==========  ==============================
+
+- The block's supply pins are its TopMetal1 straps, VDD and VSS. Nothing is drawn on TopMetal2.
+- The Metal1 rails of VDD and VSS alternate from row to row (3.78 um rows).
+- Each crossing of a Metal1 rail and a TopMetal1 strap holds a via stack of five cuts on Via1 to Via4 and
+  two on TopVia1, 3,582 stacks on VDD and 3,571 on VSS.
+- The SRAMs' Metal4 supply pins (VDD!, VDDARRAY! and VSS!) are crossed by the Metal5 straps with arrays of
+  4 x 9 and 4 x 6 cuts, and the Metal5 straps reach TopMetal1 through two-cut TopVia1 arrays.
+
+Static IR drop at the workload's power, with ideal supplies at the points where a chip TopMetal2 grid of
+120 um pitch per net lands on the straps (``signoff/power_sources.toml``, written by
+``scripts/power_sources.py``):
+
+====  ===========  ============  ===========  =========
+rail  feed points  worst drop    average      limit
+====  ===========  ============  ===========  =========
+VDD   362          1.05 mV       0.18 mV      3% (36 mV)
+VSS   346          1.43 mV       0.18 mV      3% (36 mV)
+====  ===========  ============  ===========  =========
+
+The worst drop is 0.12% of the 1.2 V supply. The chip grid's own drop comes on top.
+
+Not analysed
+------------
+
+- Electromigration of the grid and of signal wires.
+- Dynamic (vectored) voltage drop and decoupling.
+- Metal fill. The timing above is of the unfilled layout. The run record "Metal fill" gives the slack
+  change that fill causes.
+- The inside of the SRAMs, which sign-off and the flow take from the kit's Liberty and LEF views.
+- Crosstalk on timing. Coupling capacitance is counted as grounded capacitance.
