@@ -11,7 +11,7 @@ Views
 ==============================  ============================================================
 file                            content
 ==============================  ============================================================
-sittella_rsd.gds                layout with the kit's cells and SRAMs merged
+sittella_rsd.gds                layout with the kit's cells and SRAMs merged, and the block's fill
 sittella_rsd.lef                abstract with pins, antenna figures and the footprint
 sittella_rsd_slow.lib           timing model at slow, 1.08 V, 125 C
 sittella_rsd_fast.lib           timing model at fast, 1.32 V, -40 C
@@ -31,6 +31,13 @@ The SPEF files are extracted from the final DEF with the kit's rules, and their 
 The SDC files are written from the routed database, one for each mode and corner. Each port budget counts from the clock pin of the block's register whose clock arrives nearest the mean at that corner (``-reference_pin``). The register can differ between corners, so each file belongs to its own corner. The files need only the netlist and name no tool, variable or path. A session that reads the corner's Liberty, the netlist, that corner's SPEF and its SDC, with clocks propagated, on-chip variation and recovery, removal and gated clock checks on, gives sign-off's worst setup and hold within 1 ps in both modes at both corners. The source of the constraints stays in constraints/, which needs the sign-off command's helper for the mean clock arrival.
 
 Each Liberty model is written in a session with only its corner loaded and from constraints without driving cells, so the clock-to-output times are those of that corner alone. The models' clock-to-output arcs are nominal, and their setup and hold arcs include the block's 5% derates, so the chip's cell derates must reach the models' delay arcs but not their checks. core_clk and cfg_clk must arrive with at most 0.5 ns of transition, which the models state. Timed in a wrapper with the port budgets, the models agree with the flat block within 17 ps per port group. The run record "Hand-off constraints and timing models" gives the figures, and the document "Timing and power-grid summary" gives the block's timing, clocks, power and grid.
+
+Fill
+----
+
+Release 1.0 is delivered filled. The block fills Metal1 to TopMetal1 and Activ in its own GDS (``make fill``), and the chip fills TopMetal2 and the area around the block. The block's LEF closes Metal1 to TopMetal1 over the macro, so a chip fill would reach inside it only on a flat GDS, where the block's timing would change unseen. The fill shapes are on datatype 22 in the top cell, and none lies in the 150 x 150 um keep-out or on TopMetal2. The DEF, the LEF and the SPEF views carry no fill.
+
+Filled, the block meets every density rule of the kit except the global TopMetal2 minimum (TM2.c), which the chip meets. Activ is at 35.32%, Metal1 to Metal5 at 38.1 to 43.3% and TopMetal1 at 43.7%, and no 800 um window on a metal falls below 29.9%. Taken as grounded metal, the fill costs at most 16 ps of setup in the functional mode, leaving +0.932 ns at slow, and changes hold by at most 6.5 ps, leaving +0.087 ns at fast. The Liberty and SPEF views are extracted without fill, so their setup is up to 16 ps and their hold up to 6 ps optimistic. The run record "Metal fill of the final layout" gives the figures.
 
 Placement and pins
 ------------------

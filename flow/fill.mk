@@ -1,6 +1,6 @@
 # METAL FILL
-# The final DEF and GDS stay unfilled. Fill goes only into the copies under build/fill, which the filled
-# sign-off configuration reads.
+# The final DEF and GDS stay unfilled. Fill goes into a copy of the GDS under build/fill, which is the GDS
+# that sign-off checks and the views hand over.
 FILL_BUILD  := build/fill
 FILL_ODB    := $(ECO_RESULTS)/6_final.odb
 FILL_DEF    := $(FILL_BUILD)/sittella_rsd.final.def

@@ -173,12 +173,13 @@ eco-run:
 	$(call extract-corners,$(FINAL_DEF),$(PARASITICS_DIR)/final,$(FLOW_BUILD)/logs/extract_final.log)
 
 # HAND-OFF VIEWS
+# The GDS view is the filled one, which sign-off checks. The other views carry no fill.
 # The SPEF views are the final layout's extraction, which the ECO stage wrote.
 VIEWS_DIR  := build/views
 VIEWS_RUN   = VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(abspath constraints/func.sdc) $(ORFS) FLOW_VARIANT=eco
 
-views: eco
-	$(call when-changed,$(FLOW_BUILD)/stamps/views,$(FLOW_BUILD)/stamps/eco flow/views.tcl flow/abstract.tcl scripts/lef_abstract.py flow/final_timing.tcl \
+views: eco fill
+	$(call when-changed,$(FLOW_BUILD)/stamps/views,$(FLOW_BUILD)/stamps/eco build/fill/stamps/fill flow/views.tcl flow/abstract.tcl scripts/lef_abstract.py flow/final_timing.tcl \
 	  flow/handoff_sdc.tcl scripts/handoff_check.py \
 	  constraints/func.sdc constraints/shift.sdc,$(VIEWS_DIR)/sittella_rsd_fast.lib,views-run)
 
@@ -194,7 +195,7 @@ views-run:
 	    RUN_LOG_NAME_STEM=views_$$corner > $(FLOW_BUILD)/logs/views_$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
-	cp $(FINAL_GDS) $(VIEWS_DIR)/sittella_rsd.gds
+	cp build/fill/sittella_rsd_filled.gds $(VIEWS_DIR)/sittella_rsd.gds
 	$(MAKE) --no-print-directory handoff-sdc HANDOFF_DIR=$(VIEWS_DIR)
 	@ls $(VIEWS_DIR)
 

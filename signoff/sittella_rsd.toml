@@ -5,12 +5,12 @@ design = "design.json"
 # the two domains is timed as synchronous.
 related_clocks = [["core_clk", "cfg_clk"]]
 
-# Netlist from synthesis, and the routed layout of the flow. The last two are written by the final
-# stage of the layout flow.
+# Netlist from synthesis, the routed layout of the flow, and its GDS with the block's metal and Activ fill,
+# which is the GDS that is handed over (make fill).
 [files]
 synth = "build/flow/synth/sittella_rsd.v"
 def = "build/flow/sittella_rsd.final.def"
-gds = "build/flow/sittella_rsd.gds"
+gds = "build/fill/sittella_rsd_filled.gds"
 
 [[allow]]
 what = "constant_output"
