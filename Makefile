@@ -48,8 +48,11 @@ own-checks: views
 	done; \
 	exit $$status
 
+# SIGNOFF_FLAGS takes --record or --release for the runs that are kept.
+SIGNOFF_FLAGS ?=
+
 signoff-run: views
-	signoff run $(CONFIG) -j $(JOBS)
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
 
 signoff: views
 	status=0; \
