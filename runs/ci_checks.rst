@@ -20,8 +20,8 @@ The AND gates that scan stitching adds at the scan outputs were never joined to 
 joined them by itself, but the placed database had them open. Scan
 stitching now ends with a global connection, and both modes pass::
 
-    PASS constraints, endpoints, macros and supply pins of 3_place.odb with /work/main/constraints/func.sdc
-    PASS constraints, endpoints, macros and supply pins of 3_place.odb with /work/main/constraints/shift.sdc
+    PASS constraints, endpoints, macros and supply pins of 3_place.odb with constraints/func.sdc
+    PASS constraints, endpoints, macros and supply pins of 3_place.odb with constraints/shift.sdc
 
 ``make flow-check-faults`` adds ``tests/faults/flow/missing_port.sdc``, a budget on a port that the block
 does not have, and passes only if the check fails. It fails with one line, which names the file and the

@@ -2,7 +2,9 @@ Runs
 ====
 
 One row per run that decided something. Timing is the flow's own at the stage reached, setup at slow and
-hold at slow and fast, with the test inputs free. Routed layouts also carry sign-off's figures.
+hold at slow and fast, with the test inputs free. From the ECO with the 0.05 ns target on, the flow times
+the functional mode with the test inputs held, on sign-off's parasitics, and the metal fill row is the
+filled layout timed in the same way. Routed layouts also carry sign-off's figures.
 
 =====================  ==================  ===============  =========  ========  =================  ========  ===========  ==========  ===========================================
 run                    record              stage reached    WNS        TNS       hold, slow / fast  overflow  router DRC   area        sign-off
@@ -16,6 +18,9 @@ route 3                first_route         finished, GDS    +0.633 ns  0        
 ECO, 0.05 ns margin    eco                 ECO, GDS         +0.633 ns  0         +0.196 / +0.095              0            1.819 mm2   7 checks pass, setup +1.001, hold +0.074
 full sign-off 1        signoff_run         sign-off         +0.947 ns  0         +0.156 / +0.028    0         0            1.843 mm2   FAIL: structure (unlisted fixed pins), record
 full sign-off 2        signoff_run         sign-off         +0.947 ns  0         +0.156 / +0.028    0         0            1.843 mm2   PASS, 29 checks, figures recorded
+ECO, 0.05 ns target    correlation         ECO, GDS         +0.947 ns  0         +0.190 / +0.081    0         0            1.843 mm2   PASS, 30 checks, setup +0.947, hold +0.081
+metal fill             fill                fill, GDS        +0.932 ns  0         +0.185 / +0.087                                 1.843 mm2   drc with density fails on TM2.c alone
+release 1.0            signoff_run         sign-off         +0.947 ns  0         +0.191 / +0.080    0         0            1.843 mm2   PASS under --release, figures recorded
 =====================  ==================  ===============  =========  ========  =================  ========  ===========  ==========  ===========================================
 
 Areas are of cells and SRAMs together, fill left out. The first placement and the clock tree trial came from

@@ -83,4 +83,5 @@ if {[llength $failures]} {
   foreach failure $failures { puts "FAIL $failure" }
   exit 1
 }
-puts "PASS constraints, endpoints, macros and supply pins of [file tail $::env(CHECK_DB)] with $::env(CHECK_SDC)"
+set names [lmap sdc $::env(CHECK_SDC) { file join {*}[lrange [file split $sdc] end-1 end] }]
+puts "PASS constraints, endpoints, macros and supply pins of [file tail $::env(CHECK_DB)] with $names"
