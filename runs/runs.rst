@@ -20,7 +20,7 @@ full sign-off 1        signoff_run         sign-off         +0.947 ns  0        
 full sign-off 2        signoff_run         sign-off         +0.947 ns  0         +0.156 / +0.028    0         0            1.843 mm2   PASS, 29 checks, figures recorded
 ECO, 0.05 ns target    correlation         ECO, GDS         +0.947 ns  0         +0.190 / +0.081    0         0            1.843 mm2   PASS, 30 checks, setup +0.947, hold +0.081
 metal fill             fill                fill, GDS        +0.932 ns  0         +0.185 / +0.087                                 1.843 mm2   drc with density fails on TM2.c alone
-release 1.0            signoff_run         sign-off         +0.947 ns  0         +0.191 / +0.080    0         0            1.843 mm2   PASS under --release, figures recorded
+release 1.0            signoff_run         sign-off         +0.947 ns  0         +0.191 / +0.080    0         0            1.843 mm2   PASS recorded, then PASS under --release
 =====================  ==================  ===============  =========  ========  =================  ========  ===========  ==========  ===========================================
 
 Areas are of cells and SRAMs together, fill left out. The first placement and the clock tree trial came from

@@ -39,6 +39,19 @@ test, same-word probe, clock tree report, floorplan and scan, abstract and its t
 against this run, timing models in a wrapper, placed-design flow check, feed points, scan shift through
 all eight chains and the four-state reset check).
 
+The release run that followed in the same clone applied the release bars, which leave out the kit's extra
+DRC rules for a block of over 10,000 cells, and compared its figures with the record just written (the
+runs/signoff.csv of commit 5d35aa8)::
+
+    PASS  drc          3 of 3 items passed, 604 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sittella_rsd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Nothing was open, since there is no pending list, and the own checks passed again after it.
+
 =============================  ===========================  ===============================
 figure                         value                        note
 =============================  ===========================  ===============================

@@ -6,70 +6,94 @@ Sittella-RSD is the traffic-sign shape detector of an ADAS camera SoC, built as 
 
 ## Targets and results
 
-Figures come from the recorded full sign-off run on commit 6f14cbe, which gave SIGNOFF PASS (the record is [runs/signoff_run.rst](runs/signoff_run.rst), the figures are in [runs/signoff.csv](runs/signoff.csv)).
+Figures come from the release 1.0 sign-off of commit e8a2fb7 in a clean checkout beside the locked limits: `make signoff SIGNOFF_FLAGS=--record`, then `make signoff SIGNOFF_FLAGS=--release`, both SIGNOFF PASS with the lock compared and the own checks passing (record: [runs/signoff_run.rst](runs/signoff_run.rst), figures: [runs/signoff.csv](runs/signoff.csv)). Rows that name a make target come from that target on the same commit.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, slow 1.08 V 125 C, 5% OCV | 8.51 ns | setup slack +0.947 ns (func), +8.19 ns (shift) | met |
-| hold, every mode, slow and fast | 0.05 ns uncertainty | hold slack +0.028 ns (fast), +0.156 ns (slow) | met |
+| core clock, slow 1.08 V 125 C, 5% OCV | 8.51 ns | setup slack +0.947 ns (func), +8.185 ns (shift) | met |
+| hold, every mode, slow and fast | 0.05 ns uncertainty | hold slack +0.080 ns (fast), +0.191 ns (slow) | met |
 | setup uncertainty | 0.26 ns | in the constraints, plus 0.1 ns clock alignment between domains | met |
 | port budgets | pixel 3.4 ns, candidate 3.8 ns, AXI4-Lite 8.5 ns | from the mean clock arrival; port register skew 0.064 ns | met |
 | modes | functional, scan shift at 25 MHz | both timed at slow, typical and fast | met |
-| outline | 1.4:1, 52% starting utilization | 2151.36 x 1534.68 um (1.402:1), 3.302 mm2, 51.9% at the floorplan | met |
-| keep-out | 150 x 150 um, northeast | placement and routing blockage on every layer, checked by `make check-floorplan` | met |
-| pin edges | pixel west, candidate east, AXI4-Lite and irq south | checked by `make check-floorplan` | met |
-| layers | Metal1 to TopMetal1, no TopMetal2 | no wire on TopMetal2, signals on Metal2 to Metal5 | met |
+| outline (locked goal) | 3,301,640 to 3,301,660 um2 | 2151.36 x 1534.68 um, 3,301,649.16 um2 (1.402:1) | met |
+| keep-out | 150 x 150 um, northeast | empty on every layer, checked by `make check-floorplan`; the LEF leaves it open and gives the footprint, checked by `make check-abstract` | met |
+| pin edges | pixel west, candidate east, AXI4-Lite and irq south | checked by `make check-floorplan` and `make check-abstract` | met |
+| layers | Metal1 to TopMetal1, no TopMetal2 | no wire or fill on TopMetal2, signals on Metal2 to Metal5 | met |
 | static IR drop | 3% per rail | 0.119% (1.43 mV), fed where a chip TopMetal2 grid of 120 um pitch per net lands | met |
-| throughput | 0.9 pixels per cycle | 0.9947 on RTL and on the routed netlist (gate-level workload) | met |
-| same-word votes in every bank | bit for bit with the model | testbench run `sameword`, passing | met |
-| score arithmetic | bit for bit for every radius and clamp | `make score-unit`, every count and magnitude at each radius | met |
-| DRC, LVS | clean, no waiver | 0 DRC markers, LVS clean (SRAMs as the kit's black boxes) | met |
-| size | about 30,000 cells | 29,801 logic cells, 32,308 synthesized, 39,924 placed; queue depth 9 | met |
+| throughput (locked goal) | 0.9 pixels per cycle | 0.9947 on RTL and on the routed netlist (gate-level workload) | met |
+| same-word votes in every bank | bit for bit with the model | 221 to 333 back-to-back same-word votes per bank, all 9,216 records matching (`make sameword-counts`) | met |
+| score arithmetic | bit for bit for every radius and clamp | 66,688 cells in `make score-unit`; testbench run `radius_k` | met |
+| density | the kit's rules | every rule on the filled GDS but TM2.c, the chip's TopMetal2 (`make fill-density`) | met at block level |
+| DRC, LVS | clean, no waiver | 0 DRC markers and LVS clean on the filled GDS (SRAMs as the kit's black boxes) | met |
+| size | about 30,000 cells | 29,801 logic cells, 32,308 synthesized, 40,044 placed; queue depth 9 | met |
 | power, workload at 117.5 MHz | | 40.6 mW (typical corner, workload activity) | recorded |
+
+The score unit test (`make score-unit`) drives the score path with every count from -31 to 31 combined with every magnitude from 0 to 1023, each pair in each of the three radius positions, plus sums just below, at and above the 4095 saturation in every order, ties between radii, and 2,000 random cells, 66,688 cells in all, each checked against the model's score and radius. The testbench run `radius_k` sends 33 frames in which every radius meets every clamp from 0 to 31, half of them dump frames that compare every retired cell bit for bit, and a last frame whose scores saturate. The same-word counts are in [runs/sameword.rst](runs/sameword.rst).
 
 ## Status
 
-Signed off: the full sign-off run on commit 6f14cbe gave SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and record not applicable), and the project's own checks (`make own-checks`) passed on the same layout. No item is pending, so there is no signoff/pending file.
+Closed:
 
-- All twelve testbench runs pass against the model, on RTL and at gate level (three random starts and all ones). Coverage is 99.8% of lines and 98.1% of branches, and all 30 drawn mutants and all 20 control mutants are caught.
-- The layout goes from synthesis through floorplan, scan, clock tree, repair, routing, ECO and the hand-off views in about two minutes. DRC takes about 24 minutes of the sign-off run.
-- The project's own checks cover the scan shift through all eight chains, the four-state reset check, the clock tree report, the floorplan and scan targets and the placed-design flow check.
+- Release 1.0 is signed off. The recorded run and the release run gave SIGNOFF PASS, the second under the release bars with nothing open and its figures within the record, both with the lock check passing and both locked goals met. The project's own checks (`make own-checks`) passed after each on the same layout. CI (`bash .ci/run`) passes in a fresh clone with an empty HOME, 10 steps in 3.5 minutes.
+- The flow times every routed layout on sign-off's parasitics, and its final figures agree with sign-off's within 0.5 ps ([runs/correlation.rst](runs/correlation.rst)). The ECO stage's hold target of 0.05 ns then leaves 80 ps of signed-off fast hold for 120 buffers.
+- The hand-off views are what chip integration reads: resolved SDC per mode and corner that a plain timer reads ([runs/handoff_views.rst](runs/handoff_views.rst)), an abstract with the keep-out open, a footprint and antenna figures ([runs/abstract.rst](runs/abstract.rst)), and a filled GDS ([runs/fill.rst](runs/fill.rst)). [doc/timing_summary.rst](doc/timing_summary.rst) gives the block's timing, clocks, power and grid.
+- All twelve testbench runs pass against the model, on RTL and at gate level (three random starts and all ones). Coverage is 99.8% of lines and 99.8% of branches, and all 30 drawn mutants and all 20 control mutants are caught.
 
 Open or unchecked:
 
-- Density rules are not checked, because the layout has no metal fill.
-- The IR drop is static, with the chip's grid modelled only by its landing points.
-- Fast-corner hold has 28 ps of margin. The ECO stage can raise it with a larger hold margin, as runs/eco.rst shows.
+- The density rule TM2.c (global TopMetal2 minimum) fails at block level, because TopMetal2 belongs to the chip, which fills it. `make fill-density` stays in as a listed miss for that rule alone.
+- The Liberty and SPEF views are extracted without fill. Fill taken as grounded metal costs up to 16 ps of setup and moves hold by up to 6.5 ps.
+- Timed in a wrapper, the Liberty models differ from the flat block by up to 17 ps per port group, on the core_clk and m_axis_cand_tready groups, where the model lumps the port net's wire into a pin capacitance.
+- Sign-off's rtl check rests one of 24,069 compare points, u_pix_front.s2_gate, on random cycles. Synthesis builds the color gate's two products as radix-4 partial products merged with the compare, which the check cannot prove at its conflict limit. The equivalence checker proves the same netlist, and ABC proves the cone alone after 2.8 million conflicts ([runs/equivalence.rst](runs/equivalence.rst)).
+- The placed-netlist equivalence check reports a difference only where a run from reset shows one. Two swapped bits of s_axil_rdata are found (`make placed-equivalence-fault`), a swap in m_axis_cand_tdata gives no answer.
+- The IR drop is static, with the chip's grid modelled only by its landing points. Electromigration and dynamic drop are not analysed.
+
+## Release 1.0
+
+Release 1.0 is commit e8a2fb7. `make views` builds its hand-off views into build/views/:
+
+| file | content |
+|---|---|
+| sittella_rsd.gds | layout with the kit's cells, the SRAMs and the block's fill |
+| sittella_rsd.lef | abstract with pins, antenna figures, obstructions on Metal1 to TopMetal1 and the footprint |
+| sittella_rsd.v | routed netlist, scan stitched |
+| sittella_rsd_slow.lib, sittella_rsd_fast.lib | timing models, one corner each |
+| sittella_rsd_slow.spef, sittella_rsd_fast.spef | parasitics with maximum and minimum RC |
+| sittella_rsd_{func,shift}_{slow,fast}.sdc | constraints per mode and corner, port budgets resolved |
+
+What is signed off, what is open and how the views are meant to be read is in [doc/integration.rst](doc/integration.rst) and [doc/timing_summary.rst](doc/timing_summary.rst).
 
 ## RTL freeze
 
-The RTL is frozen at commit b679495, the last commit that changed rtl/ (it set the queue depth to 9). The outline for that netlist, at 1.4:1 and 52% starting utilization, is 2151.36 x 1534.68 um (die_area_um2 = 3,301,649.16). Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit b679495, the last commit that changed rtl/ (it set the queue depth to 9). The outline for that netlist, at 1.4:1 and 52% starting utilization, is 2151.36 x 1534.68 um (die_area_um2 = 3,301,649.16), which the locked limits now hold as a goal. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
-| doc/ | specification (the plan with floorplan and clocking), interface, design review, integration notes |
+| doc/ | specification (the plan with floorplan and clocking), interface, design review, integration notes, timing and power-grid summary |
 | rtl/ | SystemVerilog, one module per file |
 | model/ | bit-exact Python reference model and the generator of the test cases |
-| tb/, tests/ | self-checking testbench, the score path unit test, generated cases and deliberate bad inputs |
+| tb/, tests/ | self-checking testbench, the score path unit test, the same-word probe bench, generated cases and deliberate bad inputs |
 | constraints/ | SDC for the functional and scan shift modes |
-| flow/ | floorplan, pins, power grid, scan, clock tree, repair, routing, ECO and view scripts on OpenROAD-flow-scripts |
-| scripts/ | the project's own checks and generators |
-| signoff/ | sign-off configuration, locked limits, open items |
+| flow/ | floorplan, pins, power grid, scan, clock tree, repair, routing, ECO, extraction, fill, abstract and view scripts on OpenROAD-flow-scripts |
+| scripts/ | the project's own checks, reports and generators |
+| signoff/ | sign-off configurations, locked limits |
 | runs/ | run records, the table of runs and the layout pictures |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 
 ## Building and testing
 
-Needed on the machine: the `signoff` command (the project's sign-off), the synthesis, layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, KLayout, Yosys and Python 3.
+Needed on the machine: the `signoff` command (the project's sign-off), the synthesis, layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, OpenSTA, Verilator, KLayout with its Python module, Yosys and Python 3.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-checks, case check, score unit test, testbench with coverage and mutants, flow through placement with its checks, equivalence of the placed netlist and early sign-off |
+| `bash .ci/run` | the test command: model self-checks, case check, score unit test, same-word probe, testbench with coverage and mutants, flow through placement with its checks, equivalence of the placed netlist with a broken copy, and early sign-off |
 | `make bench` | the testbench alone |
 | `make place` | synthesis, floorplan, scan and placement |
-| `make views` | the whole layout to GDS and the hand-off views in build/views/ |
-| `make signoff` | the layout, the full sign-off run and the project's own checks |
+| `make views` | the whole layout to GDS, fill and the hand-off views in build/views/ |
+| `make signoff` | the layout, the full sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` for a kept run) |
+| `make correlation` | the flow's final timing against the last sign-off report |
+| `make fill-density` | the kit's density rules on the filled GDS |
 
 build/ may be a link to a cache folder. Each stage is redone when the content of its inputs changes.
