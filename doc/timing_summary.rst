@@ -2,7 +2,7 @@ Timing and power-grid summary
 =============================
 
 This note gives the chip team the timing, clocks, power and supply grid of the sittella_rsd macro as it is
-handed over. Every figure comes from the sign-off run of release 1.0 on commit @COMMIT@
+handed over. Every figure comes from the sign-off run of release 1.0 on commit e8a2fb7, the recorded run
 (runs/signoff_run.rst), except the clock arrivals and the port slacks, which come from the flow's final
 timing of the same layout (``make final-timing``). That timing agreed with sign-off within 0.5 ps on every
 setup and hold figure (runs/correlation.rst). The tables were printed by ``scripts/timing_summary.py``

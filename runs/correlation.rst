@@ -38,6 +38,9 @@ Fix
   ``make correlation`` sets its figures against a sign-off report.
 - ``make route-timing`` extracts the routed stage in the same way.
 
+``make correlation`` fails when a figure is missing or differs by more than 10 ps. On the old parasitics
+below it failed as it must, with ``4 figures differ by more than 10 ps, 0 missing``.
+
 Correlation
 -----------
 
