@@ -72,7 +72,7 @@ $(foreach mode,$(FILL_MODES),$(FILL_TIMING)/$(1)_$(mode)_$(2).log): $(FILL_TIMIN
     $(FILL_TIMING)/$(1)_$(2).spef constraints/%.sdc scripts/fill/timing.tcl
 	env -u FLOW_SCAN_FREE DEF_FILE=$(FILL_DEF_$(1)) SPEF_FILE=$$< SDC_FILES=constraints/$$*.sdc \
 	  LIB_FILES="$(FILL_LIBS_$(2))" LEF_FILES="$(FILL_LEFS)" \
-	  openroad -no_splash -threads 1 -exit scripts/fill/timing.tcl > $$@.new 2>&1 || { tail -20 $$@.new; exit 1; }
+	  $(PNR_EXE) -threads 1 -exit scripts/fill/timing.tcl > $$@.new 2>&1 || { tail -20 $$@.new; exit 1; }
 	mv $$@.new $$@
 endef
 $(foreach layout,unfilled filled,$(foreach corner,$(FILL_CORNERS),$(eval $(call fill-timing-rules,$(layout),$(corner)))))

@@ -82,6 +82,9 @@ shift  fast    setup   9.2514    9.2513    +0.1 ps
 shift  fast    hold    0.0807    0.0805    +0.2 ps
 =====  ======  ======  ========  ========  ==========
 
+The 0.5 ps on hold at slow is the timer's. The fill timing (runs/fill.rst) read one SPEF file of this
+layout with both timers: OpenROAD's gave +0.1907 ns, as sign-off does, and the layout tool's +0.1902 ns.
+
 Hold target after routing
 -------------------------
 

@@ -93,6 +93,10 @@ shift   slow    +8.1853        +8.0851      -0.1002   +0.1907       +0.1847     
 shift   fast    +9.2513        +9.2140      -0.0373   +0.0805       +0.0870     +0.0065
 ======  ======  =============  ===========  ========  ============  ==========  ========
 
+The table above was timed with OpenROAD's timer. The sessions now run in the layout tool, whose timer
+reads the same SPEF files to within 0.6 ps (func hold at slow: 0.1902 ns unfilled and 0.1841 ns filled),
+and gives the same changes to within 0.1 ps (-14.9 and -16.0 ps of setup, -6.1 and +6.6 ps of hold in func).
+
 Slacks are in ns. The func setup path stays the SRAM read of ``u_bank_r7_even`` into ``captured_data[19]``.
 The largest change, 100 ps in shift at slow, is on the bounded paths from the reset pins into their
 synchronizers: the one from ``core_rst_n`` arrives 140 ps later and still has 8.09 ns to spare. Hold at
