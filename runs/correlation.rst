@@ -102,8 +102,8 @@ does not use. On the routed layout it found two endpoints under that target::
 The repair's own estimate at its end was +0.079 ns at fast, and the routed, extracted result +0.0807 ns,
 so the router added 1.7 ps. The measured error between the ECO's view and sign-off is thus about 2 ps
 (1.7 ps from routing the new buffers, 0.5 ps from the timer), against 24 ps before. A target of 0.05 ns
-covers that error 20 times over and the 4 to 6 ps that hold is known to lose when a block is timed flat
-inside a top, and it costs little (below). It leaves about 80 ps of signed-off fast hold in the default
+covers that error 20 times over, leaves room for what flat timing inside the chip may take, which was not
+measured here, and costs little (below). It leaves about 80 ps of signed-off fast hold in the default
 build, where the earlier 28 ps rested on the flow's error. The setup figure of the flow is lower than
 sign-off's because the flow leaves the test inputs free, and its worst path then ends at scan_out[7].
 
