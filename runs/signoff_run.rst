@@ -52,6 +52,18 @@ runs/signoff.csv of commit 5d35aa8)::
 
 Nothing was open, since there is no pending list, and the own checks passed again after it.
 
+The records, the timing summary, the fill's timing sessions and the flow check's printout changed after
+e8a2fb7, and nothing that the layout or sign-off reads. ``make signoff`` in a fresh clone of commit
+6476d35, beside the locked limits, rebuilt everything in the same way and gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1439 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sittella_rsd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and the own checks passed after it, in 31 minutes in all.
+
 =============================  ===========================  ===============================
 figure                         value                        note
 =============================  ===========================  ===============================

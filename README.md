@@ -34,7 +34,7 @@ The score unit test (`make score-unit`) drives the score path with every count f
 
 Closed:
 
-- Release 1.0 is signed off. The recorded run and the release run gave SIGNOFF PASS, the second under the release bars with nothing open and its figures within the record, both with the lock check passing and both locked goals met. The project's own checks (`make own-checks`) passed after each on the same layout. CI (`bash .ci/run`) passes in a fresh clone with an empty HOME, 10 steps in 3.5 minutes.
+- Release 1.0 is signed off. The recorded run and the release run gave SIGNOFF PASS, the second under the release bars with nothing open and its figures within the record, both with the lock check passing and both locked goals met. The project's own checks (`make own-checks`) passed after each on the same layout. A later `make signoff` in a fresh clone of commit 6476d35 gave SIGNOFF PASS with the same figures (record check 16 of 16). CI (`bash .ci/run`) passes in a fresh clone with an empty HOME, 10 steps in 3.5 minutes.
 - The flow times every routed layout on sign-off's parasitics, and its final figures agree with sign-off's within 0.5 ps ([runs/correlation.rst](runs/correlation.rst)). The ECO stage's hold target of 0.05 ns then leaves 80 ps of signed-off fast hold for 120 buffers.
 - The hand-off views are what chip integration reads: resolved SDC per mode and corner that a plain timer reads ([runs/handoff_views.rst](runs/handoff_views.rst)), an abstract with the keep-out open, a footprint and antenna figures ([runs/abstract.rst](runs/abstract.rst)), and a filled GDS ([runs/fill.rst](runs/fill.rst)). [doc/timing_summary.rst](doc/timing_summary.rst) gives the block's timing, clocks, power and grid.
 - All twelve testbench runs pass against the model, on RTL and at gate level (three random starts and all ones). Coverage is 99.8% of lines and 99.8% of branches, and all 30 drawn mutants and all 20 control mutants are caught.
