@@ -16,6 +16,7 @@ all: views
 -include flow/abstract.mk
 -include scripts/handoff_checks.mk
 -include flow/fill.mk
+-include eco/eco.mk
 
 # TESTBENCH
 bench:

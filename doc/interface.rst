@@ -61,7 +61,7 @@ Registers are 32 bits wide. Bits not listed read 0 and ignore writes. Addresses 
 ======  ============  ======  =========================================================================
 offset  name          access  content
 ======  ============  ======  =========================================================================
-0x00    ID            RO      0x5253_0100
+0x00    ID            RO      0x5253_0100 in release 1.0, 0x5253_0101 in release 1.1 (bits 7:0 are the revision)
 0x04    CTRL          WO      bit 0 COMMIT: writing 1 copies the staging registers 0x10 to 0x1C into the committed set; reads 0
 0x08    STATUS        R/W1C   bits 4:0 event flags (below); bit 8 CORE_READY (RO)
 0x0C    IRQ_ENABLE    RW      bits 4:0 enable the matching STATUS flags onto irq
@@ -75,6 +75,7 @@ offset  name          access  content
 0x2C    SCORE_ACT     RO      committed SCORE
 0x30    FRAME_COUNT   RO      bits 15:0 frames finished since cfg_rst_n, wrapping
 0x34    CAND_LAST     RO      bits 5:0 records in the last finished candidate frame (0 to 32; 0 for empty and dump frames)
+                              bits 15:8 DROPPED (release 1.1): survivors of that frame that found no place among its 32 records, saturating at 255; 0 for empty and dump frames
 ======  ============  ======  =========================================================================
 
 STATUS flags, each set by its event and cleared by writing 1:
@@ -90,6 +91,8 @@ bit  name            set when
 ===  ==============  ===============================================================
 
 CORE_READY is high while the core is out of reset and has finished clearing its memories. CAND_LAST and CORE_READY are core values read directly (the clocks are synchronous). CAND_LAST is 0 after core_rst_n.
+
+In release 1.0 CAND_LAST bits 15:8 read 0. In release 1.1 DROPPED and bits 5:0 change together, at the core_clk edge at which the frame's last record is accepted, so a frame with N survivors reads ``min(N, 32)`` in bits 5:0 and ``min(max(N - 32, 0), 255)`` in DROPPED. Both fields read 0 after core_rst_n until the next frame finishes. cfg_rst_n does not change them.
 
 AXI4-Lite behavior
 ------------------
@@ -128,6 +131,14 @@ Requests that meet
      - registers go to their reset values, events during the reset are dropped, the core runs on; frames starting afterwards take the reset values
    * - both resets together
      - as each alone; after release the core clears its memories, then accepts pixels
+   * - read of CAND_LAST whose handshake edge is the core_clk edge at which a frame's last record is accepted (release 1.1)
+     - both fields from before that frame; a handshake one core_clk edge later or more returns both fields of that frame, and no read mixes two frames
+   * - frame with exactly 32 survivors, and with exactly 33 (release 1.1)
+     - 32 records and DROPPED 0 with CAND_OVERFLOW not set; 32 records and DROPPED 1 with CAND_OVERFLOW set
+   * - frame with 287 survivors or more (release 1.1)
+     - 32 records and DROPPED 255
+   * - core_rst_n during a candidate frame (release 1.1)
+     - the frame is lost and its dropped count with it; CAND_LAST reads 0 in both fields until a later frame finishes
    * - pixel beat or register access in the first cycle after a reset ends
      - not accepted until the domain's synchronizer has released (two edges of its clock), then accepted normally; pixels also wait for the 512-cycle clearing
 

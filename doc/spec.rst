@@ -153,7 +153,7 @@ The smoother works in two-cycle steps, one per cell column. Each row takes two m
 Candidate list
 --------------
 
-The list keeps the 32 best survivors of a frame, ordered by S from high to low, equal S in raster order. A survivor that ranks below a full list is dropped, and one that ranks inside it pushes out the last entry. Either case sets CAND_OVERFLOW. After the frame's last cell has passed the suppression, the list is sent, best first, with TLAST on the last record. A frame with no survivor sends one empty record (TLAST set).
+The list keeps the 32 best survivors of a frame, ordered by S from high to low, equal S in raster order. A survivor that ranks below a full list is dropped, and one that ranks inside it pushes out the last entry. Either case sets CAND_OVERFLOW, and from release 1.1 either case counts as one dropped survivor of the frame. After the frame's last cell has passed the suppression, the list is sent, best first, with TLAST on the last record. A frame with no survivor sends one empty record (TLAST set).
 
 Output records
 ~~~~~~~~~~~~~~
@@ -186,7 +186,7 @@ Frame order
 
 Records leave in frame order. No record of a frame is offered until the previous frame's last record has been accepted. A dump frame that follows a candidate frame therefore waits for the list, and the wait reaches the input through the ring.
 
-A frame is finished when its last record is accepted. FRAME_DONE is then raised, FRAME_COUNT counts it, CAND_LAST takes the number of records of a candidate frame (0 for an empty one, 0 for a dump frame), and the frame's settings set is released.
+A frame is finished when its last record is accepted. FRAME_DONE is then raised, FRAME_COUNT counts it, CAND_LAST takes the number of records of a candidate frame (0 for an empty one, 0 for a dump frame), and the frame's settings set is released. From release 1.1 CAND_LAST also takes, in the same edge, the frame's count of dropped survivors, saturated at 255 (0 for an empty or a dump frame).
 
 Settings sets
 -------------
