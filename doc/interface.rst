@@ -75,7 +75,7 @@ offset  name          access  content
 0x2C    SCORE_ACT     RO      committed SCORE
 0x30    FRAME_COUNT   RO      bits 15:0 frames finished since cfg_rst_n, wrapping
 0x34    CAND_LAST     RO      bits 5:0 records in the last finished candidate frame (0 to 32; 0 for empty and dump frames)
-                              bits 15:8 DROPPED (release 1.1): survivors of that frame that found no place among its 32 records, saturating at 255; 0 for empty and dump frames
+                              bits 15:8 DROPPED (release 1.1): survivors of the last finished frame that found no place among its 32 records, saturating at 255 (0 for empty and dump frames)
 ======  ============  ======  =========================================================================
 
 STATUS flags, each set by its event and cleared by writing 1:
@@ -92,7 +92,7 @@ bit  name            set when
 
 CORE_READY is high while the core is out of reset and has finished clearing its memories. CAND_LAST and CORE_READY are core values read directly (the clocks are synchronous). CAND_LAST is 0 after core_rst_n.
 
-In release 1.0 CAND_LAST bits 15:8 read 0. In release 1.1 DROPPED and bits 5:0 change together, at the core_clk edge at which the frame's last record is accepted, so a frame with N survivors reads ``min(N, 32)`` in bits 5:0 and ``min(max(N - 32, 0), 255)`` in DROPPED. Both fields read 0 after core_rst_n until the next frame finishes. cfg_rst_n does not change them.
+In release 1.0 CAND_LAST bits 15:8 read 0. In release 1.1 DROPPED and bits 5:0 change together, at the core_clk edge at which the frame's last record is accepted, so a frame with N survivors reads ``min(N, 32)`` in bits 5:0 and ``min(max(N - 32, 0), 255)`` in DROPPED. Both fields hold until the next frame's last record is accepted, so software reads them on FRAME_DONE. They read 0 after core_rst_n until the next frame finishes. cfg_rst_n does not change them.
 
 AXI4-Lite behavior
 ------------------
@@ -139,6 +139,8 @@ Requests that meet
      - 32 records and DROPPED 255
    * - core_rst_n during a candidate frame (release 1.1)
      - the frame is lost and its dropped count with it; CAND_LAST reads 0 in both fields until a later frame finishes
+   * - core_rst_n whose first core_clk edge is the edge at which the master accepts a frame's last record
+     - the reset wins: the master has the record, but CAND_LAST reads 0 in both fields, no FRAME_DONE is raised and FRAME_COUNT does not count the frame
    * - pixel beat or register access in the first cycle after a reset ends
      - not accepted until the domain's synchronizer has released (two edges of its clock), then accepted normally; pixels also wait for the 512-cycle clearing
 
