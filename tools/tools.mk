@@ -7,6 +7,9 @@ EQCHECK ?= eqcheck
 # The router runs the layout flow in place of OpenROAD, so the flow gets it as its executable.
 PNR_EXE := $(LAYPNR)
 
+# Incremental place and route of an ECO.
+ECO_HOOKS := tools/eco_hooks.tcl
+
 # SYNTHESIS
 SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_THREADS ?= 4
@@ -78,4 +81,17 @@ define run-simulation
 	mkdir -p $(3)
 	timeout $(RTL_SIM_TIMEOUT) $(POPPY) sim --top $(1) $(2) $(4) > $(3)/run.log 2>&1; status=$$?; \
 	  tail -3 $(3)/run.log; exit $$status
+endef
+
+# DIFFERENCE OF TWO SYNTHESES
+# eco-difference OLD, NEW, DIR, POINTS: registers paired by name, and the report's failing points and unpaired
+# registers listed in POINTS. The checker must find a difference (exit 1).
+define eco-difference
+	rm -rf $(3) && mkdir -p $(3)/in
+	cp $(1) $(3)/in/old.v
+	cp $(2) $(3)/in/new.v
+	cd $$(realpath $(3)) && { $(EQCHECK) in/old.v in/new.v --top $(TOP) $(addprefix --lib ,$(SYNTH_LIB_FILES)) --paired \
+	  --clock core_clk --clock cfg_clk --report report.json --log checker.log --threads 4 --wall 900 > run.log 2>&1; \
+	  status=$$?; grep -E "EQUIVALENT|first difference" run.log; [ $$status -eq 1 ] || { echo "eco-difference: exit $$status"; exit 1; }; }
+	$(PYTHON) tools/difference_points.py $(3)/report.json --out $(4)
 endef
