@@ -55,10 +55,13 @@ SIGNOFF_FLAGS ?=
 signoff-run: views
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
 
-signoff: views
+# Release 1.0 and the release 1.1 ECO on it are signed off in one call, each with its own configuration.
+signoff: views eco-views
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 clean:

@@ -195,7 +195,7 @@ views-run:
 	    RUN_LOG_NAME_STEM=views_$$corner > $(FLOW_BUILD)/logs/views_$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
-	cp build/fill/sittella_rsd_filled.gds $(VIEWS_DIR)/sittella_rsd.gds
+	cp $(FILLED_GDS) $(VIEWS_DIR)/sittella_rsd.gds
 	$(MAKE) --no-print-directory handoff-sdc HANDOFF_DIR=$(VIEWS_DIR)
 	@ls $(VIEWS_DIR)
 
