@@ -139,11 +139,8 @@ eco-equivalence: eco-equivalence-netlist
 
 eco-equivalence-fault: eco-equivalence-netlist
 	$(call equivalence-reference,sittella_rsd,$(RTL_FILES),scan_out,$(ECO_EQUIVALENCE)/fault/in/ref.v)
-	@if ( $(call check-difference,sittella_rsd,$(ECO_EQUIVALENCE)/fault) ); then \
-	  echo "eco-equivalence-fault: the checker told the ECO layout from the 1.0 RTL, as it must"; \
-	else \
-	  echo "eco-equivalence-fault: the checker found no difference from the 1.0 RTL"; exit 1; \
-	fi
+	$(call check-difference,sittella_rsd,$(ECO_EQUIVALENCE)/fault)
+	@echo "eco-equivalence-fault: the checker told the ECO layout from the 1.0 RTL, as it must"
 
 # OWN CHECKS ON THE ECO
 # The 1.0 checks run with the ECO's folders, netlist and RTL. Those that time or draw only the 1.0 stages
@@ -151,7 +148,7 @@ eco-equivalence-fault: eco-equivalence-netlist
 ECO_STITCH_LOG := $(ECO_REPORTS)/chain_lengths.log
 ECO_CHECKS     := eco-model-test eco-score-unit eco-sameword-counts eco-clock-report eco-check-abstract \
                   eco-abstract-trial eco-handoff-sta eco-handoff-models eco-power-sources eco-scan-sim eco-xcheck \
-                  eco-equivalence eco-equivalence-fault
+                  eco-equivalence eco-equivalence-fault eco-correlation
 
 .PHONY: eco-own-checks $(ECO_CHECKS) eco-chain-lengths
 
@@ -204,6 +201,10 @@ eco-scan-sim: eco-chain-lengths
 	$(MAKE) --no-print-directory scan-sim NETCHECK_DIR=$(ECO_BUILD)/netcheck NETCHECK_NETLIST=$(ECO_VIEWS)/sittella_rsd.v \
 	  SCAN_STITCH_LOG=$(ECO_STITCH_LOG)
 
+# The flow's final slack of the ECO layout against its last sign-off run, within 10 ps.
+eco-correlation: eco-views
+	$(MAKE) --no-print-directory correlation $(ECO_AS_BUILD)
+
 eco-xcheck: eco-views
 	$(MAKE) --no-print-directory xcheck NETCHECK_DIR=$(ECO_BUILD)/netcheck NETCHECK_NETLIST=$(ECO_VIEWS)/sittella_rsd.v
 
@@ -212,3 +213,25 @@ eco-xcheck: eco-views
 
 eco-signoff-run: eco-views
 	signoff run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
+
+# CI runs the ECO's testbench with coverage and mutants.
+.PHONY: eco-ci-bench
+
+eco-ci-bench: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(ECO_BUILD)/signoff/ci-bench
+
+# PICTURE OF THE ECO AREA
+ECO_PICTURE := $(ECO_FLOW)/sittella_rsd_eco_area.png
+
+.PHONY: eco-picture
+
+eco-picture: eco-layout
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(ECO_FINAL_DEF)) IMAGE_FILE=$(abspath $(ECO_PICTURE)) \
+	  POINTS_FILE=$(abspath $(ECO_POINTS)) LEF_FILES="$(SYNTH_TECH_LEF) $(SYNTH_LEF_FILES)" \
+	  openroad -exit eco/picture.tcl > $(ECO_FLOW)/logs/eco_picture.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/eco_picture.log; exit 1; }
+	@grep "^PICTURE" $(ECO_FLOW)/logs/eco_picture.log
+	convert $(ECO_PICTURE) -resize 900x -colors 128 PNG8:$(ECO_PICTURE)
+
+# WIRING THAT THE ECO CHANGED
+eco-wire-change: eco-layout
+	$(PYTHON) eco/wire_change.py --before $(FINAL_DEF) --after $(ECO_FINAL_DEF)

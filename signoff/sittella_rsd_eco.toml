@@ -48,7 +48,9 @@ max = 520
 
 # MUTANTS
 # The modules below are unchanged from release 1.0, whose configuration draws its mutants over every module.
-# This configuration draws them over the modules that the change touched.
+# This configuration draws them over the modules that the change touched. sram_2p, skid_buffer and
+# vote_queue are left off the list: they are built only with parameters, and the check finds no instance
+# under their plain names.
 [[mutants.keep]]
 module = "reset_sync"
 reason = "unchanged from release 1.0; its mutants are drawn in that configuration"
@@ -58,19 +60,7 @@ module = "clock_gate"
 reason = "unchanged from release 1.0; its mutants are drawn in that configuration"
 
 [[mutants.keep]]
-module = "sram_2p"
-reason = "unchanged from release 1.0; its mutants are drawn in that configuration"
-
-[[mutants.keep]]
 module = "record_fifo"
-reason = "unchanged from release 1.0; its mutants are drawn in that configuration"
-
-[[mutants.keep]]
-module = "skid_buffer"
-reason = "unchanged from release 1.0; its mutants are drawn in that configuration"
-
-[[mutants.keep]]
-module = "vote_queue"
 reason = "unchanged from release 1.0; its mutants are drawn in that configuration"
 
 [[mutants.keep]]
