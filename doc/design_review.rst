@@ -107,7 +107,7 @@ The plan of the release 1.1 change (the dropped-candidate count, in the release 
      - A layout taken to a netlist synthesized from the patched RTL loses the 1.0 clock tree, scan stitching and hold cells (such as the delay cells on the SRAM address pins), or no longer matches that netlist.
      - serious
      - The patch is made on the netlist of the routed 1.0 layout. Only the cones of the registers that the two syntheses disagree on are copied in, and dead gates are removed and listed.
-     - sign-off equiv (ECO layout against the patched synthesis) and rtl (against the patched RTL); frozen placement against the 1.0 layout
+     - sign-off equiv (ECO layout against the patched synthesis) and rtl (against the patched RTL); ``make eco-equivalence``; frozen placement against the 1.0 layout
    * - E2
      - A new flop put on the nearest clock leaf can sit behind a candidate-list entry gate, which stays closed when a 33rd survivor ranks below the list, so DROPPED misses the count.
      - serious
@@ -117,7 +117,7 @@ The plan of the release 1.1 change (the dropped-candidate count, in the release 
      - A dump frame stalled in the output is followed by a candidate frame whose end marker overwrites ``frame_dropped`` before the dump frame's last record is accepted.
      - serious as written
      - No change to the logic: the list is in DRAIN from the dump frame's last record until it is accepted, and takes records only of the next frame to finish. The plan now says so.
-     - directed case of a candidate frame after a stalled dump frame in the 1.1 testbench
+     - 1.1 ``overflow`` run, case ``dropped``: a dump frame between frames of 294 and 32 survivors, with the sink taking one record every two cycles; CAND_LAST checked after each frame
    * - E4
      - Cells that repair adds after the last routing reach the GDS unplaced or open, and slew, capacitance and antennas of the new long nets are never repaired.
      - serious
@@ -127,7 +127,7 @@ The plan of the release 1.1 change (the dropped-candidate count, in the release 
      - A new leaf buffer on a parent net at the fanout limit breaks it, and new loads shift the latency of existing sinks, such as flops beside SRAM pins, on paths through no new cell.
      - minor
      - Only parents with room are taken, and leaves that drive a macro pin are skipped. Sign-off times the whole block in both modes at both corners, not the new paths alone.
-     - sign-off slack, clocks and electrical checks on the ECO layout; ECO clock report
+     - sign-off slack, clocks and electrical checks on the ECO layout; ``make eco-clock-report``
    * - E6
      - An unchanged wire on a filler site can block the pin access of a new cell, which the plan's routing of changed nets alone can't move.
      - minor
@@ -137,32 +137,32 @@ The plan of the release 1.1 change (the dropped-candidate count, in the release 
      - The new flops lengthen one chain by up to 24 flops, which invalidates the chain description, and the new scan connections are not timed in shift mode.
      - minor
      - The insertions and chain lengths are recorded, the shift simulation runs through every chain of the ECO layout, and shift mode is timed at both corners. 1.0 has no test patterns beyond the shift.
-     - ECO scan shift simulation; sign-off slack in shift mode
+     - ``make eco-scan-sim`` (chains 0 and 1 at 1,003 and 1,012 flops); sign-off slack in shift mode
    * - E8
      - Software that reads CAND_LAST on the CAND_OVERFLOW interrupt gets the previous frame, and the table row for core_rst_n says the flag is not raised although it may have been.
      - minor
      - DROPPED is stated to hold from its frame's FRAME_DONE until the next frame finishes, to be read on FRAME_DONE, and the row follows the 1.0 event rules.
-     - 1.1 testbench reads after every FRAME_DONE
+     - every 1.1 case run reads CAND_LAST after each finished frame and every 24 cycles between
    * - E9
      - core_rst_n whose first edge accepts the last record leaves the master with a whole frame while both fields and FRAME_COUNT show none.
      - minor
      - The outcome is stated in the plan and the interface description: the reset wins.
-     - directed reset case in the 1.1 testbench
+     - stated only: the 1.1 ``resets`` run asserts core_rst_n during collection of the 294-survivor frame and while its list waits at the output, not at the acceptance edge itself
    * - E10
      - The register table gives both fields of the last finished candidate frame while the text gives 0 after a dump frame.
      - minor
      - Both fields are of the last finished frame, with 0 for an empty or a dump frame.
-     - 1.1 testbench dump cases
+     - 1.1 ``overflow`` run, case ``dropped``: the dump frame after a frame with DROPPED 255 reads 0 in both fields
    * - E11
      - One saturating case can't tell a saturating counter from a wrapping one, the read case covers one edge only, no case file holds CAND_LAST per frame, and the 1.0 ID expectation would fail on 1.1.
      - minor
      - Cases of 287 and 288 survivors, reads before, at and after the update for both clock alignments, a per-frame expectation from the model, and 1.1 expectations in the 1.1 testbench.
-     - 1.1 testbench and model cases
+     - 1.1 ``overflow`` run, case ``dropped`` (287 survivors, 255; 294, 255 where a wrapping count gives 6); 1.1 ``axil`` run, reads from 2 cycles before to 3 after the update in both directions of change; meta.txt lines of each frame from the 1.1 model
    * - E12
      - "Counts each insert while entry 31 is valid" reads as missing a survivor that ranks below a full list.
      - wording
      - Each survivor taken while entry 31 is valid counts, placed or not.
-     - 1.1 testbench case of 33 survivors with the last one lowest
+     - 1.1 ``overflow`` run, case ``dropped``, frame of 33 survivors (DROPPED 1)
    * - E13
      - The plan places the list beside the score line SRAM and then calls the new logic far from the SRAM reads.
      - wording

@@ -39,6 +39,16 @@ Release 1.0 is delivered filled. The block fills Metal1 to TopMetal1 and Activ i
 
 Filled, the block meets every density rule of the kit except the global TopMetal2 minimum (TM2.c), which the chip meets. Activ is at 35.32%, Metal1 to Metal5 at 38.1 to 43.3% and TopMetal1 at 43.7%, and no 800 um window on a metal falls below 29.9%. Taken as grounded metal, the fill costs at most 16 ps of setup in the functional mode, leaving +0.932 ns at slow, and changes hold by at most 6.5 ps, leaving +0.087 ns at fast. The Liberty and SPEF views are extracted without fill, so their setup is up to 16 ps and their hold up to 6 ps optimistic. The run record "Metal fill of the final layout" gives the figures.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional change, made as an ECO on the routed 1.0 layout: CAND_LAST bits 15:8 give the survivors that the last finished frame dropped, and ID reads 0x5253_0101. ``make eco-views`` writes its views, the same files as above, into build/eco/views/. Software tells the releases apart by the ID's low byte.
+
+- The LEF is the same as 1.0's, byte for byte: the pins, obstructions, footprint and antenna figures did not change.
+- The GDS, netlist, SPEF, Liberty and SDC views are new. The SDC files can name another reference register than 1.0's, because the mean clock arrival moved by a picosecond. Use the views of one release together.
+- The scan chains keep their ports. Chain 0 now holds 1,003 flops and chain 1 holds 1,012, where 1.0 had 995 and 996; the other chains are unchanged.
+- Timing at the ports is unchanged but for the new registers behind m_axis_cand_tready, which leave +3.479 ns of setup at fast and more at slow.
+
 Placement and pins
 ------------------
 

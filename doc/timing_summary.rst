@@ -160,6 +160,92 @@ VSS   346          1.43 mV       0.18 mV      3% (36 mV)
 
 The worst drop is 0.12% of the 1.2 V supply. The chip grid's own drop comes on top.
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the 1.0 layout (the release 1.1 plan and the run record "Release 1.1 ECO"). Its grid, straps, feed points and via stacks are those of 1.0. The tables below come from its sign-off run in the clean checkout of commit 8c2a12c (``make signoff SIGNOFF_FLAGS=--record``), with the clock arrivals and port slacks from the flow's final timing of the same layout (``make eco-correlation`` puts the two within 0.5 ps), printed by ``scripts/timing_summary.py``. Setup slack moved where the change sits: the candidate input group lost 0.211 ns at slow to the new cand_dropped flops, and the AXI4-Lite input group 0.266 ns at slow and 0.060 ns at fast to the rebuilt read multiplexer. Every other figure moved by less than 45 ps.
+
+=====  ======  =========  =========  ========  ========  ==========  =========
+mode   corner  setup WNS  setup TNS  hold WNS  hold TNS  setup ends  hold ends
+=====  ======  =========  =========  ========  ========  ==========  =========
+func   slow    +0.947     0.000      +0.192    0.000     15876       15874
+func   fast    +3.479     0.000      +0.080    0.000     15876       15874
+shift  slow    +8.184     0.000      +0.192    0.000     14899       14897
+shift  fast    +9.251     0.000      +0.081    0.000     14899       14897
+=====  ======  =========  =========  ========  ========  ==========  =========
+
+=====  ======  =====  ============  =======  ==============================================================================
+mode   corner  check  path group    slack    worst path
+=====  ======  =====  ============  =======  ==============================================================================
+func   slow    setup  asynchronous  +3.846   u_core_reset.stage2$_DFF_P_ to u_bank_r5_odd.credit_return$_DFF_PP0_
+func   slow    setup  cfg_clk       +4.284   s_axil_araddr[3] to u_axil_regs.rdata[8]$_DFFE_PP_
+func   slow    setup  core_clk      +0.947   u_bank_r7_even.u_sram.g_512.u_sram to u_bank_r7_even.captured_data[19]$_DFF_P_
+func   slow    setup  path delay    +6.694   cfg_rst_n to u_cfg_reset.stage1$_DFF_P_
+func   slow    hold   asynchronous  +0.974   u_cfg_reset.stage2$_DFF_P_ to u_axil_regs.staging[0]$_DFFE_PP0P_
+func   slow    hold   cfg_clk       +0.334   s_axil_wdata[17] to u_axil_regs.staging[13]$_DFFE_PP1P_
+func   slow    hold   core_clk      +0.192   u_pix_front.write_data[13]$_DFF_P_ to u_pix_front.u_luma_lines.g_256.u_sram
+func   fast    setup  asynchronous  +6.521   u_core_reset.stage2$_DFF_P_ to u_bank_r5_odd.credit_return$_DFF_PP0_
+func   fast    setup  cfg_clk       +6.758   u_core_reset.stage2$_DFF_P_ to u_axil_regs.frame_count[15]$_DFF_PP0_
+func   fast    setup  core_clk      +3.479   m_axis_cand_tready to u_cand_list.u_output.cand_dropped[3]$_DFFE_PP_
+func   fast    setup  path delay    +7.761   cfg_rst_n to u_cfg_reset.stage1$_DFF_P_
+func   fast    hold   asynchronous  +0.349   u_cfg_reset.stage2$_DFF_P_ to u_axil_regs.staging[0]$_DFFE_PP0P_
+func   fast    hold   cfg_clk       +0.094   s_axil_wdata[17] to u_axil_regs.staging[13]$_DFFE_PP1P_
+func   fast    hold   core_clk      +0.081   u_nms.read_enable$_DFF_PP0_ to u_nms.u_score_lines.g_256.u_sram
+shift  slow    setup  cfg_clk       +25.764  s_axil_araddr[3] to u_axil_regs.rdata[8]$_DFFE_PP_
+shift  slow    setup  core_clk      +27.151  m_axis_cand_tready to u_cand_list.u_output.cand_dropped[3]$_DFFE_PP_
+shift  slow    setup  path delay    +8.184   cfg_rst_n to u_cfg_reset.stage1$_DFF_P_
+shift  slow    hold   cfg_clk       +0.334   s_axil_wdata[17] to u_axil_regs.staging[13]$_DFFE_PP1P_
+shift  slow    hold   core_clk      +0.192   u_pix_front.write_data[13]$_DFF_P_ to u_pix_front.u_luma_lines.g_256.u_sram
+shift  fast    setup  cfg_clk       +28.266  s_axil_araddr[3] to u_axil_regs.rdata[8]$_DFFE_PP_
+shift  fast    setup  core_clk      +28.769  m_axis_cand_tready to u_cand_list.u_output.cand_dropped[3]$_DFFE_PP_
+shift  fast    setup  path delay    +9.251   cfg_rst_n to u_cfg_reset.stage1$_DFF_P_
+shift  fast    hold   cfg_clk       +0.094   s_axil_wdata[17] to u_axil_regs.staging[13]$_DFFE_PP1P_
+shift  fast    hold   core_clk      +0.081   u_nms.read_enable$_DFF_PP0_ to u_nms.u_score_lines.g_256.u_sram
+=====  ======  =====  ============  =======  ==============================================================================
+
+========  ======  =========  ===========  ======  ======  ======
+clock     corner  registers  latency min  mean    max     spread
+========  ======  =========  ===========  ======  ======  ======
+core_clk  slow    7010       1.1782       1.2791  1.3699  0.1917
+cfg_clk   slow    196        1.3405       1.3504  1.3570  0.0166
+core_clk  fast    7010       0.4862       0.5424  0.5899  0.1037
+cfg_clk   fast    196        0.5570       0.5665  0.5725  0.0155
+========  ======  =========  ===========  ======  ======  ======
+
+=========  =========  ======  ===========  ==========
+interface  direction  corner  setup slack  hold slack
+=========  =========  ======  ===========  ==========
+pixel      input      slow    3.2754       0.4539
+pixel      output     slow    3.8845       0.6365
+candidate  input      slow    1.8610       0.6166
+candidate  output     slow    2.7770       0.5163
+registers  input      slow    4.2842       0.3335
+registers  output     slow    7.3404       0.4427
+scan       input      slow    11.6581      0.3764
+scan       output     slow    none         none
+pixel      input      fast    4.2300       0.1574
+pixel      output     fast    4.4938       0.1947
+candidate  input      fast    3.4791       0.2143
+candidate  output     fast    3.8317       0.1700
+registers  input      fast    6.7861       0.0942
+registers  output     fast    7.9090       0.1447
+scan       input      fast    12.1646      0.1185
+scan       output     fast    none         none
+=========  =========  ======  ===========  ==========
+
+=============  =====
+power          mW
+=============  =====
+total          40.77
+clock network  7.74
+SRAMs          7.82
+registers      23.17
+logic          2.04
+leakage        0.01
+=============  =====
+
+clock skew 0.151 ns, port register skew 0.065 ns, IR drop 1.43 mV (0.119%)
+
 Not analysed
 ------------
 

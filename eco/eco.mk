@@ -235,3 +235,10 @@ eco-picture: eco-layout
 # WIRING THAT THE ECO CHANGED
 eco-wire-change: eco-layout
 	$(PYTHON) eco/wire_change.py --before $(FINAL_DEF) --after $(ECO_FINAL_DEF)
+
+# DENSITY
+# Sign-off's DRC with the kit's density rules on the ECO's filled GDS, as make fill-density for 1.0.
+.PHONY: eco-fill-density
+
+eco-fill-density: eco-views
+	signoff run signoff/$(TOP)_eco_filled.toml --only drc -j 4 --out $(ECO_BUILD)/fill/signoff-drc

@@ -13,3 +13,17 @@ sittella_rsd,setup_slack_ns,0.947091
 sittella_rsd,synth_cells,32308
 sittella_rsd,timed_endpoints,30663
 sittella_rsd,wire_length_um,1.91628e+06
+sittella_rsd_eco,bench_pixels_per_cycle,0.9947
+sittella_rsd_eco,cell_area_um2,749735
+sittella_rsd_eco,core_area_um2,3.22237e+06
+sittella_rsd_eco,die_area_um2,3.30165e+06
+sittella_rsd_eco,excepted_endpoints,8
+sittella_rsd_eco,exceptions,8
+sittella_rsd_eco,hold_slack_ns,0.080499
+sittella_rsd_eco,max_delays_ns,18.51
+sittella_rsd_eco,period_ns,8.51
+sittella_rsd_eco,power_mw,40.7686
+sittella_rsd_eco,setup_slack_ns,0.947091
+sittella_rsd_eco,synth_cells,32995
+sittella_rsd_eco,timed_endpoints,30775
+sittella_rsd_eco,wire_length_um,1.93704e+06

@@ -1,5 +1,4 @@
 include = ["signoff/sittella_rsd.block.toml"]
-name = "sittella_rsd_eco"
 design = "eco/design.json"
 
 # Release 1.1: the patched RTL's synthesis, and the routed 1.0 layout with the change put in by the ECO script.

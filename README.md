@@ -35,6 +35,7 @@ The score unit test (`make score-unit`) drives the score path with every count f
 Closed:
 
 - Release 1.0 is signed off. The recorded run and the release run gave SIGNOFF PASS, the second under the release bars with nothing open and its figures within the record, both with the lock check passing and both locked goals met. The project's own checks (`make own-checks`) passed after each on the same layout. A later `make signoff` in a fresh clone of commit 6476d35 gave SIGNOFF PASS with the same figures (record check 16 of 16). CI (`bash .ci/run`) passes in a fresh clone with an empty HOME, 10 steps in 3.5 minutes.
+- Release 1.1 is signed off as an ECO on the 1.0 layout (the section below). The same `make signoff` rebuilds and signs off 1.0 beside it. CI now also runs the 1.1 testbench with coverage and mutants and proves the ECO layout equal to the patched RTL: 12 steps in 9 minutes in a fresh clone of commit 8c2a12c.
 - The flow times every routed layout on sign-off's parasitics, and its final figures agree with sign-off's within 0.5 ps ([runs/correlation.rst](runs/correlation.rst)). The ECO stage's hold target of 0.05 ns then leaves 80 ps of signed-off fast hold for 120 buffers.
 - The hand-off views are what chip integration reads: resolved SDC per mode and corner that a plain timer reads ([runs/handoff_views.rst](runs/handoff_views.rst)), an abstract with the keep-out open, a footprint and antenna figures ([runs/abstract.rst](runs/abstract.rst)), and a filled GDS ([runs/fill.rst](runs/fill.rst)). [doc/timing_summary.rst](doc/timing_summary.rst) gives the block's timing, clocks, power and grid.
 - All twelve testbench runs pass against the model, on RTL and at gate level (three random starts and all ones). Coverage is 99.8% of lines and 99.8% of branches, and all 30 drawn mutants and all 20 control mutants are caught.
@@ -63,6 +64,37 @@ Release 1.0 is commit e8a2fb7. `make views` builds its hand-off views into build
 
 What is signed off, what is open and how the views are meant to be read is in [doc/integration.rst](doc/integration.rst) and [doc/timing_summary.rst](doc/timing_summary.rst).
 
+## Release 1.1
+
+Release 1.1 adds one figure for software: CAND_LAST bits 15:8 (DROPPED) count the survivors of the last finished frame that found no place among its 32 records, saturating at 255, so that software can tell one lost survivor from two hundred when it moves SCORE_THR. ID reads 0x5253_0101, its low byte being the revision. The change is an ECO on the routed 1.0 layout, so the 1.0 RTL and scripts are unchanged and the same checkout still builds and signs off 1.0. The RTL and test changes are patches in eco/, applied to a copy in build/eco/src, and `make eco-views` puts the change into the 1.0 database and writes the 1.1 views into build/eco/views/. The plan and its review are in [doc/release_1_1.rst](doc/release_1_1.rst) and [doc/design_review.rst](doc/design_review.rst), the ECO's record in [runs/release_1_1_eco.rst](runs/release_1_1_eco.rst).
+
+Release 1.1 was signed off in a clean checkout of commit 8c2a12c beside the locked limits: `make signoff SIGNOFF_FLAGS=--record` rebuilt 1.0 and the ECO and gave SIGNOFF PASS for both configurations, sittella_rsd (29 passed) and sittella_rsd_eco (30 passed, with the frozen check and the ECO's own goals), and the project's own checks passed on both layouts. @RELEASE_RUN@ Later commits change documents, records and the sign-off configurations' comments only. Figures below are of that run, from runs/signoff.csv and the make targets named.
+
+| target | 1.0 | 1.1 |
+|---|---|---|
+| setup slack, func, slow | +0.947 ns | +0.947 ns |
+| hold slack, fast / slow | +0.080 / +0.191 ns | +0.080 / +0.192 ns |
+| flow against sign-off, 8 figures | within 0.5 ps | within 0.5 ps (`make eco-correlation`) |
+| cells added / removed / moved (frozen check, own goals) | | 196 / 37 / 0, goals at most 250 / 37 / 0 |
+| nets rerouted (own goal at most 520) | | 418, +20.8 mm of wire (+1.1%) |
+| ports, pins, pin order, outline (frozen) | | unchanged |
+| throughput, RTL and routed netlist | 0.9947 | 0.9947 |
+| same-word votes, score unit test | 221 to 333 pairs, 66,688 cells | the same on the patched RTL |
+| coverage, lines / branches | 99.8% / 99.8% | 99.8% / 99.8% |
+| mutants (all modules in 1.0; changed modules in 1.1) | 30 / 30, 20 / 20 | 28 / 30, 20 / 20 |
+| power, workload | 40.6 mW | 40.8 mW |
+| IR drop, DRC, LVS | 0.119%, 0, clean | 0.119%, 0, clean |
+
+The 1.1 views are the same files as 1.0's (the table above), in build/eco/views/. The LEF is identical to 1.0's, and the other views belong to 1.1 alone; [doc/integration.rst](doc/integration.rst) says what changed for chip integration, and [doc/timing_summary.rst](doc/timing_summary.rst) gives the 1.1 timing beside 1.0's.
+
+Open in release 1.1, besides what is open for 1.0:
+
+- Two mutants survive. One inverts k3 bit 0 of the second settings set at the input of the score smoothing stage, which reads only SCORE_THR, so no test can see it and sign-off's proof of that did not finish. The other holds one candidate-list entry's clock gate test enable low, which only shows with scan_mode high, where the RTL testbench never runs.
+- A core reset whose first edge is the edge at which the master accepts a frame's last record is stated (the reset wins, both fields read 0) but not tested at that edge. The reset cases assert it during collection and while the last record waits.
+- The read multiplexer of rdata bits 0 and 8 to 15 was rebuilt from the new synthesis, which removed 37 start cells where a hand-made patch would have removed none.
+- The new cand_dropped flops sit beside the register block, far from m_axis_cand_tready, so the candidate input's setup slack at slow fell from +2.072 to +1.861 ns, and the rebuilt read multiplexer took the AXI4-Lite inputs' from +4.550 to +4.284 ns. Neither binds.
+- The chain that took 16 new flops is 17 flops longer than the shortest.
+
 ## RTL freeze
 
 The RTL is frozen at commit b679495, the last commit that changed rtl/ (it set the queue depth to 9). The outline for that netlist, at 1.4:1 and 52% starting utilization, is 2151.36 x 1534.68 um (die_area_um2 = 3,301,649.16), which the locked limits now hold as a goal. Later RTL changes need a reason from a report, a review or a failing test.
@@ -78,6 +110,7 @@ The RTL is frozen at commit b679495, the last commit that changed rtl/ (it set t
 | constraints/ | SDC for the functional and scan shift modes |
 | flow/ | floorplan, pins, power grid, scan, clock tree, repair, routing, ECO, extraction, fill, abstract and view scripts on OpenROAD-flow-scripts |
 | scripts/ | the project's own checks, reports and generators |
+| eco/ | the release 1.1 patches to the RTL, model and testbench, and the ECO's netlist patch, layout and check scripts |
 | signoff/ | sign-off configurations, locked limits |
 | runs/ | run records, the table of runs and the layout pictures |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -88,12 +121,15 @@ Needed on the machine: the `signoff` command (the project's sign-off), the synth
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-checks, case check, score unit test, same-word probe, testbench with coverage and mutants, flow through placement with its checks, equivalence of the placed netlist with a broken copy, and early sign-off |
+| `bash .ci/run` | the test command: model self-checks, case check, score unit test, same-word probe, testbench with coverage and mutants, flow through placement with its checks, equivalence of the placed netlist with a broken copy, early sign-off, and for release 1.1 the patched testbench with coverage and mutants and the ECO layout's equivalence with the patched RTL (and its difference from the 1.0 RTL) |
 | `make bench` | the testbench alone |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make views` | the whole layout to GDS, fill and the hand-off views in build/views/ |
-| `make signoff` | the layout, the full sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` for a kept run) |
+| `make signoff` | both releases: the 1.0 layout and the 1.1 ECO on it, the full sign-off run of each configuration and the project's own checks on each layout (`SIGNOFF_FLAGS=--record` or `--release` for a kept run) |
+| `make eco-views` | the release 1.1 ECO on the routed 1.0 layout, its fill and its views in build/eco/views/ |
+| `make eco-bench` | the release 1.1 testbench on the patched copy of the sources |
+| `make eco-own-checks` | the project's own checks on the ECO layout and the patched sources |
 | `make correlation` | the flow's final timing against the last sign-off report |
-| `make fill-density` | the kit's density rules on the filled GDS |
+| `make fill-density`, `make eco-fill-density` | the kit's density rules on the filled GDS of 1.0 and of 1.1 |
 
 build/ may be a link to a cache folder. Each stage is redone when the content of its inputs changes.
