@@ -88,13 +88,34 @@ Checks of the ECO layout
 
 - Sign-off's equivalence check proves the ECO layout's netlist equal to the patched synthesis, register by register, and its rtl check compares it with the patched RTL. ``make eco-equivalence`` proves the same netlist equal to the patched RTL in the equivalence checker, and ``make eco-equivalence-fault`` shows that the checker tells it apart from the 1.0 RTL (s_axil_rdata[11] differs).
 - The frozen check finds ports, pins, pin order and outline unchanged, and only the 37 listed cells removed.
-- The clock report of the ECO layout gives the same core_clk latencies and skew as 1.0 (1.206 to 1.388 ns at slow), with 6,994 flops on the tree.
+- The clock report of the ECO layout (``make eco-clock-report``) gives the same core_clk latencies as 1.0, 1.206 to 1.388 ns at slow with 6,994 flops on the tree, so its skew of 0.183 ns stays within the report's limit of 0.30 ns. Sign-off's clock skew figure went from 0.1504 ns in 1.0 to 0.1515 ns, against the tree builder's aim of 0.15 ns, which 1.0 already passed by 0.4 ps, and its port register skew from 0.0641 to 0.0648 ns (limit 0.5 ns).
 - The scan shift simulation runs through all eight chains of the ECO netlist at the lengths above.
 - The kit's density rules on the ECO's filled GDS (``make eco-fill-density``) fail on TM2.c alone, the global TopMetal2 minimum that the chip meets, as for 1.0::
 
     FAIL  drc          3 of 4 items passed, 1193 s
             fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1075.68, 767.34) in sittella_rsd
 
+
+Sign-off runs
+-------------
+
+In a clean checkout of commit 8c2a12c beside the locked limits, ``make signoff SIGNOFF_FLAGS=--record`` rebuilt the 1.0 layout and the ECO and ran both configurations and the own checks on both layouts, in 57 minutes::
+
+    SIGNOFF PASS sittella_rsd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS sittella_rsd_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The same checkout at commit c9d3b9c, which added the records, then ran the ECO's configuration under the release bars (``make eco-signoff-run SIGNOFF_FLAGS=--release``)::
+
+    PASS  frozen       6 of 6 items passed, 116 s
+            note: placement: frozen.except allows 37 changes
+    PASS  equiv        6 of 6 items passed, 207 s
+    PASS  rtl          7 of 7 items passed, 401 s
+            note: not a full proof: 2 of 24141 compare points rest on 20000 random cycles (u_pix_front.s2_gate, u_score_path.stage3_low[10])
+    PASS  mutants      11 of 11 items passed, 534 s
+    PASS  drc          3 of 3 items passed, 560 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sittella_rsd_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 What failed on the way
 ----------------------
@@ -105,6 +126,8 @@ What failed on the way
 
 Unchecked
 ---------
+
+- Sign-off's rtl check rests two compare points on random cycles in 1.1, where 1.0 had one: u_pix_front.s2_gate as before, and u_score_path.stage3_low[10], which the resynthesis of the unchanged score path built differently. The equivalence check proves the ECO netlist against the patched synthesis in full, and the equivalence checker proves it against the patched RTL (``make eco-equivalence``).
 
 - The read multiplexer was rebuilt from the new synthesis, so 37 start cells went where a hand-made patch would have added one AND-OR term per bit and removed none.
 - Two mutants survive. One inverts bit 22 of settings set 1 (k3 bit 0) at the score smoothing stage's input, which reads only SCORE_THR, so no test can see it and sign-off's proof did not finish. The other holds one list entry's clock gate test enable at 0, which shows only with scan_mode high. The RTL testbench runs in the functional mode, so no RTL test catches it.
