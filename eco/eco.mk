@@ -77,7 +77,7 @@ ECO_AS_BUILD = FLOW_WORK=$(ECO_WORK) FLOW_BUILD=$(ECO_FLOW) FILL_BUILD=$(ECO_BUI
                SIGNOFF_DIR=build/signoff/sittella_rsd_eco SIGNOFF_REPORT=build/signoff/sittella_rsd_eco/report.json
 
 eco-layout: eco-patch
-	$(call when-changed,$(ECO_BUILD)/stamps/layout,$(ECO_BUILD)/stamps/patch eco/layout.tcl eco/repair.tcl $(ECO_HOOKS) flow/extract.tcl \
+	$(call when-changed,$(ECO_BUILD)/stamps/layout,$(ECO_BUILD)/stamps/patch eco/layout.tcl eco/repair.tcl eco/figures.tcl $(ECO_HOOKS) flow/extract.tcl \
 	  scripts/scale_spef.py flow/write_def.tcl,$(ECO_FINAL_GDS),eco-layout-run)
 
 eco-layout-run:

@@ -12,15 +12,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF_STEM)_$corner.spef
 }
 
-proc figures {label} {
-  foreach corner {slow fast} {
-    dict set result setup_$corner [worst_slack -max -corner $corner]
-    dict set result hold_$corner [worst_slack -min -corner $corner]
-  }
-  puts [format "ECO %s: setup %.3f / %.3f ns, hold %.3f / %.3f ns (slow / fast)" $label \
-      [dict get $result setup_slow] [dict get $result setup_fast] [dict get $result hold_slow] [dict get $result hold_fast]]
-  return $result
-}
+source [file join [file dirname [info script]] figures.tcl]
 figures start
 
 # Names of the netlist are written as in Verilog; the database escapes the brackets of bit names.

@@ -10,18 +10,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF_STEM)_$corner.spef
 }
 
-proc figures {label} {
-  foreach corner {slow fast} {
-    dict set result setup_$corner [worst_slack -max -corner $corner]
-    dict set result hold_$corner [worst_slack -min -corner $corner]
-  }
-  with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
-  dict set result design_rules [regexp -all {VIOLATED} $text]
-  puts [format "ECO %s: setup %.3f / %.3f ns, hold %.3f / %.3f ns (slow / fast), %d slew, load or fanout misses" \
-      $label [dict get $result setup_slow] [dict get $result setup_fast] [dict get $result hold_slow] \
-      [dict get $result hold_fast] [dict get $result design_rules]]
-  return $result
-}
+source [file join [file dirname [info script]] figures.tcl]
 
 # Paths through the new cells, at both corners.
 set new_pins [get_pins -of_objects [get_cells {eco_* u_cand_list.dropped_count* u_cand_list.frame_dropped* u_cand_list.u_output.cand_dropped*}]]
