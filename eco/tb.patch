@@ -1,7 +1,7 @@
 diff -ruN a/tb/sittella_rsd_tb.sv b/tb/sittella_rsd_tb.sv
 --- a/tb/sittella_rsd_tb.sv
 +++ b/tb/sittella_rsd_tb.sv
-@@ -15,7 +15,7 @@
+@@ -15,13 +15,14 @@
    localparam logic [7:0] FRAME_COUNT = 8'h30;
    localparam logic [7:0] CAND_LAST   = 8'h34;
  
@@ -10,7 +10,14 @@ diff -ruN a/tb/sittella_rsd_tb.sv b/tb/sittella_rsd_tb.sv
    localparam logic [31:0] EMPTY_RECORD = 32'h0003_0000;
    localparam logic [31:0] CORE_READY   = 32'h0000_0100;
  
-@@ -323,7 +323,8 @@
+   // STATUS FLAGS
+   localparam logic [4:0] FRAME_DONE    = 5'h01;
+   localparam logic [4:0] START_MISSING = 5'h04;
++  localparam logic [4:0] CAND_OVERFLOW = 5'h10;
+   localparam logic [4:0] ALL_EVENTS    = 5'h1F;
+ 
+   // Settings in register order: FRAME, GATE, CLAMP, SCORE.
+@@ -323,7 +324,8 @@
    endtask
  
    // RECORD SINK
@@ -20,7 +27,7 @@ diff -ruN a/tb/sittella_rsd_tb.sv b/tb/sittella_rsd_tb.sv
  
    logic [32:0]   expected [MAX_RECORDS];   // {tlast, tdata}
    logic [32:0]   captured [MAX_RECORDS];
-@@ -337,6 +338,8 @@
+@@ -337,6 +339,8 @@
    bit            record_held = 1'b0;
    logic [32:0]   held_record;
    longint        last_record_edge = 0;
@@ -29,7 +36,7 @@ diff -ruN a/tb/sittella_rsd_tb.sv b/tb/sittella_rsd_tb.sv
  
    function automatic string record_fields(input logic [32:0] record);
      return $sformatf("%09h (row %0d, column %0d, radius %0d, low %04h, tlast %0d)", record,
-@@ -361,17 +364,23 @@
+@@ -361,17 +365,23 @@
        end
  
        case (ready_policy)
@@ -58,7 +65,7 @@ diff -ruN a/tb/sittella_rsd_tb.sv b/tb/sittella_rsd_tb.sv
          if (capture_mode) begin
            if (captured_count >= MAX_RECORDS)
              fail("too many records captured");
-@@ -435,6 +444,16 @@
+@@ -435,6 +445,16 @@
      end
    endtask
  
@@ -75,7 +82,7 @@ diff -ruN a/tb/sittella_rsd_tb.sv b/tb/sittella_rsd_tb.sv
    task automatic wait_captured_frame(input int timeout_cycles = 100_000);
      longint deadline = core_edges + timeout_cycles;
      while (captured_count == 0 || captured[captured_count - 1][32] !== 1'b1) begin
-@@ -661,14 +680,21 @@
+@@ -661,14 +681,21 @@
    endfunction
  
    // CASES FROM THE MODEL
@@ -98,7 +105,7 @@ diff -ruN a/tb/sittella_rsd_tb.sv b/tb/sittella_rsd_tb.sv
  
    function automatic int number_before(input string line, input string word);
      int stop;
-@@ -695,6 +721,8 @@
+@@ -695,6 +722,8 @@
      string folder = {case_root, "/", name, "/"};
      int meta;
      string line;
@@ -107,7 +114,7 @@ diff -ruN a/tb/sittella_rsd_tb.sv b/tb/sittella_rsd_tb.sv
  
      case_name = name;
      source_stop();
-@@ -724,26 +752,58 @@
+@@ -724,26 +753,58 @@
      if (beat_count == 0 || expected_count == 0 || case_frames == 0 || status_word[0] == '1)
        fail($sformatf("case %s: missing or empty files in %s", name, folder));
  
@@ -168,7 +175,7 @@ diff -ruN a/tb/sittella_rsd_tb.sv b/tb/sittella_rsd_tb.sv
    function automatic settings_t case_frame_settings(input int frame);
      settings_t settings;
      for (int n = 0; n < 4; n++)
-@@ -752,8 +812,8 @@
+@@ -752,8 +813,8 @@
    endfunction
  
    // Each frame's settings are committed after the previous frame's first pixel and before its own.
@@ -179,7 +186,7 @@ diff -ruN a/tb/sittella_rsd_tb.sv b/tb/sittella_rsd_tb.sv
        while (starts_accepted < frame)
          cfg_tick();
        commit(case_frame_settings(frame));
-@@ -761,46 +821,144 @@
+@@ -761,46 +822,144 @@
      end
    endtask
  
@@ -342,7 +349,7 @@ diff -ruN a/tb/sittella_rsd_tb.sv b/tb/sittella_rsd_tb.sv
    endtask
  
    // START
-@@ -827,8 +985,8 @@
+@@ -827,8 +986,8 @@
        "row_close":    test_case_run("row_close", READY_ALWAYS);
        "backpressure": test_case_run("backpressure", READY_HALF);
        "frame_errors": test_case_run("frame_errors", READY_ALWAYS);
@@ -353,7 +360,7 @@ diff -ruN a/tb/sittella_rsd_tb.sv b/tb/sittella_rsd_tb.sv
        "order":        test_case_run("settings", READY_THIRD);
        "stalls":       test_stalls();
        "resets":       test_resets();
-@@ -845,6 +1003,19 @@
+@@ -845,6 +1004,19 @@
      run_case();
    endtask
  
@@ -491,15 +498,16 @@ diff -ruN a/tb/sittella_rsd_tb_axil.svh b/tb/sittella_rsd_tb_axil.svh
 diff -ruN a/tb/sittella_rsd_tb_resets.svh b/tb/sittella_rsd_tb_resets.svh
 --- a/tb/sittella_rsd_tb_resets.svh
 +++ b/tb/sittella_rsd_tb_resets.svh
-@@ -11,6 +11,7 @@
+@@ -11,6 +11,8 @@
      reset_mid_traffic();
      reset_during_event();
      reset_during_commit();
 +    reset_cand_last();
++    reset_at_last_record();
    endtask
  
    task automatic expect_flags(input logic [4:0] value, input string what);
-@@ -148,6 +149,8 @@
+@@ -148,6 +150,8 @@
        source_stop();
        core_reset_pulse();
        record_index = 0;
@@ -508,7 +516,7 @@ diff -ruN a/tb/sittella_rsd_tb_resets.svh b/tb/sittella_rsd_tb_resets.svh
        run_case();
      end
  
-@@ -347,3 +350,59 @@
+@@ -347,3 +351,170 @@
      end
      $display("resets: COMMIT crossing with each reset at 8 offsets passed");
    endtask
@@ -567,4 +575,115 @@ diff -ruN a/tb/sittella_rsd_tb_resets.svh b/tb/sittella_rsd_tb_resets.svh
 +      run_case(1_000_000, point == 0 ? 1 : 0);
 +    end
 +    $display("resets: CAND_LAST across cfg_rst_n and core_rst_n passed");
++  endtask
++
++  // CORE RESET AT THE LAST RECORD
++  // The dropped case's first frame leaves CAND_LAST at 32 records and DROPPED 1, and the sink holds
++  // the last record of the second frame (DROPPED 255) until a planned edge A. core_rst_n falls after
++  // edge R - 3, so R = A + offset is the first edge at which the synchronized reset clears the output
++  // stage and CAND_LAST. With R at or before A the reset wins, and the record is withdrawn or taken at
++  // A = R. With R after A the frame finishes at A, and a read accepted from A + 1 to R returns its
++  // fields. FRAME_DONE is then left open, because the edge at which its toggle flips is not specified.
++  localparam int LAST_RECORD_OFFSETS = 6;    // offsets -2 to 3
++
++  task automatic reset_at_last_record();
++    measure_latencies();
++    load_case("dropped");
++    if (frame_word(0) == 32'h0 || frame_dropped[1] == 0)
++      fail("the dropped case's first two frames do not fit the reset at the last record");
++
++    for (int step = 0; step < 2 * LAST_RECORD_OFFSETS; step++) begin
++      int offset = step / 2 - 2;
++      bit between = step % 2 == 1;     // A falls between two cfg_clk edges
++      int frames;
++      int count;
++      int delivered;
++      longint start;
++      longint accept_at;
++      longint reset_at;
++      longint read_at;
++      logic [31:0] data;
++      logic [31:0] value;
++      logic [4:0] flags;
++      string what = $sformatf("core_rst_n first acting %0d edges from the last record", offset);
++
++      if (between)
++        what = {what, ", taken between cfg_clk edges"};
++      else
++        what = {what, ", taken on a cfg_clk edge"};
++      if ($test$plusargs("verbose")) $display("%0d: %s", core_edges, what);
++
++      // Second frame's last record held
++      read_frame_count(frames);
++      ready_policy = READY_ALWAYS;
++      stream_frames(2);
++      while (frames_finished < 1)
++        core_tick();
++      ready_policy = READY_HOLD_LAST;
++      manual_ready = 1'b0;
++      wait_last_offered();
++      source_stop();
++      expect_flags(FRAME_DONE | CAND_OVERFLOW, {what, ", while the last record waits"});
++      expect_frame_count(frames + 1, {what, ", while the last record waits"});
++      reg_expect(CAND_LAST, frame_word(0), {what, ", CAND_LAST while the last record waits"});
++      clear_status();
++
++      // Planned edges
++      if (!cfg_aligned())
++        core_tick();
++      start = core_edges;
++      accept_at = start + 8 + between;
++      reset_at = accept_at + offset;
++      read_at = accept_at + (between ? 1 : 2);
++      fork
++        begin
++          while (core_edges < reset_at - 3)
++            core_tick();
++          core_reset_pulse();
++        end
++        begin
++          while (core_edges < read_at - read_latency)
++            core_tick();
++          axil_read(CAND_LAST, data);
++        end
++        begin
++          while (core_edges < accept_at - 1) begin
++            if (core_edges == reset_at - 1 && m_axis_cand_tvalid !== 1'b1)
++              fail($sformatf("%s: the last record was withdrawn before edge %0d", what, reset_at));
++            core_tick();
++          end
++          manual_ready = 1'b1;
++          core_tick();
++          manual_ready = 1'b0;
++        end
++      join
++      ready_policy = READY_ALWAYS;
++
++      // Last record
++      if (offset < 0 && frames_finished != 1)
++        fail($sformatf("%s: the master took the last record after the reset withdrew it", what));
++      if (offset >= 0 && (frames_finished != 2 || finish_edge[1] != accept_at))
++        fail($sformatf("%s: the last record was not taken at edge %0d", what, accept_at));
++
++      // Read at the first cfg_clk edge after A
++      value = read_at <= reset_at ? frame_word(1) : 32'h0;
++      if (read_edge != read_at)
++        fail($sformatf("%s: CAND_LAST read accepted at edge %0d, planned %0d", what, read_edge, read_at));
++      if (data !== value)
++        fail($sformatf("%s: CAND_LAST read accepted at A + %0d returned %08h, expected %08h", what,
++                       read_at - accept_at, data, value));
++
++      // After the clearing
++      while (s_axis_pix_tready !== 1'b1)
++        core_tick();
++      reg_expect(CAND_LAST, 32'h0, {"CAND_LAST after ", what});
++      read_frame_count(count);
++      read_status(flags);
++      delivered = count - (frames + 1);
++      if (delivered < 0 || delivered > 1 || (offset <= 0 && delivered != 0))
++        fail($sformatf("%s: FRAME_COUNT %0d after %0d frames", what, count, frames + 1));
++      if (flags !== (delivered == 1 ? FRAME_DONE : 5'h00))
++        fail($sformatf("%s: STATUS flags %02h with FRAME_COUNT %0d", what, flags, count));
++    end
++    $display("resets: core_rst_n against the last record at offsets -2 to 3 passed");
 +  endtask
