@@ -147,7 +147,7 @@ The plan of the release 1.1 change (the dropped-candidate count, in the release 
      - core_rst_n whose first edge accepts the last record leaves the master with a whole frame while both fields and FRAME_COUNT show none.
      - minor
      - The outcome is stated in the plan and the interface description: the reset wins.
-     - stated only: the 1.1 ``resets`` run asserts core_rst_n during collection of the 294-survivor frame and while its list waits at the output, not at the acceptance edge itself
+     - 1.1 ``resets`` run: core_rst_n acting from 2 core_clk edges before to 3 after the acceptance of the 294-survivor frame's last record, with the acceptance on a cfg_clk edge and between two
    * - E10
      - The register table gives both fields of the last finished candidate frame while the text gives 0 after a dump frame.
      - minor

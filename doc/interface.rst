@@ -141,6 +141,8 @@ Requests that meet
      - the frame is lost and its dropped count with it; CAND_LAST reads 0 in both fields until a later frame finishes
    * - core_rst_n whose first core_clk edge is the edge at which the master accepts a frame's last record
      - the reset wins: the master has the record, but CAND_LAST reads 0 in both fields, no FRAME_DONE is raised and FRAME_COUNT does not count the frame
+   * - core_rst_n whose first core_clk edge comes one to three edges after the acceptance of a frame's last record
+     - CAND_LAST shows the frame until the reset clears it; the frame's FRAME_DONE event is then in its crossing and may be dropped by the reset, so FRAME_COUNT may not count it
    * - pixel beat or register access in the first cycle after a reset ends
      - not accepted until the domain's synchronizer has released (two edges of its clock), then accepted normally; pixels also wait for the 512-cycle clearing
 
