@@ -117,6 +117,11 @@ The same checkout at commit c9d3b9c, which added the records, then ran the ECO's
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS sittella_rsd_eco: 31 passed; not applicable: rebuilt, levels, faults
 
+A fresh clone of commit a3f4475 (the 1.1 testbench with the review's reset case E9, the ECO scripts sharing their slack figures, the layout unchanged) ran ``make signoff SIGNOFF_FLAGS=--release`` in 27 minutes, with the own checks passing on both layouts::
+
+    SIGNOFF PASS sittella_rsd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sittella_rsd_eco: 31 passed; not applicable: rebuilt, levels, faults
+
 What failed on the way
 ----------------------
 

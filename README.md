@@ -35,7 +35,7 @@ The score unit test (`make score-unit`) drives the score path with every count f
 Closed:
 
 - Release 1.0 is signed off. The recorded run and the release run gave SIGNOFF PASS, the second under the release bars with nothing open and its figures within the record, both with the lock check passing and both locked goals met. The project's own checks (`make own-checks`) passed after each on the same layout. A later `make signoff` in a fresh clone of commit 6476d35 gave SIGNOFF PASS with the same figures (record check 16 of 16). CI (`bash .ci/run`) passes in a fresh clone with an empty HOME, 10 steps in 3.5 minutes.
-- Release 1.1 is signed off as an ECO on the 1.0 layout (the section below). The same `make signoff` rebuilds and signs off 1.0 beside it. CI now also runs the 1.1 testbench with coverage and mutants and proves the ECO layout equal to the patched RTL: 12 steps in 9 minutes in a fresh clone of commit 8c2a12c and 8.5 minutes at c9d3b9c.
+- Release 1.1 is signed off as an ECO on the 1.0 layout (the section below). The same `make signoff` rebuilds and signs off 1.0 beside it. CI now also runs the 1.1 testbench with coverage and mutants and proves the ECO layout equal to the patched RTL: 12 steps in 8.6 minutes in a fresh clone of commit a3f4475.
 - The flow times every routed layout on sign-off's parasitics, and its final figures agree with sign-off's within 0.5 ps ([runs/correlation.rst](runs/correlation.rst)). The ECO stage's hold target of 0.05 ns then leaves 80 ps of signed-off fast hold for 120 buffers.
 - The hand-off views are what chip integration reads: resolved SDC per mode and corner that a plain timer reads ([runs/handoff_views.rst](runs/handoff_views.rst)), an abstract with the keep-out open, a footprint and antenna figures ([runs/abstract.rst](runs/abstract.rst)), and a filled GDS ([runs/fill.rst](runs/fill.rst)). [doc/timing_summary.rst](doc/timing_summary.rst) gives the block's timing, clocks, power and grid.
 - All twelve testbench runs pass against the model, on RTL and at gate level (three random starts and all ones). Coverage is 99.8% of lines and 99.8% of branches, and all 30 drawn mutants and all 20 control mutants are caught.
@@ -68,7 +68,7 @@ What is signed off, what is open and how the views are meant to be read is in [d
 
 Release 1.1 adds one figure for software: CAND_LAST bits 15:8 (DROPPED) count the survivors of the last finished frame that found no place among its 32 records, saturating at 255, so that software can tell one lost survivor from two hundred when it moves SCORE_THR. ID reads 0x5253_0101, its low byte being the revision. The change is an ECO on the routed 1.0 layout, so the 1.0 RTL and scripts are unchanged and the same checkout still builds and signs off 1.0. The RTL and test changes are patches in eco/, applied to a copy in build/eco/src, and `make eco-views` puts the change into the 1.0 database and writes the 1.1 views into build/eco/views/. The plan and its review are in [doc/release_1_1.rst](doc/release_1_1.rst) and [doc/design_review.rst](doc/design_review.rst), the ECO's record in [runs/release_1_1_eco.rst](runs/release_1_1_eco.rst).
 
-Release 1.1 was signed off in a clean checkout of commit 8c2a12c beside the locked limits: `make signoff SIGNOFF_FLAGS=--record` rebuilt 1.0 and the ECO and gave SIGNOFF PASS for both configurations, sittella_rsd (29 passed) and sittella_rsd_eco (30 passed, with the frozen check and the ECO's own goals), and the project's own checks passed on both layouts. The same checkout at commit c9d3b9c, with these records, then gave SIGNOFF PASS for the ECO's configuration under the release bars (`make eco-signoff-run SIGNOFF_FLAGS=--release`, 31 passed, record 16 of 16, nothing open). CI passes on commit c9d3b9c in a fresh clone with an empty HOME, 12 steps in 8.5 minutes. Later commits change documents, records and the sign-off configurations' comments only. Figures below are of that run, from runs/signoff.csv and the make targets named.
+Release 1.1 was signed off in a clean checkout of commit 8c2a12c beside the locked limits: `make signoff SIGNOFF_FLAGS=--record` rebuilt 1.0 and the ECO and gave SIGNOFF PASS for both configurations, sittella_rsd (29 passed) and sittella_rsd_eco (30 passed, with the frozen check and the ECO's own goals), and the project's own checks passed on both layouts. The same checkout at commit c9d3b9c, with these records, then gave SIGNOFF PASS for the ECO's configuration under the release bars (31 passed, record 16 of 16, nothing open). Last, a fresh clone of commit a3f4475, which adds the review's reset case to the 1.1 testbench and refactors the ECO scripts with an unchanged layout, ran `make signoff SIGNOFF_FLAGS=--release` beside the locked limits in 27 minutes: SIGNOFF PASS for sittella_rsd (30 passed) and for sittella_rsd_eco (31 passed, frozen check, goals and record 16 of 16 passing, nothing open), with the own checks passing on both layouts. CI passes on commit a3f4475 in a fresh clone with an empty HOME, 12 steps in 8.6 minutes. Figures below are of these runs, from runs/signoff.csv and the make targets named.
 
 | target | 1.0 | 1.1 |
 |---|---|---|
