@@ -19,7 +19,7 @@ ECO, 0.05 ns margin    eco                 ECO, GDS         +0.633 ns  0        
 full sign-off 1        signoff_run         sign-off         +0.947 ns  0         +0.156 / +0.028    0         0            1.843 mm2   FAIL: structure (unlisted fixed pins), record
 full sign-off 2        signoff_run         sign-off         +0.947 ns  0         +0.156 / +0.028    0         0            1.843 mm2   PASS, 29 checks, figures recorded
 ECO, 0.05 ns target    correlation         ECO, GDS         +0.947 ns  0         +0.190 / +0.081    0         0            1.843 mm2   PASS, 30 checks, setup +0.947, hold +0.081
-metal fill             fill                fill, GDS        +0.932 ns  0         +0.185 / +0.087                                 1.843 mm2   drc with density fails on TM2.c alone
+metal fill             fill                fill, GDS        +0.932 ns  0         +0.185 / +0.087                           1.843 mm2   drc with density fails on TM2.c alone
 release 1.0            signoff_run         sign-off         +0.947 ns  0         +0.191 / +0.080    0         0            1.843 mm2   PASS recorded, then PASS under --release
 1.1 ECO, first         release_1_1_eco     ECO, GDS         +0.661 ns  0         +0.169 / +0.085    0         0            1.846 mm2   FAIL: equiv (one register), frozen (37 removed cells unlisted)
 1.1 ECO sign-off 1     release_1_1_eco     sign-off         +0.947 ns  0         +0.192 / +0.080    0         0            1.846 mm2   FAIL: mutants (keep entries), record (no row); 29 pass
