@@ -147,8 +147,8 @@ eco-equivalence-fault: eco-equivalence-netlist
 # (floorplan, placement and flow checks) have nothing new to judge and are not repeated.
 ECO_STITCH_LOG := $(ECO_REPORTS)/chain_lengths.log
 ECO_CHECKS     := eco-model-test eco-score-unit eco-sameword-counts eco-clock-report eco-check-abstract \
-                  eco-abstract-trial eco-handoff-sta eco-handoff-models eco-power-sources eco-scan-sim eco-xcheck \
-                  eco-equivalence eco-equivalence-fault eco-correlation
+                  eco-abstract-trial eco-handoff-sta eco-handoff-models eco-power-sources eco-scan-sim \
+                  eco-scan-sim-gate-fault eco-xcheck eco-equivalence eco-equivalence-fault eco-correlation
 
 .PHONY: eco-own-checks $(ECO_CHECKS) eco-chain-lengths
 
@@ -200,6 +200,11 @@ eco-chain-lengths: eco-views
 eco-scan-sim: eco-chain-lengths
 	$(MAKE) --no-print-directory scan-sim NETCHECK_DIR=$(ECO_BUILD)/netcheck NETCHECK_NETLIST=$(ECO_VIEWS)/sittella_rsd.v \
 	  SCAN_STITCH_LOG=$(ECO_STITCH_LOG)
+
+# The same on a copy of the ECO netlist with one candidate list entry's clock gate test enable tied low.
+eco-scan-sim-gate-fault: eco-chain-lengths
+	$(MAKE) --no-print-directory scan-sim-gate-fault NETCHECK_DIR=$(ECO_BUILD)/netcheck \
+	  NETCHECK_NETLIST=$(ECO_VIEWS)/sittella_rsd.v SCAN_STITCH_LOG=$(ECO_STITCH_LOG)
 
 # The flow's final slack of the ECO layout against its last sign-off run, within 10 ps.
 eco-correlation: eco-views

@@ -46,7 +46,7 @@ $(call run-netlist-simulation,xcheck_tb,scripts/xcheck/xcheck_tb.sv $(1) $(NETCH
 status=$$?; $(call netcheck-verdict,xcheck,$(2)/xcheck.log,$$status,$$start)
 endef
 
-.PHONY: scan-sim xcheck scan-sim-fault xcheck-fault
+.PHONY: scan-sim xcheck scan-sim-fault scan-sim-gate-fault xcheck-fault
 
 scan-sim:
 	@$(call scan-shift,$(NETCHECK_NETLIST),$(NETCHECK_DIR)/scan)
@@ -63,6 +63,17 @@ scan-sim-fault:
 	  echo "scan-sim-fault: the check passed a chain with two links swapped"; exit 1; \
 	else \
 	  echo "scan-sim-fault: the check failed on a chain with two links swapped, as it must"; \
+	fi
+
+# A clock gate whose test enable is held low passes no shift edge to its registers unless its functional
+# enable happens to be high, which the testbench of the design, at its ports, cannot see.
+scan-sim-gate-fault:
+	$(PYTHON) tests/faults/netlist/tie_gate_test_enable.py --netlist $(NETCHECK_NETLIST) \
+	  --out $(NETCHECK_DIR)/faults/tied_gate.v
+	@if ( $(call scan-shift,$(NETCHECK_DIR)/faults/tied_gate.v,$(NETCHECK_DIR)/scan_gate_fault) ); then \
+	  echo "scan-sim-gate-fault: the check passed a clock gate with its test enable tied low"; exit 1; \
+	else \
+	  echo "scan-sim-gate-fault: the check failed on a clock gate with its test enable tied low, as it must"; \
 	fi
 
 xcheck-fault:
