@@ -16,6 +16,7 @@ all: views
 -include flow/abstract.mk
 -include scripts/handoff_checks.mk
 -include flow/fill.mk
+-include scripts/em_check.mk
 -include eco/eco.mk
 
 # TESTBENCH
@@ -44,7 +45,7 @@ power-sources: views
 # project's own checks run. Every step runs even when an earlier one fails, and the target fails if any did.
 own-checks: views
 	status=0; \
-	for target in model-test check-cases score-unit sameword-counts clock-report check-floorplan check-abstract abstract-trial handoff-sta handoff-models flow-check power-sources scan-sim xcheck; do \
+	for target in model-test check-cases score-unit sameword-counts clock-report check-floorplan check-abstract abstract-trial handoff-sta handoff-models flow-check power-sources scan-sim xcheck em-check; do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status

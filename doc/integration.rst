@@ -72,6 +72,7 @@ Power
 
 - The block's supply pins are its north-south TopMetal1 straps (VDD and VSS, 2.2 um wide, 75.6 um pitch). The chip's TopMetal2 grid lands on them.
 - The block's IR drop is checked with feed points where a TopMetal2 grid of east-west straps lands on the straps: VDD and VSS alternate 60 um apart, so each net has a strap every 120 um (``scripts/power_sources.py`` writes the points). The specification's 3% per rail is the block's share. The chip's own grid and bumps take the rest of the chip-level budget, because the drops add.
+- With those feed points and the workload's power, the grid's DC current density stays at or below 13.5% of the technology's limits, counting the narrowest power shape of each layer and one cut per via (``make em-check``, run record "Power grid current density"). The chip's straps that land on the block carry its current; at 40.6 mW that is about 34 mA for each net.
 
 Timing at the ports
 -------------------

@@ -249,7 +249,8 @@ clock skew 0.151 ns, port register skew 0.065 ns, IR drop 1.43 mV (0.119%)
 Not analysed
 ------------
 
-- Electromigration of the grid and of signal wires.
+- Current limits of signal and clock wires. The grid's DC current density is checked by ``make em-check``
+  (run record "Power grid current density"): at most 13.5% of a limit, with conservative widths.
 - Dynamic (vectored) voltage drop and decoupling.
 - Metal fill. The timing above is of the unfilled layout. The run record "Metal fill" gives the slack
   change that fill causes.

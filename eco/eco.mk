@@ -148,7 +148,8 @@ eco-equivalence-fault: eco-equivalence-netlist
 ECO_STITCH_LOG := $(ECO_REPORTS)/chain_lengths.log
 ECO_CHECKS     := eco-model-test eco-score-unit eco-sameword-counts eco-clock-report eco-check-abstract \
                   eco-abstract-trial eco-handoff-sta eco-handoff-models eco-power-sources eco-scan-sim \
-                  eco-scan-sim-gate-fault eco-xcheck eco-equivalence eco-equivalence-fault eco-correlation
+                  eco-scan-sim-gate-fault eco-xcheck eco-equivalence eco-equivalence-fault eco-correlation \
+                  eco-em-check
 
 .PHONY: eco-own-checks $(ECO_CHECKS) eco-chain-lengths
 
@@ -209,6 +210,11 @@ eco-scan-sim-gate-fault: eco-chain-lengths
 # The flow's final slack of the ECO layout against its last sign-off run, within 10 ps.
 eco-correlation: eco-views
 	$(MAKE) --no-print-directory correlation $(ECO_AS_BUILD)
+
+# Current density of the ECO layout's grid, from the ECO configuration's last sign-off run.
+eco-em-check:
+	$(MAKE) --no-print-directory em-check EM_SIGNOFF_DIR=build/signoff/$(TOP)_eco EM_DEF=$(ECO_FINAL_DEF) \
+	  EM_REPORT=$(ECO_REPORTS)/em_check.txt
 
 eco-xcheck: eco-views
 	$(MAKE) --no-print-directory xcheck NETCHECK_DIR=$(ECO_BUILD)/netcheck NETCHECK_NETLIST=$(ECO_VIEWS)/sittella_rsd.v

@@ -47,7 +47,7 @@ Open or unchecked:
 - Timed in a wrapper, the Liberty models differ from the flat block by up to 17 ps per port group, on the core_clk and m_axis_cand_tready groups, where the model lumps the port net's wire into a pin capacitance.
 - Sign-off's rtl check rests one of 24,069 compare points, u_pix_front.s2_gate, on random cycles. Synthesis builds the color gate's two products as radix-4 partial products merged with the compare, which the check cannot prove at its conflict limit. The equivalence checker proves the same netlist, and ABC proves the cone alone after 2.8 million conflicts ([runs/equivalence.rst](runs/equivalence.rst)).
 - The placed-netlist equivalence check reports a difference only where a run from reset shows one. Two swapped bits of s_axil_rdata are found (`make placed-equivalence-fault`), a swap in m_axis_cand_tdata gives no answer.
-- The IR drop is static, with the chip's grid modelled only by its landing points. Electromigration and dynamic drop are not analysed.
+- The IR drop is static, with the chip's grid modelled only by its landing points, and dynamic drop is not analysed. The grid's DC current density is checked by the project's own script with conservative widths and one cut per via: at most 13.5% of a limit, in the release runs of commit 260daf1 (`make em-check`, [runs/em_check.rst](runs/em_check.rst)). Current limits of signal and clock wires are not checked.
 
 ## Release 1.0
 
@@ -131,6 +131,7 @@ Needed on the machine: the `signoff` command (the project's sign-off), the synth
 | `make eco-bench` | the release 1.1 testbench on the patched copy of the sources |
 | `make eco-own-checks` | the project's own checks on the ECO layout and the patched sources |
 | `make correlation` | the flow's final timing against the last sign-off report |
+| `make em-check`, `make eco-em-check` | the power grid's current density against the technology's DC limits, from the last sign-off run of 1.0 and of 1.1 |
 | `make fill-density`, `make eco-fill-density` | the kit's density rules on the filled GDS of 1.0 and of 1.1 |
 
 build/ may be a link to a cache folder. Each stage is redone when the content of its inputs changes.
