@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Current density of the power grid against the technology's DC limits.
-
-Sign-off's IR drop analysis writes the current of every grid segment and via connection of each supply net
-(NET.current.csv, in amperes) and judges only the drop. This check holds each current to the technology LEF's
-DCCURRENTDENSITY AVERAGE: mA per um of width on a routing layer, mA per cut on a cut layer. It is
-conservative: a segment's width is the narrowest power shape on its layer (grid wires in the DEF, power pins
-of the macros' LEFs), and a via connection counts as one cut, whatever its array holds.
-"""
 import argparse
 import csv
 import pathlib
@@ -75,7 +67,7 @@ def read_macro_pin_widths(paths, pins):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Power grid currents against the technology's DC limits")
     parser.add_argument("--currents", nargs="+", required=True, help="NET.current.csv files of sign-off's IR run")
     parser.add_argument("--def", dest="def_file", required=True, help="the layout whose grid was analysed")
     parser.add_argument("--tech-lef", required=True)
@@ -91,6 +83,9 @@ def main():
     for layer, values in read_macro_pin_widths(args.macro_lef, set(args.macro_pins.split(","))).items():
         widths.setdefault(layer, set()).update(values)
 
+    # WIDTHS AND CUTS
+    # The analysis gives a current per segment but no width, so each segment takes the narrowest power shape
+    # of its layer, and each via connection is counted as a single cut. Both err on the safe side.
     failures = []
     worst = {}  # layer -> (ratio, current A, divisor, density, limit, row text)
     rows = 0
