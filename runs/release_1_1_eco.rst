@@ -122,6 +122,11 @@ A fresh clone of commit a3f4475 (the 1.1 testbench with the review's reset case 
     SIGNOFF PASS sittella_rsd: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS sittella_rsd_eco: 31 passed; not applicable: rebuilt, levels, faults
 
+With sign-off version 1.6d, the checkout at commit 260daf1 (which adds the shift simulation's tied clock gate
+case) rebuilt both layouts and their views from an empty build folder in 9 minutes, and ``make signoff
+SIGNOFF_FLAGS=--release`` then gave the same two lines in 19 minutes, with every own check passing on both
+layouts, the new ``eco-scan-sim-gate-fault`` and ``eco-em-check`` among them.
+
 What failed on the way
 ----------------------
 
