@@ -79,16 +79,16 @@ chain 3. The 300 flops between them close into a loop, so the chain is 679 flops
 u_bank_r3_even.clear_count[9], whose value raises s_axis_pix_tready through core_ready. Both copies are
 written to build/netcheck/faults/.
 ``tests/faults/netlist/tie_gate_test_enable.py`` ties to 0 the test enable (SCE) of the clock gate of
-u_cand_list.g_entry[0], whose registers then take no shift edge while the entry's functional enable is low
-(``make scan-sim-gate-fault``, added at commit 260daf1 and run on that commit's views; ``make
-eco-scan-sim-gate-fault`` runs it on the release 1.1 netlist).
+u_cand_list.g_entry[16], the gate of the mutant that survives the release 1.1 testbench. Its registers then
+take no shift edge while the entry's functional enable is low. ``make scan-sim-gate-fault`` runs it on the
+1.0 netlist and ``make eco-scan-sim-gate-fault`` on the 1.1 netlist, here both built at commit 260daf1.
 
 =====================  ===================  =================================================================
 check                  routed netlist       broken copy
 =====================  ===================  =================================================================
 scan shift             32 passed, 0 failed  31 passed, 1 failed: chain 3 length measured 679, stitched 979
 reset check            5 passed, 0 failed   0 passed, 5 failed: s_axis_pix_tready unknown from 4,425 ns on
-scan shift, tied gate  32 passed, 0 failed  28 passed, 4 failed: chain 2 length, flush, random pattern and
+scan shift, tied gate  32 passed, 0 failed  28 passed, 4 failed: chain 0 length, flush, random pattern and
                                             low output, on the 1.0 and the 1.1 netlist
 =====================  ===================  =================================================================
 

@@ -140,4 +140,4 @@ Unchecked
 - Sign-off's rtl check rests two compare points on random cycles in 1.1, where 1.0 had one: u_pix_front.s2_gate as before, and u_score_path.stage3_low[10], which the resynthesis of the unchanged score path built differently. The equivalence check proves the ECO netlist against the patched synthesis in full, and the equivalence checker proves it against the patched RTL (``make eco-equivalence``).
 
 - The read multiplexer was rebuilt from the new synthesis, so 37 start cells went where a hand-made patch would have added one AND-OR term per bit and removed none.
-- Two mutants survive. One inverts bit 22 of settings set 1 (k3 bit 0) at the score smoothing stage's input, which reads only SCORE_THR, so no test can see it and sign-off's proof did not finish. The other holds one list entry's clock gate test enable at 0, which shows only with scan_mode high. The RTL testbench drives the design at its ports in the functional mode. A bench run with a checker bound into every clock gate cell, counting gated against free clock edges with scan_mode high, was tried: sign-off's design check refused it (``bench/inside: 1 places where the bench reaches inside the design``, and 13 runs where at most 12 are allowed), so it was not kept and no RTL test catches this mutant. The shift simulation on the routed netlist does: ``make eco-scan-sim-gate-fault`` ties the test enable of u_cand_list.g_entry[0]'s gate to 0 in a copy of the ECO netlist, and chain 2 then fails its length, flush and random-pattern checks (the same target on 1.0's netlist, ``make scan-sim-gate-fault``, fails likewise).
+- Two mutants survive. One inverts bit 22 of settings set 1 (k3 bit 0) at the score smoothing stage's input, which reads only SCORE_THR, so no test can see it and sign-off's proof did not finish. The other holds one list entry's clock gate test enable at 0, which shows only with scan_mode high. The RTL testbench drives the design at its ports in the functional mode. A bench run with a checker bound into every clock gate cell, counting gated against free clock edges with scan_mode high, was tried: sign-off's design check refused it (``bench/inside: 1 places where the bench reaches inside the design``, and 13 runs where at most 12 are allowed), so it was not kept and no RTL test catches this mutant. The shift simulation on the routed netlist does: ``make eco-scan-sim-gate-fault`` ties the test enable of u_cand_list.g_entry[16]'s gate to 0 in a copy of the ECO netlist, and chain 0 then fails its length, flush and random-pattern checks (the same target on 1.0's netlist, ``make scan-sim-gate-fault``, fails likewise).

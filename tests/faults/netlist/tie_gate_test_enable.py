@@ -12,8 +12,9 @@ def main():
     parser = argparse.ArgumentParser(description="A copy of the netlist with the test enable of one clock gate tied low")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
-    # A candidate list entry's gate: its registers shift only while scan_mode opens the gate.
-    parser.add_argument("--instance", default=r"u_cand_list\..*u_entry_gate",
+    # The gate of the surviving mutant of the release 1.1 configuration. Its registers shift only while
+    # scan_mode opens the gate.
+    parser.add_argument("--instance", default=r"u_cand_list\.g_entry\[16\]\.u_entry_gate",
                         help="pattern of the clock gate instance; the first match in name order is taken")
     args = parser.parse_args()
 

@@ -89,7 +89,7 @@ The 1.1 views are the same files as 1.0's (the table above), in build/eco/views/
 
 Open in release 1.1, besides what is open for 1.0:
 
-- Two mutants survive. One inverts k3 bit 0 of the second settings set at the input of the score smoothing stage, which reads only SCORE_THR, so no test can see it and sign-off's proof of that did not finish. The other holds one candidate-list entry's clock gate test enable low, which only shows with scan_mode high. The testbench drives the design at its ports in functional mode, and sign-off's design check refuses a bench that reaches inside the design, so no RTL test catches it. On the layout the shift simulation does: `make eco-scan-sim-gate-fault` ties that gate's test enable low in a copy of the ECO netlist, and chain 2 then fails its length, flush and random-pattern checks.
+- Two mutants survive. One inverts k3 bit 0 of the second settings set at the input of the score smoothing stage, which reads only SCORE_THR, so no test can see it and sign-off's proof of that did not finish. The other holds one candidate-list entry's clock gate test enable low, which only shows with scan_mode high. The testbench drives the design at its ports in functional mode, and sign-off's design check refuses a bench that reaches inside the design, so no RTL test catches it. On the layout the shift simulation does: `make eco-scan-sim-gate-fault` ties that gate's test enable low in a copy of the ECO netlist, and chain 0 then fails its length, flush and random-pattern checks.
 - The read multiplexer of rdata bits 0 and 8 to 15 was rebuilt from the new synthesis, which removed 37 start cells where a hand-made patch would have removed none.
 - The new cand_dropped flops sit beside the register block, far from m_axis_cand_tready, so the candidate input's setup slack at slow fell from +2.072 to +1.861 ns, and the rebuilt read multiplexer took the AXI4-Lite inputs' from +4.550 to +4.284 ns. Neither binds.
 - The chain that took 16 new flops is 17 flops longer than the shortest.
