@@ -47,7 +47,7 @@ Release 1.1 is release 1.0 with one functional change, made as an ECO on the rou
 - The LEF is the same as 1.0's, byte for byte: the pins, obstructions, footprint and antenna figures did not change.
 - The GDS, netlist, SPEF, Liberty and SDC views are new. The SDC files can name another reference register than 1.0's, because the mean clock arrival moved by a picosecond. Use the views of one release together.
 - The scan chains keep their ports. Chain 0 now holds 1,003 flops and chain 1 holds 1,012, where 1.0 had 995 and 996; the other chains are unchanged.
-- Timing at the ports is unchanged but for the new registers behind m_axis_cand_tready, which leave +3.479 ns of setup at fast and more at slow.
+- Timing at the ports moved in two groups, and neither binds. The new registers behind m_axis_cand_tready take the candidate input's setup slack at slow from +2.072 to +1.861 ns, and the rebuilt read multiplexer takes the AXI4-Lite inputs' from +4.550 to +4.284 ns. The other port groups are unchanged.
 
 Placement and pins
 ------------------

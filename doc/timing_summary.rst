@@ -252,7 +252,7 @@ Not analysed
 - Current limits of signal and clock wires. The grid's DC current density is checked by ``make em-check``
   (run record "Power grid current density"): at most 13.5% of a limit, with conservative widths.
 - Dynamic (vectored) voltage drop and decoupling.
-- Metal fill. The timing above is of the unfilled layout. The run record "Metal fill" gives the slack
+- Metal fill. The timing above is of the unfilled layout. The run record "Metal fill of the final layout" gives the slack
   change that fill causes.
 - The inside of the SRAMs, which sign-off and the flow take from the kit's Liberty and LEF views.
 - Crosstalk on timing. Coupling capacitance is counted as grounded capacitance.

@@ -35,7 +35,7 @@ SIGNOFF_FLAGS=--release``, SIGNOFF PASS for both configurations). Release 1.0, 5
     TopMetal1   routing     328.80 uA     2.20 um   0.1495 mA/um  15.00        1.00%
     em-check: PASS
 
-Release 1.1 (ECO layout), 523,494 segments: every layer within 0.2 uA of 1.0's figures, the worst again
+Release 1.1 (ECO layout), 523,494 segments: every layer within 0.5 uA of 1.0's figures, the worst again
 Via4 at 13.52% of its limit.
 
 The worst use of any limit is 13.5%, so the grid carries about seven times the workload's current before a

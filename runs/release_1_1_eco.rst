@@ -37,7 +37,7 @@ moved, resized             0, 0   no start cell moved or changed size (cells_mov
 filler cells               -168   409 removed where the new cells went, 241 laid again in the gaps
 =========================  =====  ===============================================================================
 
-Each leaf buffer copies the type of the leaf beside it. Of the nets, 196 are new, 37 went with the removed cells and 186 were rewired, 418 in all (sign-off figure nets_rerouted, goal at most 520). ``make eco-wire-change`` gives the wiring::
+Each leaf buffer copies the type of the leaf beside it. Of the nets, 196 are new, 37 went with the removed cells and 186 were rewired, 419 in all by ``make eco-wire-change``. Sign-off's frozen check counts 418 rerouted nets (figure nets_rerouted, goal at most 520). We did not find the net that the two counts treat differently. ``make eco-wire-change`` gives the wiring::
 
     nets: 196 added, 37 removed, 186 rewired
     wire of added nets: 19804 um, of removed nets: 764 um
@@ -122,10 +122,12 @@ A fresh clone of commit a3f4475 (the 1.1 testbench with the review's reset case 
     SIGNOFF PASS sittella_rsd: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS sittella_rsd_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-With sign-off version 1.6d, the checkout at commit 260daf1 (which adds the shift simulation's tied clock gate
-case) rebuilt both layouts and their views from an empty build folder in 9 minutes, and ``make signoff
-SIGNOFF_FLAGS=--release`` then gave the same two lines in 19 minutes, with every own check passing on both
-layouts, the new ``eco-scan-sim-gate-fault`` and ``eco-em-check`` among them.
+With sign-off version 1.6d, the checkout at commit caef297 rebuilt both layouts and their views from an empty
+build folder in 9 minutes. At commit 260daf1, which adds the shift simulation's tied clock gate case and
+changes no input of the layouts, ``make signoff SIGNOFF_FLAGS=--release`` then gave the same two lines in 19
+minutes, with every own check passing on both layouts, ``eco-scan-sim-gate-fault`` among them (then on
+entry 0's gate). The current density checks (``make em-check``, ``make eco-em-check``) came in the next
+commit and passed on the files of this run.
 
 What failed on the way
 ----------------------

@@ -4,7 +4,8 @@ Runs
 One row per run that decided something. Timing is the flow's own at the stage reached, setup at slow and
 hold at slow and fast, with the test inputs free. From the ECO with the 0.05 ns target on, the flow times
 the functional mode with the test inputs held, on sign-off's parasitics, and the metal fill row is the
-filled layout timed in the same way. Routed layouts also carry sign-off's figures.
+filled layout timed in the same way. The row of the first 1.1 ECO gives the ECO script's own figures, which
+leave the test inputs free. Routed layouts also carry sign-off's figures.
 
 =====================  ==================  ===============  =========  ========  =================  ========  ===========  ==========  ===========================================
 run                    record              stage reached    WNS        TNS       hold, slow / fast  overflow  router DRC   area        sign-off
