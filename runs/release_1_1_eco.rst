@@ -129,6 +129,10 @@ minutes, with every own check passing on both layouts, ``eco-scan-sim-gate-fault
 entry 0's gate). The current density checks (``make em-check``, ``make eco-em-check``) came in the next
 commit and passed on the files of this run.
 
+Last, a fresh clone of commit f89c520 ran ``make signoff SIGNOFF_FLAGS=--release`` from an empty build
+folder in 26 minutes: the same two lines, and every own check passing on both layouts, the current density
+checks and the tied clock gate case on entry 16's gate among them.
+
 What failed on the way
 ----------------------
 

@@ -27,6 +27,7 @@ release 1.0            signoff_run         sign-off         +0.947 ns  0        
 1.1 recorded run       release_1_1_eco     sign-off         +0.947 ns  0         +0.192 / +0.080    0         0            1.846 mm2   PASS, 30 checks, figures recorded
 release 1.1            release_1_1_eco     sign-off         +0.947 ns  0         +0.192 / +0.080    0         0            1.846 mm2   PASS under --release with 1.0 beside it
 both, sign-off 1.6d    release_1_1_eco     sign-off         +0.947 ns  0         +0.192 / +0.080    0         0            1.846 mm2   PASS under --release, both configurations
+both, fresh clone      release_1_1_eco     sign-off         +0.947 ns  0         +0.192 / +0.080    0         0            1.846 mm2   PASS under --release, both, at f89c520
 =====================  ==================  ===============  =========  ========  =================  ========  ===========  ==========  ===========================================
 
 Areas are of cells and SRAMs together, fill left out. The first placement and the clock tree trial came from

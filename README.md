@@ -68,7 +68,7 @@ What is signed off, what is open and how the views are meant to be read is in [d
 
 Release 1.1 adds one figure for software: CAND_LAST bits 15:8 (DROPPED) count the survivors of the last finished frame that found no place among its 32 records, saturating at 255, so that software can tell one lost survivor from two hundred when it moves SCORE_THR. ID reads 0x5253_0101, its low byte being the revision. The change is an ECO on the routed 1.0 layout, so the 1.0 RTL and scripts are unchanged and the same checkout still builds and signs off 1.0. The RTL and test changes are patches in eco/, applied to a copy in build/eco/src, and `make eco-views` puts the change into the 1.0 database and writes the 1.1 views into build/eco/views/. The plan and its review are in [doc/release_1_1.rst](doc/release_1_1.rst) and [doc/design_review.rst](doc/design_review.rst), the ECO's record in [runs/release_1_1_eco.rst](runs/release_1_1_eco.rst).
 
-Release 1.1 was signed off in a clean checkout of commit 8c2a12c beside the locked limits: `make signoff SIGNOFF_FLAGS=--record` rebuilt 1.0 and the ECO and gave SIGNOFF PASS for both configurations, sittella_rsd (29 passed) and sittella_rsd_eco (30 passed, with the frozen check and the ECO's own goals), and the project's own checks passed on both layouts. The same checkout at commit c9d3b9c, with these records, then gave SIGNOFF PASS for the ECO's configuration under the release bars (31 passed, record 16 of 16, nothing open). Last, a fresh clone of commit a3f4475, which adds the review's reset case to the 1.1 testbench and refactors the ECO scripts with an unchanged layout, ran `make signoff SIGNOFF_FLAGS=--release` beside the locked limits in 27 minutes: SIGNOFF PASS for sittella_rsd (30 passed) and for sittella_rsd_eco (31 passed, frozen check, goals and record 16 of 16 passing, nothing open), with the own checks passing on both layouts. CI passes on commit a3f4475 in a fresh clone with an empty HOME, 12 steps in 8.6 minutes. With sign-off version 1.6d, both layouts were rebuilt from an empty build folder (commit caef297), and at commit 260daf1, which changes no layout input, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for both configurations again (30 and 31 passed), with the own checks passing on both layouts. Figures below are of these runs, from runs/signoff.csv and the make targets named.
+Release 1.1 was signed off in a clean checkout of commit 8c2a12c beside the locked limits: `make signoff SIGNOFF_FLAGS=--record` rebuilt 1.0 and the ECO and gave SIGNOFF PASS for both configurations, sittella_rsd (29 passed) and sittella_rsd_eco (30 passed, with the frozen check and the ECO's own goals), and the project's own checks passed on both layouts. The same checkout at commit c9d3b9c, with these records, then gave SIGNOFF PASS for the ECO's configuration under the release bars (31 passed, record 16 of 16, nothing open). Last, a fresh clone of commit a3f4475, which adds the review's reset case to the 1.1 testbench and refactors the ECO scripts with an unchanged layout, ran `make signoff SIGNOFF_FLAGS=--release` beside the locked limits in 27 minutes: SIGNOFF PASS for sittella_rsd (30 passed) and for sittella_rsd_eco (31 passed, frozen check, goals and record 16 of 16 passing, nothing open), with the own checks passing on both layouts. CI passes on commit a3f4475 in a fresh clone with an empty HOME, 12 steps in 8.6 minutes. With sign-off version 1.6d, both layouts were rebuilt from an empty build folder (commit caef297), and at commit 260daf1, which changes no layout input, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for both configurations again (30 and 31 passed), with the own checks passing on both layouts. A fresh clone of commit f89c520 repeated that from an empty build folder in 26 minutes, with the same verdicts and every own check passing, the current density checks among them. Figures below are of these runs, from runs/signoff.csv and the make targets named.
 
 | target | 1.0 | 1.1 |
 |---|---|---|
