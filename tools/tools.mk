@@ -7,6 +7,10 @@ EQCHECK ?= eqcheck
 # The router runs the layout flow in place of OpenROAD, so the flow gets it as its executable.
 PNR_EXE := $(LAYPNR)
 
+# The tree builder builds a latency set on a clock pin before the tree as skew (the 140 MHz grade's SRAM
+# clock schedule). Without the option the latency would only be timed, never built.
+export CTS_SCHEDULE_ARGS := -latency_as_skew
+
 # Incremental place and route of an ECO.
 ECO_HOOKS := tools/eco_hooks.tcl
 
