@@ -1,5 +1,9 @@
 # CLOCKS
+# The 140 MHz grade sets CORE_PERIOD to 7.14 ns. Releases 1.0 and 1.1 run at 8.51 ns.
 set core_period 8.51
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
 set cfg_period [expr {2 * $core_period}]
 
 create_clock -name core_clk -period $core_period -waveform [list 0 [expr {$core_period / 2}]] [get_ports core_clk]

@@ -29,6 +29,13 @@ SYNTH_LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(SRAM
 
 # STAGE INPUTS AND OUTPUTS
 FLOORPLAN_HOOKS := $(addprefix flow/,outline.tcl tracks.tcl routing_layers.tcl scan_swap.tcl floorplan.tcl pins.tcl pdn.tcl)
+# Settings and hooks that a stage reads, for its stamp. A flow of its own, such as the 140 MHz grade's,
+# sets them on make's command line.
+FLOW_SETTINGS   := flow/config.mk
+PLACE_HOOKS     := flow/scan_stitch.tcl
+CTS_HOOKS       := flow/post_cts.tcl flow/clock_latency.tcl
+SYNTH_SETTINGS  :=
+FLOORPLAN_CHECK_ARGS :=
 FLOORPLAN_ODB   := $(FLOW_RESULTS)/2_floorplan.odb
 PLACED_ODB      := $(FLOW_RESULTS)/3_place.odb
 PLACED_DEF      := $(FLOW_BUILD)/sittella_rsd.placed.def
@@ -93,7 +100,7 @@ endef
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL files (design.json)"; exit 1; }
-	$(call when-changed,$(FLOW_BUILD)/stamps/synth,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl,$(SYNTH_NETLIST),synth-run)
+	$(call when-changed,$(FLOW_BUILD)/stamps/synth,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(SYNTH_SETTINGS),$(SYNTH_NETLIST),synth-run)
 
 # Synthesis reads the functional SDC as the rest of the flow does, with the test inputs free.
 synth-run: export FLOW_SCAN_FREE = 1
@@ -102,7 +109,7 @@ synth-run:
 	$(call cell-counts,$(SYNTH_NETLIST),sittella_rsd,$(FLOW_BUILD)/reports/synth_cells.txt)
 
 floorplan: synth
-	$(call when-changed,$(FLOW_BUILD)/stamps/floorplan,$(SYNTH_NETLIST) $(SYNTH_SDC) flow/config.mk $(FLOORPLAN_HOOKS),$(FLOORPLAN_ODB),floorplan-run)
+	$(call when-changed,$(FLOW_BUILD)/stamps/floorplan,$(SYNTH_NETLIST) $(SYNTH_SDC) $(FLOW_SETTINGS) $(FLOORPLAN_HOOKS),$(FLOORPLAN_ODB),floorplan-run)
 
 floorplan-run:
 	rm -rf $(FLOW_WORK) $(PLACED_DEF)
@@ -110,14 +117,14 @@ floorplan-run:
 	$(ORFS) do-floorplan
 
 place: floorplan
-	$(call when-changed,$(FLOW_BUILD)/stamps/place,$(FLOW_BUILD)/stamps/floorplan flow/scan_stitch.tcl flow/write_def.tcl,$(PLACED_DEF),place-run)
+	$(call when-changed,$(FLOW_BUILD)/stamps/place,$(FLOW_BUILD)/stamps/floorplan $(PLACE_HOOKS) flow/write_def.tcl,$(PLACED_DEF),place-run)
 
 place-run:
 	$(ORFS) do-place
 	ODB_FILE=$(PLACED_ODB) DEF_FILE=$(abspath $(PLACED_DEF)) $(PNR_EXE) -exit flow/write_def.tcl > $(FLOW_BUILD)/logs/write_def.log 2>&1
 
 cts: place
-	$(call when-changed,$(FLOW_BUILD)/stamps/cts,$(FLOW_BUILD)/stamps/place $(SYNTH_SDC) flow/post_cts.tcl flow/clock_latency.tcl,$(CTS_ODB),cts-run)
+	$(call when-changed,$(FLOW_BUILD)/stamps/cts,$(FLOW_BUILD)/stamps/place $(SYNTH_SDC) $(CTS_HOOKS),$(CTS_ODB),cts-run)
 
 cts-run:
 	$(ORFS) do-cts
@@ -219,7 +226,7 @@ congestion-picture: grt
 	  openroad -exit flow/picture.tcl > $(FLOW_BUILD)/logs/congestion_picture.log 2>&1
 
 check-floorplan: place
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) $(addprefix --config ,$(FLOW_SETTINGS)) $(FLOORPLAN_CHECK_ARGS) \
 	  --floorplan-log $(FLOW_WORK)/logs/ihp-sg13g2/sittella_rsd/base/2_1_floorplan.log
 
 # CI CHECKS OF THE PLACED DESIGN

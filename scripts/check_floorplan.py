@@ -291,6 +291,15 @@ def check_outline(report, design, floorplan_log):
                 % (width, height, width / height, width * height / 1e6, match.group(1) if match else "?"))
 
 
+def check_fixed_outline(report, design, outline):
+    width, height = (float(value) for value in outline.split("x"))
+    x0, y0, x1, y1 = design["die"]
+    problems = []
+    if abs(x1 - x0 - width) > 0.005 or abs(y1 - y0 - height) > 0.005 or (x0, y0) != (0, 0):
+        problems.append("die is %.3f x %.3f um from (%.3f, %.3f), not %.3f x %.3f um" % (x1 - x0, y1 - y0, x0, y0, width, height))
+    report.item("outline", problems, "die %.2f x %.2f um (%.3f mm2) as fixed" % (x1 - x0, y1 - y0, (x1 - x0) * (y1 - y0) / 1e6))
+
+
 def check_keepout(report, design, sizes, routing_layers):
     x0, y0, x1, y1 = design["die"]
     box = (x1 - KEEPOUT_UM, y1 - KEEPOUT_UM, x1, y1)
@@ -662,7 +671,8 @@ def check_abstract(report, macro, facts, routing_layers, antennas):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file")
-    parser.add_argument("--config")
+    parser.add_argument("--config", action="append", default=[], help="flow settings; a later file overrides")
+    parser.add_argument("--outline", help="WIDTHxHEIGHT in um of an outline fixed beforehand, checked in place of the utilization")
     parser.add_argument("--floorplan-log")
     parser.add_argument("--abstract", help="the block's LEF abstract")
     parser.add_argument("--abstract-facts", help="cell pins behind each signal pin, from flow/abstract.tcl")
@@ -685,10 +695,15 @@ def main():
         sizes, directions, routing_layers, antennas = read_lefs(lefs)
         report = Report()
         if arguments.def_file:
-            settings = read_config(arguments.config)
+            settings = {}
+            for path in arguments.config:
+                settings.update(read_config(path))
             design = read_def(arguments.def_file)
             check_settings(report, settings)
-            check_outline(report, design, arguments.floorplan_log)
+            if arguments.outline:
+                check_fixed_outline(report, design, arguments.outline)
+            else:
+                check_outline(report, design, arguments.floorplan_log)
             check_keepout(report, design, sizes, routing_layers)
             found, columns = check_macros(report, design, sizes, settings)
             check_pins(report, design, columns)

@@ -10,6 +10,18 @@ set insertion_limit 2.00
 set balance_limit 0.15
 set related_clocks {core_clk cfg_clk}
 
+# SRAM CLOCK SCHEDULE
+# Where the SRAM clock pins are scheduled ahead of the registers (the 140 MHz grade), skew is the spread of
+# the registers alone. Each SRAM pin must then lead the registers' mean by the advance, within the tolerance,
+# at slow, and lead it at fast too. The tree builder makes the lead by delaying the registers, so the
+# insertion limit grows by the advance.
+set advance 0.0
+if {[info exists ::env(SRAM_CLOCK_ADVANCE)]} {
+  set advance $::env(SRAM_CLOCK_ADVANCE)
+  set insertion_limit [expr {$insertion_limit + $advance}]
+}
+set advance_tolerance 0.15
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -34,6 +46,16 @@ foreach clock_name $related_clocks {
     set registers [dict get $figures registers]
     set macros [dict get $figures macros]
     set all [lsort -real [concat $registers $macros]]
+    if {$advance > 0.0} {
+      set all [lsort -real $registers]
+      foreach macro $macros {
+        set lead [expr {[mean $registers] - $macro}]
+        if {($corner eq "slow" && abs($lead - $advance) > $advance_tolerance) || $lead <= 0.0} {
+          lappend failures [format "%s at %s: an SRAM pin leads the registers by %.3f ns, scheduled %.2f ns" \
+              $clock_name $corner $lead $advance]
+        }
+      }
+    }
     set skew [expr {[lindex $all end] - [lindex $all 0]}]
     set insertion [lindex $all end]
     dict set means $corner $clock_name [mean $registers]
