@@ -18,6 +18,7 @@ all: views
 -include flow/fill.mk
 -include scripts/em_check.mk
 -include eco/eco.mk
+-include grade_140/grade.mk
 
 # TESTBENCH
 bench:
