@@ -168,3 +168,63 @@ The plan of the release 1.1 change (the dropped-candidate count, in the release 
      - wording
      - The plan gives the list's and the register block's places in the 1.0 layout, far from the vote bank SRAM reads that bind setup.
      - sign-off slack on the ECO layout
+
+Release 2.0 plan
+----------------
+
+The plan of the 140 MHz grade (in the release 2.0 plan) was read by a reviewer who had no part in it and had only the specification, the grade's limits and the plan. The reviewer worked the SRAM clock schedule at both corners and in shift mode, hold at the SRAM pins, the ports at their budgets, the vote loop with back-to-back same-word votes and the spare cells, and found no serious fault. The read at fast and in shift, SRAM input setup and hold, hold behind A_DOUT, both SRAM ports moving together, the vote loop (+0.64 ns projected, five cycles unchanged) and the port budgets were found sound. The fixes are in the plan, the clock report and the spare-cell script, and the last column names the run that covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The clock report took each SRAM pin within 0.15 ns of the advance against the registers' mean, with 0.30 ns of skew among them. A pin 0.15 ns late with its capture register at the early end of the span leads by 0.35 ns, which leaves the read at -0.11 ns. With reconvergence credit lost, the advance of 0.8 ns gives +0.25 ns rather than +0.30.
+     - moderate
+     - The advance is 0.9 ns, and the report holds each SRAM's A_CLK against the earliest register that its read data reaches: at least 0.69 ns ahead and at most 1.05 ns at slow, ahead at fast.
+     - ``make grade-clock-report``; sign-off slack, SRAM read group at slow
+   * - F2
+     - The clock gate in front of each SRAM arrives earlier again than the SRAM pins, so its enable's setup check loses the advance on top of the 1.37 ns of the period, 2.2 ns against 1.1. The plan's table does not show it.
+     - moderate
+     - The gating checks are read from the 2.0 sign-off run and listed in the 2.0 record beside the groups.
+     - sign-off slack (gating checks are setup checks there); 2.0 record, table of groups
+   * - F3
+     - If the output stage moves to the east edge, 1.2 mm from the register block, no 600 um box reaches both ends of a change like 1.1's.
+     - moderate
+     - No change: the box is centred on the 2.0 global placement of the candidate list and the register block, and in the 2.0 layout the output stage sits 770 um from the east edge, the three units within 534 x 209 um. The plan now gives the places as found.
+     - spare places in the 2.0 record, from the placed DEF
+   * - F4
+     - All spare flops are on core_clk, so a metal-only change that adds a register-block bit has no flop on cfg_clk.
+     - moderate
+     - Six spare flops sit beside the register block on cfg_clk, in chain 7.
+     - ``make grade-check-floorplan`` (chain lengths), ``make grade-scan-sim``
+   * - F5
+     - The registers' mean clock arrival, from which the port budgets count, moves later with the deeper tree. A chip tree balanced to 1.0's insertion leaves s_axis_pix_tready 0.8 ns less of its budget.
+     - moderate
+     - The integration notes give the 2.0 insertion delay at both corners, and the Liberty views carry it in their port timing.
+     - integration notes, release 2.0; ``make grade-handoff-models``
+   * - F6
+     - The plan counted 254 spare cells and no tie cells, and a 60/10 split has no meaning for a type of three cells.
+     - minor
+     - The plan gives the tie cells (about 72) and the rounding: shares are rounded down, and the first box takes the rest.
+     - spare count in the 2.0 record
+   * - F7
+     - The plan said a later change cuts the scan links to reach a spare flop, which leaves the next flop's scan input open.
+     - minor
+     - A spare flop keeps its scan connections. A change cuts only its D and reset ties.
+     - plan, spare cells
+   * - F8
+     - The cfg_clk delay buffers and the core_clk tree may scale differently between corners and use up the 0.15 ns balance window at fast.
+     - minor
+     - No change: the delay buffers are plain buffers like the tree's, and the balance is checked at both corners.
+     - ``make grade-clock-report`` (mean latencies at slow and fast)
+   * - F9
+     - Smaller figures: the projection leaves out OCV on the deeper tree (about 0.08 ns), 7.14 - 3.8 is 3.34 ns, sign-off's skew figure spans the advance and the register skew, and two upper bounds on the advance read 4.5 and 3.4 ns where 4.87 and 3.2 ns follow.
+     - minor
+     - Corrected in the plan.
+     - plan

@@ -1,8 +1,9 @@
 # SPARE CELLS
-# Spares for later metal-only changes: the types and counts of the release 1.1 change with a quarter more.
-# They are created after global placement, in a grid around the units they are likely to serve, and
-# detailed placement makes them legal. Gate and buffer inputs are tied low, each tie cell driving at most
-# eight pins. The flops join the scan chains on an ungated core_clk leaf, with reset tied inactive.
+# Spares for later metal-only changes: the types and counts of the release 1.1 change with a quarter more,
+# and six flops for the register block. They are created after global placement, in a grid around the
+# units they are likely to serve, and detailed placement makes them legal. Gate and buffer inputs are tied
+# low, each tie cell driving at most eight pins. The flops join the scan chains on ungated leaves of their
+# clock, with D tied low and reset tied inactive.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -18,8 +19,9 @@ set spare_types {
 
 # Units and their shares: most of the set around the candidate list and the register block, where the
 # release 1.1 change went, and the rest around the other units, spread over a box of the given size.
+# A share is rounded down, so a type of fewer than ten cells stays whole in the first group.
 set groups {
-  {u_cand_list u_cand_output u_axil_regs} 0.6 600 400
+  {u_cand_list u_axil_regs} 0.6 600 400
   {u_pix_front} 0.1 200 200
   {u_vote_gen} 0.1 200 200
   {u_score_path} 0.1 200 200
@@ -78,8 +80,14 @@ foreach {prefixes share width height} $groups {
   incr group_index
 }
 
+# Six flops for the register block sit beside it on cfg_clk, 20 um apart.
+lassign [unit_center $block {u_axil_regs}] center_x center_y
+for {set i 0} {$i < 6} {incr i} {
+  lappend places [list cfg_flop [expr {$center_x + ($i % 3 - 1) * 20 * $dbu}] [expr {$center_y + ($i / 3 - 0.5) * 20 * $dbu}]]
+}
+
 # CELLS
-set clock_net [[$block findBTerm core_clk] getNet]
+set clock_nets [dict create sg13g2_sdfrbpq_1 [[$block findBTerm core_clk] getNet] cfg_flop [[$block findBTerm cfg_clk] getNet]]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set tie_low_master [$db findMaster sg13g2_tielo]
 set tie_high_master [$db findMaster sg13g2_tiehi]
@@ -111,10 +119,16 @@ proc tie_pin {iterm master x y} {
 
 set counts {}
 foreach place $places {
-  lassign $place master_name x y
+  lassign $place kind x y
+  set clock_net NULL
+  if {[dict exists $clock_nets $kind]} {
+    set clock_net [dict get $clock_nets $kind]
+  }
+  set master_name [expr {$kind eq "cfg_flop" ? "sg13g2_sdfrbpq_1" : $kind}]
   set master [$db findMaster $master_name]
-  dict incr counts $master_name
-  set inst [odb::dbInst_create $block $master "spare_${master_name}_[dict get $counts $master_name]"]
+  dict incr counts $kind
+  set name [expr {$kind eq "cfg_flop" ? "spare_cfg_flop_[dict get $counts $kind]" : "spare_${kind}_[dict get $counts $kind]"}]
+  set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
   foreach iterm [$inst getITerms] {

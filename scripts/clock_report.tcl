@@ -12,15 +12,27 @@ set related_clocks {core_clk cfg_clk}
 
 # SRAM CLOCK SCHEDULE
 # Where the SRAM clock pins are scheduled ahead of the registers (the 140 MHz grade), skew is the spread of
-# the registers alone. Each SRAM pin must then lead the registers' mean by the advance, within the tolerance,
-# at slow, and lead it at fast too. The tree builder makes the lead by delaying the registers, so the
-# insertion limit grows by the advance.
+# the registers alone. Each SRAM's A_CLK must then lead the earliest register that its read data reaches
+# by at least advance_minimum, the least lead that leaves the read 0.2 ns at slow, and by at most the
+# advance and its tolerance. At fast it must lead too. The tree builder makes the lead by delaying the
+# registers, so the insertion limit grows by the advance.
 set advance 0.0
 if {[info exists ::env(SRAM_CLOCK_ADVANCE)]} {
   set advance $::env(SRAM_CLOCK_ADVANCE)
   set insertion_limit [expr {$insertion_limit + $advance}]
 }
+set advance_minimum 0.69
 set advance_tolerance 0.15
+
+proc rise_latency {pin clock_name corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+  set head "($clock_name ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    utl::error FLW 951 "No clock arrival of $clock_name at [get_full_name $pin]."
+  }
+  return [expr {($early + $late) / 2.0}]
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -48,13 +60,6 @@ foreach clock_name $related_clocks {
     set all [lsort -real [concat $registers $macros]]
     if {$advance > 0.0} {
       set all [lsort -real $registers]
-      foreach macro $macros {
-        set lead [expr {[mean $registers] - $macro}]
-        if {($corner eq "slow" && abs($lead - $advance) > $advance_tolerance) || $lead <= 0.0} {
-          lappend failures [format "%s at %s: an SRAM pin leads the registers by %.3f ns, scheduled %.2f ns" \
-              $clock_name $corner $lead $advance]
-        }
-      }
     }
     set skew [expr {[lindex $all end] - [lindex $all 0]}]
     set insertion [lindex $all end]
@@ -70,6 +75,46 @@ foreach clock_name $related_clocks {
     }
     if {$insertion > $insertion_limit} {
       lappend failures [format "%s at %s: insertion %.3f ns over %.2f ns" $clock_name $corner $insertion $insertion_limit]
+    }
+  }
+}
+
+# LEAD OF EACH SRAM OVER ITS CAPTURE REGISTERS
+set lead_lines {}
+if {$advance > 0.0} {
+  foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_2P_*"] {
+    set name [get_full_name $sram]
+    # Read data reaches its registers directly or through repair buffers.
+    set captures {}
+    set drivers [get_pins $name/A_DOUT*]
+    for {set depth 0} {$depth < 4 && [llength $drivers]} {incr depth} {
+      set next {}
+      foreach driver $drivers {
+        foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+          set cell [get_full_name [$load instance]]
+          set clock_pin [get_pins -quiet $cell/CLK]
+          if {[llength $clock_pin]} {
+            lappend captures $clock_pin
+          } else {
+            lappend next {*}[get_pins -of_objects [get_cells $cell] -filter "direction == output"]
+          }
+        }
+      }
+      set drivers $next
+    }
+    if {[llength $captures] == 0} {
+      lappend failures "$name: no register takes its read data"
+      continue
+    }
+    foreach corner {slow fast} {
+      set sram_latency [rise_latency [get_pins $name/A_CLK] core_clk $corner]
+      set earliest [tcl::mathfunc::min {*}[lmap pin $captures { rise_latency $pin core_clk $corner }]]
+      set lead [expr {$earliest - $sram_latency}]
+      lappend lead_lines [format "%-42s %-6s %7.3f %7.3f %7.3f" $name $corner $sram_latency $earliest $lead]
+      if {$lead <= 0.0 || ($corner eq "slow" && ($lead < $advance_minimum || $lead > $advance + $advance_tolerance))} {
+        lappend failures [format "%s at %s: A_CLK leads its capture registers by %.3f ns, scheduled %.2f ns, at least %.2f" \
+            $name $corner $lead $advance $advance_minimum]
+      }
     }
   }
 }
@@ -90,6 +135,11 @@ dict for {corner clocks} $means {
   }
 }
 puts ""
+if {[llength $lead_lines]} {
+  puts "SRAM                                       corner   A_CLK capture    lead"
+  foreach line $lead_lines { puts $line }
+  puts ""
+}
 if {[llength $failures]} {
   foreach failure $failures { puts "FAIL $failure" }
   exit 1
