@@ -31,15 +31,17 @@ ci-bench:
 mutants: ci-bench
 
 # EARLY SIGN-OFF ON THE PLACED DESIGN
+EARLY_OUT ?= $(BUILD)/signoff/early
+
 early: place
-	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(JOBS) --out $(BUILD)/signoff/early
+	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(JOBS) --out $(EARLY_OUT)
 
 # IR FEED POINTS
 # The committed feed points must match the straps of the current layout.
 power-sources: views
-	mkdir -p $(BUILD)/flow/reports
-	python3 scripts/power_sources.py --def $(BUILD)/flow/$(TOP).final.def --out $(BUILD)/flow/reports/power_sources.toml
-	diff -q signoff/power_sources.toml $(BUILD)/flow/reports/power_sources.toml
+	mkdir -p $(FLOW_BUILD)/reports
+	python3 scripts/power_sources.py --def $(FINAL_DEF) --out $(FLOW_BUILD)/reports/power_sources.toml
+	diff -q signoff/power_sources.toml $(FLOW_BUILD)/reports/power_sources.toml
 
 # FULL SIGN-OFF
 # The layout is rebuilt to the hand-off views (through the ECO stage), then the sign-off command and the
@@ -57,13 +59,16 @@ SIGNOFF_FLAGS ?=
 signoff-run: views
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
 
-# Release 1.0 and the release 1.1 ECO on it are signed off in one call, each with its own configuration.
-signoff: views eco-views
+# Release 1.0, the release 1.1 ECO on it and the 140 MHz release 2.0 are signed off in one call, each with
+# its own configuration.
+signoff: views eco-views grade-views
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory grade-signoff-run || status=1; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	exit $$status
 
 clean:
