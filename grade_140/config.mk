@@ -21,5 +21,5 @@ export POST_GLOBAL_PLACE_TCL = $(GRADE_DIR)/global_place.tcl
 # The SRAM clock pins lead the registers by SRAM_CLOCK_ADVANCE at slow. CTS_SCHEDULE_ARGS lets the tree
 # builder build a latency set on a pin.
 export SRAM_CLOCK_ADVANCE = 0.9
-export PRE_CTS_TCL        = $(GRADE_DIR)/sram_clock.tcl
+export PRE_CTS_TCL        = $(GRADE_DIR)/pre_cts.tcl
 export CTS_ARGS           = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW) $(CTS_SCHEDULE_ARGS)

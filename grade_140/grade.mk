@@ -14,7 +14,7 @@ GRADE_AS_BUILD = CORE_PERIOD=$(GRADE_PERIOD) RTL_FILES="$(ECO_RTL_FILES)" \
   FLOW_BUILD=$(GRADE_BUILD)/flow FLOW_WORK=$(GRADE_WORK) FLOW_CONFIG=$(abspath grade_140/config.mk) \
   FLOW_SETTINGS="flow/config.mk grade_140/config.mk" SYNTH_SETTINGS=grade_140/config.mk \
   PLACE_HOOKS="flow/scan_stitch.tcl grade_140/global_place.tcl grade_140/spares.tcl" \
-  CTS_HOOKS="flow/post_cts.tcl flow/clock_latency.tcl grade_140/sram_clock.tcl" \
+  CTS_HOOKS="flow/post_cts.tcl flow/clock_latency.tcl grade_140/pre_cts.tcl grade_140/clock_root.tcl grade_140/sram_clock.tcl" \
   FLOORPLAN_CHECK_ARGS="--outline 2151.36x1534.68" \
   FILL_BUILD=$(GRADE_BUILD)/fill VIEWS_DIR=$(GRADE_VIEWS) ABSTRACT_BUILD=$(GRADE_BUILD)/abstract \
   HANDOFF_BUILD=$(GRADE_BUILD)/handoff NETCHECK_DIR=$(GRADE_BUILD)/netcheck NETCHECK_NETLIST=$(GRADE_VIEWS)/sittella_rsd.v \

@@ -1,5 +1,9 @@
 # CLOCKS
+# The 140 MHz grade sets CORE_PERIOD, as for the block's own constraints.
 set core_period 8.51
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
 set cfg_period [expr {2 * $core_period}]
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
