@@ -224,7 +224,7 @@ The plan of the 140 MHz grade (in the release 2.0 plan) was read by a reviewer w
      - No change: the delay buffers are plain buffers like the tree's, and the balance is checked at both corners.
      - ``make grade-clock-report`` (mean latencies at slow and fast)
    * - F9
-     - Smaller figures: the projection leaves out OCV on the deeper tree (about 0.08 ns), 7.14 - 3.8 is 3.34 ns, sign-off's skew figure spans the advance and the register skew, and two upper bounds on the advance read 4.5 and 3.4 ns where 4.87 and 3.2 ns follow.
+     - Smaller figures: the projection leaves out OCV on the deeper tree (about 0.08 ns), 7.14 - 3.8 is 3.34 ns, sign-off's skew figure would span the advance and the register skew, and two upper bounds on the advance read 4.5 and 3.4 ns where 4.87 and 3.2 ns follow.
      - minor
-     - Corrected in the plan.
+     - Corrected in the plan. Sign-off's skew figure read 0.149 to 0.203 ns on the 2.0 layouts, so it leaves the SRAM pins out, and the plan says so.
      - plan

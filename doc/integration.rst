@@ -49,6 +49,19 @@ Release 1.1 is release 1.0 with one functional change, made as an ECO on the rou
 - The scan chains keep their ports. Chain 0 now holds 1,003 flops and chain 1 holds 1,012, where 1.0 had 995 and 996; the other chains are unchanged.
 - Timing at the ports moved in two groups, and neither binds. The new registers behind m_axis_cand_tready take the candidate input's setup slack at slow from +2.072 to +1.861 ns, and the rebuilt read multiplexer takes the AXI4-Lite inputs' from +4.550 to +4.284 ns. The other port groups are unchanged.
 
+Release 2.0
+-----------
+
+Release 2.0 is the release 1.1 function at 140 MHz: core_clk 7.14 ns and cfg_clk 14.28 ns. It is a new layout on all layers that takes the place of 1.0 or 1.1 in the chip's floorplan. ``make grade-views`` writes its views, the same files as above, into build/grade_140/views/. Software sees release 1.1 (ID 0x5253_0101).
+
+- The LEF has the outline, keep-out, footprint, pin names, edges, order and places of 1.0 (``make grade-compare-lef``). Only the antenna figures differ.
+- The clocks must arrive as for 1.0, edge-aligned within 0.1 ns, at the new periods. The port budgets are the same in nanoseconds (3.4, 3.8 and 8.5 ns), so the block's side of each port has 1.37 ns less on core_clk and 2.74 ns less on cfg_clk.
+- The block's clock insertion is later: the mean register arrival of core_clk is 1.82 ns at slow and 0.81 ns at fast, against 1.28 and 0.54 ns in 1.0, because the SRAM clock pins are built 0.9 ns ahead of the registers by delaying the registers' tree. The port budgets count from that mean, so the chip's tree must be balanced to the 2.0 figures, which the 2.0 Liberty views carry. A chip tree balanced to 1.0's insertion would take about 0.5 ns at slow from every 2.0 output's budget.
+- core_clk enters through a buffer beside its pin, so the port net is one pin of about 20 fF.
+- The scan chains keep their ports. Chains 0 to 6 hold 1,003 or 1,004 flops and chain 7 holds 202.
+- The base carries 260 spare cells for later metal-only changes, named ``spare_*`` (the run record "Release 2.0 at 140 MHz" gives their places).
+- Power on the workload is 51.1 mW at 140 MHz (40.8 mW for 1.1 at 117.5 MHz), about 42 mA for each net.
+
 Placement and pins
 ------------------
 

@@ -246,6 +246,94 @@ leakage        0.01
 
 clock skew 0.151 ns, port register skew 0.065 ns, IR drop 1.43 mV (0.119%)
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the 1.1 function at core_clk 7.14 ns and cfg_clk 14.28 ns (the release 2.0 plan and the run record "Release 2.0 at 140 MHz"). Its grid, straps and feed points are those of 1.0. The tables below come from its recorded sign-off run on commit ff97f65 (``make grade-signoff-run SIGNOFF_FLAGS=--record``), with the clock arrivals and port slacks from the flow's final timing of the same layout (``make grade-correlation`` puts the two within 0.5 ps), printed by ``scripts/timing_summary.py``. The core_clk rows of the clock table count the 16 SRAM clock pins with the registers, so their minimum and spread show the SRAM clock schedule: the SRAM pins lead the registers behind their read data by 0.79 to 0.91 ns at slow and 0.33 to 0.39 ns at fast (``make grade-clock-report``). Sign-off's clock skew figure leaves the SRAM pins out.
+
+=====  ======  =========  =========  ========  ========  ==========  =========
+mode   corner  setup WNS  setup TNS  hold WNS  hold TNS  setup ends  hold ends
+=====  ======  =========  =========  ========  ========  ==========  =========
+func   slow    +0.384     0.000      +0.207    0.000     15912       15910
+func   fast    +2.279     0.000      +0.080    0.000     15912       15910
+shift  slow    +7.394     0.000      +0.207    0.000     14935       14933
+shift  fast    +8.911     0.000      +0.080    0.000     14935       14933
+=====  ======  =========  =========  ========  ========  ==========  =========
+
+=====  ======  =====  ============  =======  =============================================================================
+mode   corner  check  path group    slack    worst path
+=====  ======  =====  ============  =======  =============================================================================
+func   slow    setup  asynchronous  +2.776   u_core_reset.stage2$_DFF_P_ to u_pix_front.pix_record[6]$_DFF_PP0_
+func   slow    setup  cfg_clk       +1.846   s_axil_awaddr[2] to u_axil_regs.committed[57]$_DFFE_PP_
+func   slow    setup  core_clk      +0.384   u_bank_r5_odd.u_sram.g_512.u_sram to u_bank_r5_odd.captured_data[17]$_DFF_P_
+func   slow    setup  path delay    +4.534   cfg_rst_n to u_cfg_reset.stage1$_DFF_P_
+func   slow    hold   asynchronous  +0.948   u_core_reset.stage2$_DFF_P_ to u_pix_front.g_settings[1].loaded[54]$_DFF_PP0_
+func   slow    hold   cfg_clk       +0.316   s_axil_wdata[24] to u_axil_regs.staging[35]$_DFFE_PP0P_
+func   slow    hold   core_clk      +0.207   u_bank_r5_odd.write_data[13]$_DFF_P_ to u_bank_r5_odd.u_sram.g_512.u_sram
+func   fast    setup  asynchronous  +5.219   u_core_reset.stage2$_DFF_P_ to u_bank_r7_even.retire_valid$_DFF_PP0_
+func   fast    setup  cfg_clk       +4.090   s_axil_awaddr[2] to u_axil_regs.committed[57]$_DFFE_PP_
+func   fast    setup  core_clk      +2.279   m_axis_cand_tready to u_cand_list.state[0]$_DFFE_PP0P_
+func   fast    setup  path delay    +6.051   cfg_rst_n to u_cfg_reset.stage1$_DFF_P_
+func   fast    hold   asynchronous  +0.338   u_core_reset.stage2$_DFF_P_ to u_pix_front.g_settings[1].loaded[54]$_DFF_PP0_
+func   fast    hold   cfg_clk       +0.094   s_axil_wdata[24] to u_axil_regs.staging[35]$_DFFE_PP0P_
+func   fast    hold   core_clk      +0.080   u_bank_r5_odd.write_data[13]$_DFF_P_ to u_bank_r5_odd.u_sram.g_512.u_sram
+shift  slow    setup  cfg_clk       +26.066  s_axil_awaddr[2] to u_axil_regs.committed[57]$_DFFE_PP_
+shift  slow    setup  core_clk      +27.710  m_axis_cand_tready to u_cand_list.state[0]$_DFFE_PP0P_
+shift  slow    setup  path delay    +7.394   cfg_rst_n to u_cfg_reset.stage1$_DFF_P_
+shift  slow    hold   cfg_clk       +0.316   s_axil_wdata[24] to u_axil_regs.staging[35]$_DFFE_PP0P_
+shift  slow    hold   core_clk      +0.207   u_bank_r5_odd.write_data[13]$_DFF_P_ to u_bank_r5_odd.u_sram.g_512.u_sram
+shift  fast    setup  cfg_clk       +28.311  s_axil_awaddr[2] to u_axil_regs.committed[57]$_DFFE_PP_
+shift  fast    setup  core_clk      +28.939  m_axis_cand_tready to u_cand_list.state[0]$_DFFE_PP0P_
+shift  fast    setup  path delay    +8.911   cfg_rst_n to u_cfg_reset.stage1$_DFF_P_
+shift  fast    hold   cfg_clk       +0.094   s_axil_wdata[24] to u_axil_regs.staging[35]$_DFFE_PP0P_
+shift  fast    hold   core_clk      +0.080   u_bank_r5_odd.write_data[13]$_DFF_P_ to u_bank_r5_odd.u_sram.g_512.u_sram
+=====  ======  =====  ============  =======  =============================================================================
+
+========  ======  =========  ===========  ======  ======  ======
+clock     corner  registers  latency min  mean    max     spread
+========  ======  =========  ===========  ======  ======  ======
+core_clk  slow    7040       0.9540       1.9100  2.0420  1.0880
+cfg_clk   slow    202        2.1235       2.1352  2.1428  0.0193
+core_clk  fast    7040       0.4661       0.8508  0.8929  0.4268
+cfg_clk   fast    202        0.8895       0.9042  0.9136  0.0241
+========  ======  =========  ===========  ======  ======  ======
+
+=========  =========  ======  ===========  ==========
+interface  direction  corner  setup slack  hold slack
+=========  =========  ======  ===========  ==========
+pixel      input      slow    1.6306       0.4561
+pixel      output     slow    2.4914       0.5898
+candidate  input      slow    1.0526       0.5304
+candidate  output     slow    1.5510       0.7218
+registers  input      slow    1.8449       0.3156
+registers  output     slow    4.6264       0.4339
+scan       input      slow    9.4967       0.3450
+scan       output     slow    none         none
+pixel      input      fast    2.7996       0.1308
+pixel      output     fast    3.0678       0.1861
+candidate  input      fast    2.2795       0.1547
+candidate  output     fast    2.4496       0.2155
+registers  input      fast    4.0905       0.0938
+registers  output     fast    5.1821       0.1374
+scan       input      fast    10.0691      0.1031
+scan       output     fast    none         none
+=========  =========  ======  ===========  ==========
+
+=============  =====
+power          mW
+=============  =====
+total          51.06
+clock network  11.57
+SRAMs          9.32
+registers      27.88
+logic          2.29
+leakage        0.01
+=============  =====
+
+clock skew 0.203 ns, port register skew 0.063 ns, IR drop 1.02 mV (0.085%)
+
+The SRAM read binds setup at slow (+0.384 ns, u_bank_r3_even), where 1.0 had +0.947 ns at 8.51 ns. The clock gates in front of the SRAMs keep +2.005 ns of enable setup at slow. Hold binds at fast on the scan and port inputs and the SRAM inputs, from +0.080 ns. The grid's DC current density is at most 16.1% of a limit (Via4, ``make grade-em-check``).
+
 Not analysed
 ------------
 

@@ -13,6 +13,20 @@ sittella_rsd,setup_slack_ns,0.947091
 sittella_rsd,synth_cells,32308
 sittella_rsd,timed_endpoints,30663
 sittella_rsd,wire_length_um,1.91628e+06
+sittella_rsd_140,bench_pixels_per_cycle,0.9947
+sittella_rsd_140,cell_area_um2,754752
+sittella_rsd_140,core_area_um2,3.22237e+06
+sittella_rsd_140,die_area_um2,3.30165e+06
+sittella_rsd_140,excepted_endpoints,8
+sittella_rsd_140,exceptions,8
+sittella_rsd_140,hold_slack_ns,0.079541
+sittella_rsd_140,max_delays_ns,17.14
+sittella_rsd_140,period_ns,7.14
+sittella_rsd_140,power_mw,51.0564
+sittella_rsd_140,setup_slack_ns,0.383512
+sittella_rsd_140,synth_cells,32420
+sittella_rsd_140,timed_endpoints,30847
+sittella_rsd_140,wire_length_um,1.9627e+06
 sittella_rsd_eco,bench_pixels_per_cycle,0.9947
 sittella_rsd_eco,cell_area_um2,749735
 sittella_rsd_eco,core_area_um2,3.22237e+06

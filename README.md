@@ -1,6 +1,6 @@
 # Sittella-RSD
 
-Sittella-RSD is the traffic-sign shape detector of an ADAS camera SoC, built as one flat hard macro on IHP SG13G2 at 117.5 MHz. It takes one RGB888 pixel per cycle over AXI4-Stream, keeps red and blue Sobel edges, votes along each edge's gradient at radii of 3, 5 and 7 pixels into six SRAM vote banks, scores every 2x2-pixel cell as its row retires, smooths the scores, suppresses non-maxima and sends up to 32 candidates per frame over a second AXI4-Stream. Settings and status are on AXI4-Lite. The design has about 30,000 logic cells, eight SRAM macros, full scan and clock gating.
+Sittella-RSD is the traffic-sign shape detector of an ADAS camera SoC, built as one flat hard macro on IHP SG13G2 at 117.5 MHz. It takes one RGB888 pixel per cycle over AXI4-Stream, keeps red and blue Sobel edges, votes along each edge's gradient at radii of 3, 5 and 7 pixels into six SRAM vote banks, scores every 2x2-pixel cell as its row retires, smooths the scores, suppresses non-maxima and sends up to 32 candidates per frame over a second AXI4-Stream. Settings and status are on AXI4-Lite. The design has about 30,000 logic cells, eight SRAM macros, full scan and clock gating. Release 2.0 is the same block, with the release 1.1 function, laid out anew for 140 MHz on the same outline and pins.
 
 ![Routed layout: the two SRAM columns, the logic spine between them and the northeast keep-out](runs/routed_layout.png)
 
@@ -38,6 +38,7 @@ Closed:
 - Release 1.1 is signed off as an ECO on the 1.0 layout (the section below). The same `make signoff` rebuilds and signs off 1.0 beside it. CI now also runs the 1.1 testbench with coverage and mutants and proves the ECO layout equal to the patched RTL: 12 steps in 8.6 minutes in a fresh clone of commit a3f4475.
 - The flow times every routed layout on sign-off's parasitics, and its final figures agree with sign-off's within 0.5 ps ([runs/correlation.rst](runs/correlation.rst)). The ECO stage's hold target of 0.05 ns then leaves 80 ps of signed-off fast hold for 120 buffers.
 - The hand-off views are what chip integration reads: resolved SDC per mode and corner that a plain timer reads ([runs/handoff_views.rst](runs/handoff_views.rst)), an abstract with the keep-out open, a footprint and antenna figures ([runs/abstract.rst](runs/abstract.rst)), and a filled GDS ([runs/fill.rst](runs/fill.rst)). [doc/timing_summary.rst](doc/timing_summary.rst) gives the block's timing, clocks, power and grid.
+- Release 2.0, the 140 MHz grade, is built and signed off on its own layout at 7.14 ns (the section below): SIGNOFF PASS in its recorded run with the locked 140 MHz limits, and every own check passing on its layout. CI, which now places 2.0 and checks it too, passes in a fresh clone of commit d8ffb49 with an empty HOME, 16 steps in 9 minutes.
 - All twelve testbench runs pass against the model, on RTL and at gate level (three random starts and all ones). Coverage is 99.8% of lines and 99.8% of branches, and all 30 drawn mutants and all 20 control mutants are caught.
 
 Open or unchecked:
@@ -68,7 +69,7 @@ What is signed off, what is open and how the views are meant to be read is in [d
 
 Release 1.1 adds one figure for software: CAND_LAST bits 15:8 (DROPPED) count the survivors of the last finished frame that found no place among its 32 records, saturating at 255, so that software can tell one lost survivor from two hundred when it moves SCORE_THR. ID reads 0x5253_0101, its low byte being the revision. The change is an ECO on the routed 1.0 layout, so the 1.0 RTL and scripts are unchanged and the same checkout still builds and signs off 1.0. The RTL and test changes are patches in eco/, applied to a copy in build/eco/src, and `make eco-views` puts the change into the 1.0 database and writes the 1.1 views into build/eco/views/. The plan and its review are in [doc/release_1_1.rst](doc/release_1_1.rst) and [doc/design_review.rst](doc/design_review.rst), the ECO's record in [runs/release_1_1_eco.rst](runs/release_1_1_eco.rst).
 
-Release 1.1 was signed off in a clean checkout of commit 8c2a12c beside the locked limits: `make signoff SIGNOFF_FLAGS=--record` rebuilt 1.0 and the ECO and gave SIGNOFF PASS for both configurations, sittella_rsd (29 passed) and sittella_rsd_eco (30 passed, with the frozen check and the ECO's own goals), and the project's own checks passed on both layouts. The same checkout at commit c9d3b9c, with these records, then gave SIGNOFF PASS for the ECO's configuration under the release bars (31 passed, record 16 of 16, nothing open). Last, a fresh clone of commit a3f4475, which adds the review's reset case to the 1.1 testbench and refactors the ECO scripts with an unchanged layout, ran `make signoff SIGNOFF_FLAGS=--release` beside the locked limits in 27 minutes: SIGNOFF PASS for sittella_rsd (30 passed) and for sittella_rsd_eco (31 passed, frozen check, goals and record 16 of 16 passing, nothing open), with the own checks passing on both layouts. CI passes on commit a3f4475 in a fresh clone with an empty HOME, 12 steps in 8.6 minutes. With sign-off version 1.6d, both layouts were rebuilt from an empty build folder (commit caef297), and at commit 260daf1, which changes no layout input, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for both configurations again (30 and 31 passed), with the own checks passing on both layouts. A fresh clone of commit f89c520 repeated that from an empty build folder in 26 minutes, with the same verdicts and every own check passing, the current density checks among them. Figures below are of these runs, from runs/signoff.csv and the make targets named.
+The 1.1 figures below come from the release run of a fresh clone of commit f89c520 with sign-off 1.6d: `make signoff SIGNOFF_FLAGS=--release` from an empty build folder gave SIGNOFF PASS for sittella_rsd and sittella_rsd_eco, with every own check passing on both layouts. The earlier 1.1 runs are in [runs/release_1_1_eco.rst](runs/release_1_1_eco.rst).
 
 | target | 1.0 | 1.1 |
 |---|---|---|
@@ -96,6 +97,38 @@ Open in release 1.1, besides what is open for 1.0:
 - Sign-off's rtl check rests two compare points on random cycles, u_pix_front.s2_gate as in 1.0 and u_score_path.stage3_low[10], which the resynthesis built differently. Equivalence with the patched synthesis and with the patched RTL is proved in full.
 - The density rule TM2.c fails on the 1.1 filled GDS as on 1.0's (`make eco-fill-density`).
 
+## Release 2.0
+
+Release 2.0 is the release 1.1 function (the RTL with the patch in eco/) at core_clk 7.14 ns and cfg_clk 14.28 ns, for a SoC that runs its camera pipeline at 140 MHz. It is a new layout on all layers with the 1.0 outline, keep-out and pins, so it takes the same place in the chip. The RTL did not change: the SRAM reads, which take 6.9 ns of the period, were closed by building the SRAM clock pins 0.9 ns ahead of the registers. The base carries 260 spare cells for later metal-only changes. `make grade-views` builds it into build/grade_140/, and `make signoff` builds and signs it off beside 1.0 and 1.1. The plan and its review are in [doc/release_2_0.rst](doc/release_2_0.rst) and [doc/design_review.rst](doc/design_review.rst), the runs in [runs/release_2_0.rst](runs/release_2_0.rst), and the layout picture is [runs/routed_layout_2_0.png](runs/routed_layout_2_0.png).
+
+The figures below come from the recorded sign-off run of commit ff97f65 (`make grade-signoff-run SIGNOFF_FLAGS=--record`, SIGNOFF PASS with the locked 140 MHz limits) and the own checks on the same layout (`make grade-own-checks`).
+
+| target | specification | release 2.0 | status |
+|---|---|---|---|
+| core clock, slow, 5% OCV | 7.14 ns (cfg_clk 14.28 ns) | setup slack +0.384 ns (func), +7.394 ns (shift) | met |
+| hold, every mode, slow and fast | 0.05 ns uncertainty | +0.080 ns (fast), +0.207 ns (slow) | met |
+| port budgets | pixel 3.4 ns, candidate 3.8 ns, AXI4-Lite 8.5 ns | worst port setup +1.050 ns; port register skew 0.063 ns | met |
+| outline, keep-out, pins (locked goal) | 1.0's: 3,301,640 to 3,301,660 um2 | 3,301,649.16 um2; LEF outline, keep-out, pin names, edges, order and places equal to 1.0's (`make grade-compare-lef`) | met |
+| layers | Metal1 to TopMetal1 | nothing on TopMetal2 | met |
+| static IR drop | 3% per rail | 0.085% (1.02 mV); grid current density at most 16.1% of a limit | met |
+| throughput (locked goal) | 0.9 pixels per cycle | 0.9947 on the routed netlist | met |
+| same-word votes, score arithmetic | bit for bit | 221 to 333 pairs per bank; 66,688 cells | met |
+| DRC, LVS | clean | 0 markers, clean, on the filled GDS | met |
+| coverage, mutants | | 99.8% lines and branches; 30 of 30 and 20 of 20 over every module | met |
+| SRAM clock schedule | plan: 0.9 ns ahead, at least 0.69 ns | SRAMs lead their capture registers by 0.79 to 0.91 ns at slow (`make grade-clock-report`) | met |
+| flow against sign-off | within 10 ps | within 0.5 ps on 8 figures | met |
+| power, workload at 140 MHz | | 51.1 mW (11.6 mW clock) | recorded |
+| spare cells | the 1.1 record's set | 260 cells, 74 tie cells, 4,844 um2 | built |
+
+The views are the same files as 1.0's, in build/grade_140/views/. [doc/integration.rst](doc/integration.rst) says what differs for the chip, above all the later clock insertion (mean register arrival 1.82 ns at slow against 1.28 ns in 1.0) to which the chip's tree must be balanced, and [doc/timing_summary.rst](doc/timing_summary.rst) gives the 2.0 timing and power.
+
+Open in release 2.0:
+
+- Sign-off's rtl check rests one compare point, u_pix_front.s2_gate, on random cycles, as in 1.0.
+- The spares have not been exercised by a trial metal-only change.
+- The density rule TM2.c is not checked on the 2.0 filled GDS. The block fills Metal1 to TopMetal1 as 1.0 does, and TopMetal2 is the chip's.
+- As for 1.0, the Liberty and SPEF views carry no fill, dynamic IR drop and signal-wire current limits are not analysed, and equivalence of a swapped m_axis_cand_tdata pair gives no answer.
+
 ## RTL freeze
 
 The RTL is frozen at commit b679495, the last commit that changed rtl/ (it set the queue depth to 9). The outline for that netlist, at 1.4:1 and 52% starting utilization, is 2151.36 x 1534.68 um (die_area_um2 = 3,301,649.16), which the locked limits now hold as a goal. Later RTL changes need a reason from a report, a review or a failing test.
@@ -111,6 +144,7 @@ The RTL is frozen at commit b679495, the last commit that changed rtl/ (it set t
 | constraints/ | SDC for the functional and scan shift modes |
 | flow/ | floorplan, pins, power grid, scan, clock tree, repair, routing, ECO, extraction, fill, abstract and view scripts on OpenROAD-flow-scripts |
 | scripts/ | the project's own checks, reports and generators |
+| grade_140/ | the release 2.0 flow settings, clock schedule and spare-cell hooks, and its make targets |
 | eco/ | the release 1.1 patches to the RTL, model and testbench, and the ECO's netlist patch, layout and check scripts |
 | signoff/ | sign-off configurations, locked limits |
 | runs/ | run records, the table of runs and the layout pictures |
@@ -122,11 +156,13 @@ Needed on the machine: the `signoff` command (the project's sign-off), the synth
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-checks, case check, score unit test, same-word probe, testbench with coverage and mutants, flow through placement with its checks, equivalence of the placed netlist with a broken copy, early sign-off, and for release 1.1 the patched testbench with coverage and mutants and the ECO layout's equivalence with the patched RTL (and its difference from the 1.0 RTL) |
+| `bash .ci/run` | the test command: model self-checks, case check, score unit test, same-word probe, testbench with coverage and mutants, flow through placement with its checks, equivalence of the placed netlist with a broken copy, early sign-off, for release 1.1 the patched testbench with coverage and mutants and the ECO layout's equivalence with the patched RTL (and its difference from the 1.0 RTL), and for release 2.0 the flow through placement with its flow, floorplan and scan checks, the placed netlist's equivalence with the 1.1 RTL and early sign-off |
 | `make bench` | the testbench alone |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make views` | the whole layout to GDS, fill and the hand-off views in build/views/ |
-| `make signoff` | both releases: the 1.0 layout and the 1.1 ECO on it, the full sign-off run of each configuration and the project's own checks on each layout (`SIGNOFF_FLAGS=--record` or `--release` for a kept run) |
+| `make signoff` | every release: the 1.0 layout, the 1.1 ECO on it and the 2.0 layout, the full sign-off run of each configuration and the project's own checks on each layout (`SIGNOFF_FLAGS=--record` or `--release` for a kept run) |
+| `make grade-views` | release 2.0: its own layout at 7.14 ns, fill and views in build/grade_140/views/; any 1.0 target runs for 2.0 as `grade-TARGET` |
+| `make grade-own-checks` | the project's own checks on the 2.0 layout |
 | `make eco-views` | the release 1.1 ECO on the routed 1.0 layout, its fill and its views in build/eco/views/ |
 | `make eco-bench` | the release 1.1 testbench on the patched copy of the sources |
 | `make eco-own-checks` | the project's own checks on the ECO layout and the patched sources |
