@@ -37,7 +37,7 @@ group, func slow setup 8.51 ns (1.1)   7.14 ns, same   how it closes
 SRAM read              +0.947          -0.423          SRAM clock pins scheduled 0.9 ns ahead (below)
 other logic            +1.986          +0.616          placement and repair, as in 1.0
 vote bank loop         +2.092          +0.722          one cycle, unsplit, as in 1.0
-candidate ready input  +1.861          +0.491          output stage placed by the east edge
+candidate ready input  +1.861          +0.491          output stage placed afresh, as one unit
 AXI4-Lite inputs       +4.284          +1.544          cfg_clk paths, 2.74 ns less
 between clocks         +4.722          +3.352          one core period, as before
 scan, func mode        +5.100          +3.730
@@ -47,7 +47,7 @@ SRAM inputs            +6.484          +5.114          gives up the SRAM clock a
 
 The SRAM read is the only path that cannot close at 7.14 ns with the SRAM clocked with its capture register. In the worst 1.1 path (u_bank_r7_even, A_DOUT[19]) the read takes 6.935 ns from A_CLK to A_DOUT with the 5% derate, the capture flop's setup is 0.323 ns and the uncertainty 0.26 ns, which leaves 7.14 - 7.518 = -0.378 ns before the clocks. The SRAM's clock arrives at 1.267 ns (late) and the capture register's at 1.134 ns (early), with 0.087 ns of reconvergence credit, which gives -0.424 ns.
 
-The vote generator's buffer read into its current entry is the worst other path (+0.616 ns). The candidate stream's ready input has 3.34 ns after its 3.8 ns budget. In 1.1 the eight cand_dropped flops of the output stage were placed by the ECO beside the register block, 1.2 mm from the m_axis_cand_tready pin, which cost 0.21 ns against 1.0. A new placement puts the whole output stage by the east edge, where its loads and the pin are.
+The vote generator's buffer read into its current entry is the worst other path (+0.616 ns). The candidate stream's ready input has 3.34 ns after its 3.8 ns budget. In 1.1 the eight cand_dropped flops of the output stage were placed by the ECO beside the register block, 1.2 mm from the m_axis_cand_tready pin, which cost 0.21 ns against 1.0. A new placement puts them with the rest of the output stage, between the list and the pin.
 
 The bank's forward-and-add loop stays one cycle and unsplit (+0.722 ns projected), and a vote still takes at most five cycles from leaving its queue to its sum being written back, because the RTL does not change. Every path of the table but the SRAM read keeps at least 0.49 ns in the projection, or about 0.41 ns once the 5% OCV on the deeper tree of the schedule below is counted, so the plan is to close 2.0 by the physical design alone: floorplan, clock schedule, placement and repair. An RTL change needs a path that the layout cannot close.
 

@@ -117,12 +117,12 @@ Layout C, at slow on the placement's estimate (``make grade-clock-report``)::
     cfg_clk   slow      202   2.032   2.036   2.040   0.008   -
     cfg_clk   fast      202   0.866   0.871   0.875   0.009   -
 
-The tree builder made 1,338 core_clk buffers (1,156 in 1.0) and 45 on cfg_clk, and 11 delay buffers bring cfg_clk's mean latency to core_clk's (-0.036 ns at slow, +0.115 ns at fast after the tree). Each SRAM's A_CLK leads the earliest register behind its read data by 0.79 to 0.91 ns at slow and 0.33 to 0.39 ns at fast. Hold repair put 250 buffers in after the tree and 189 at global route, against 808 and 77 in 1.0, since the SRAM inputs, which needed most of them, now have the advance to spare.
+Sign-off's clock skew figure reads 0.203 ns on the routed layout (0.150 ns in 1.0, against the tree builder's aim of 0.15 ns with its routing reserve), and the clock report's spread of the registers alone is 0.078 ns at slow and 0.119 ns at fast on the placement's estimate, within its limit of 0.30 ns. The tree builder made 1,338 core_clk buffers (1,156 in 1.0) and 45 on cfg_clk, and 11 delay buffers bring cfg_clk's mean latency to core_clk's (-0.036 ns at slow, +0.115 ns at fast after the tree). Each SRAM's A_CLK leads the earliest register behind its read data by 0.79 to 0.91 ns at slow and 0.33 to 0.39 ns at fast. Hold repair put 250 buffers in after the tree and 189 at global route, against 808 and 77 in 1.0, since the SRAM inputs, which needed most of them, now have the advance to spare.
 
 Spare cells
 -----------
 
-``grade_140/spares.tcl`` made 260 spare cells and 74 tie cells for their inputs, 4,844 um2 in all (0.6% of the cell area). The counts are those of the plan. In the routed layout 200 of them lie in the main box (x 819 to 1,421 um, y 76 to 446 um) around the candidate list and the register block, with the six cfg_clk flops at x 819 to 861 um, y 110 to 132 um, beside the register block, and 15 in each box around the pixel front end (x 395 to 540, y 215 to 370), the vote generator (x 818 to 947, y 911 to 1,066), the score path (x 1,243 to 1,382, y 866 to 1,021) and the suppression stage (x about 1,400 to 1,722, y 83 to 306). Instance names start with ``spare_``, and tie cells with ``spare_tie_``.
+``grade_140/spares.tcl`` made 260 spare cells and 74 tie cells for their inputs, 4,844 um2 in all (0.6% of the cell area): 36 sg13g2_sdfrbpq_1 (30 on core_clk, 6 on cfg_clk), 3 buf_8, 3 buf_4, 4 buf_2, 22 buf_1, 39 inv_1, 19 o21ai_1, 18 a21oi_1, 18 nand3_1, 15 a22oi_1, 14 nand2_1, 13 a21o_1, 12 nor3_1, 8 a221oi_1, 8 nand4_1, 4 nand2b_1, 3 each of and2_1, and4_1, nor2_1 and nor2b_1, 2 xor2_1, and 5 each of tielo and tiehi. In the routed layout 200 of them lie in the main box (x 819 to 1,421 um, y 76 to 446 um) around the candidate list and the register block, with the six cfg_clk flops at x 819 to 861 um, y 110 to 132 um, beside the register block, and 15 in each box around the pixel front end (x 395 to 540, y 215 to 370), the vote generator (x 818 to 947, y 911 to 1,066), the score path (x 1,243 to 1,382, y 866 to 1,021) and the suppression stage (x about 1,400 to 1,722, y 83 to 306). Instance names start with ``spare_``, and tie cells with ``spare_tie_``.
 
 The 36 spare flops are in the scan chains (chains 0 to 6 of 1,003 or 1,004 flops, chain 7 of 202) and on ungated leaves of their clocks. A later change uses a spare gate by cutting its tie net and routing to its pins, and a spare flop by cutting its D and reset ties. Its clock and scan connections stay.
 
