@@ -106,6 +106,18 @@ cells                              32,420 synthesized, 754,750 um2 of cells
 wire                               1.96 m, Metal2 to Metal5
 =================================  ===================================================
 
+Release run
+-----------
+
+A fresh clone of commit 9015772 (layout C and its records), beside the locked limits and with an empty build folder, ran ``make signoff SIGNOFF_FLAGS=--release`` in 43 minutes. It rebuilt 1.0, the 1.1 ECO and 2.0, and gave::
+
+    SIGNOFF PASS sittella_rsd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sittella_rsd_eco: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sittella_rsd_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the own checks passing on all three layouts and the figures of the recorded run. Nothing was open. The rebuilt final DEFs hash as those of the working checkout: 1.0 28e3b043..., 1.1 689011c8... (as before the flow was shared between the grades) and 2.0 5253c755.... CI (``bash .ci/run``, empty HOME) passed in a fresh clone of commit 77e5be3, 16 steps, 0 failed.
+
 Clock tree
 ----------
 

@@ -31,6 +31,7 @@ both, fresh clone      release_1_1_eco     sign-off         +0.947 ns  0        
 2.0 layout A           release_2_0         sign-off         +0.271 ns  0         +0.151 / +0.066    0         0            1.842 mm2   FAIL: record (no row); setup +0.349, hold +0.066
 2.0 layout B           release_2_0         sign-off         +0.419 ns  0         +0.230 / +0.079    0         0            1.849 mm2   PASS, 29 checks, recorded; own model check fails (25.5 ps)
 2.0 layout C           release_2_0         sign-off         +0.384 ns  0         +0.207 / +0.080    0         0            1.847 mm2   PASS, 29 checks, recorded; own checks pass
+release 2.0            release_2_0         sign-off         +0.384 ns  0         +0.207 / +0.080    0         0            1.847 mm2   PASS under --release, all three, fresh clone of 9015772
 =====================  ==================  ===============  =========  ========  =================  ========  ===========  ==========  ===========================================
 
 Areas are of cells and SRAMs together, fill left out. The first placement and the clock tree trial came from

@@ -38,7 +38,7 @@ Closed:
 - Release 1.1 is signed off as an ECO on the 1.0 layout (the section below). The same `make signoff` rebuilds and signs off 1.0 beside it. CI now also runs the 1.1 testbench with coverage and mutants and proves the ECO layout equal to the patched RTL: 12 steps in 8.6 minutes in a fresh clone of commit a3f4475.
 - The flow times every routed layout on sign-off's parasitics, and its final figures agree with sign-off's within 0.5 ps ([runs/correlation.rst](runs/correlation.rst)). The ECO stage's hold target of 0.05 ns then leaves 80 ps of signed-off fast hold for 120 buffers.
 - The hand-off views are what chip integration reads: resolved SDC per mode and corner that a plain timer reads ([runs/handoff_views.rst](runs/handoff_views.rst)), an abstract with the keep-out open, a footprint and antenna figures ([runs/abstract.rst](runs/abstract.rst)), and a filled GDS ([runs/fill.rst](runs/fill.rst)). [doc/timing_summary.rst](doc/timing_summary.rst) gives the block's timing, clocks, power and grid.
-- Release 2.0, the 140 MHz grade, is built and signed off on its own layout at 7.14 ns (the section below): SIGNOFF PASS in its recorded run with the locked 140 MHz limits, and every own check passing on its layout. CI, which now places 2.0 and checks it too, passes in a fresh clone of commit d8ffb49 with an empty HOME, 16 steps in 9 minutes.
+- Release 2.0, the 140 MHz grade, is built and signed off on its own layout at 7.14 ns (the section below): SIGNOFF PASS in its recorded run with the locked 140 MHz limits, then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit 9015772, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1 and 2.0 in 43 minutes with every own check passing. CI, which now places 2.0 and checks it too, passes in a fresh clone of commit 77e5be3 with an empty HOME, 16 steps in 9 minutes.
 - All twelve testbench runs pass against the model, on RTL and at gate level (three random starts and all ones). Coverage is 99.8% of lines and 99.8% of branches, and all 30 drawn mutants and all 20 control mutants are caught.
 
 Open or unchecked:
@@ -101,7 +101,7 @@ Open in release 1.1, besides what is open for 1.0:
 
 Release 2.0 is the release 1.1 function (the RTL with the patch in eco/) at core_clk 7.14 ns and cfg_clk 14.28 ns, for a SoC that runs its camera pipeline at 140 MHz. It is a new layout on all layers with the 1.0 outline, keep-out and pins, so it takes the same place in the chip. The RTL did not change: the SRAM reads, which take 6.9 ns of the period, were closed by building the SRAM clock pins 0.9 ns ahead of the registers. The base carries 260 spare cells for later metal-only changes. `make grade-views` builds it into build/grade_140/, and `make signoff` builds and signs it off beside 1.0 and 1.1. The plan and its review are in [doc/release_2_0.rst](doc/release_2_0.rst) and [doc/design_review.rst](doc/design_review.rst), the runs in [runs/release_2_0.rst](runs/release_2_0.rst), and the layout picture is [runs/routed_layout_2_0.png](runs/routed_layout_2_0.png).
 
-The figures below come from the recorded sign-off run of commit ff97f65 (`make grade-signoff-run SIGNOFF_FLAGS=--record`, SIGNOFF PASS with the locked 140 MHz limits) and the own checks on the same layout (`make grade-own-checks`).
+The figures below come from the recorded sign-off run of commit ff97f65 (`make grade-signoff-run SIGNOFF_FLAGS=--record`, SIGNOFF PASS with the locked 140 MHz limits) and the own checks on the same layout (`make grade-own-checks`). The release run of a fresh clone of commit 9015772 rebuilt the same layout (the same final DEF) and gave SIGNOFF PASS under the release bars, record 16 of 16, nothing open.
 
 | target | specification | release 2.0 | status |
 |---|---|---|---|
