@@ -19,7 +19,7 @@ GRADE_AS_BUILD = CORE_PERIOD=$(GRADE_PERIOD) RTL_FILES="$(ECO_RTL_FILES)" \
   FILL_BUILD=$(GRADE_BUILD)/fill VIEWS_DIR=$(GRADE_VIEWS) ABSTRACT_BUILD=$(GRADE_BUILD)/abstract \
   HANDOFF_BUILD=$(GRADE_BUILD)/handoff NETCHECK_DIR=$(GRADE_BUILD)/netcheck NETCHECK_NETLIST=$(GRADE_VIEWS)/sittella_rsd.v \
   SCAN_STITCH_LOG=$(GRADE_WORK)/logs/ihp-sg13g2/sittella_rsd/base/3_3_place_gp.log \
-  CONFIG=$(GRADE_CONFIG) EARLY_OUT=$(GRADE_BUILD)/signoff/early SIGNOFF_DIR=build/signoff/$(TOP)_140 SIGNOFF_REPORT=build/signoff/$(TOP)_140/report.json EM_SIGNOFF_DIR=build/signoff/$(TOP)_140
+  CONFIG=$(GRADE_CONFIG) FILL_CONFIG=signoff/$(TOP)_140_filled.toml EARLY_OUT=$(GRADE_BUILD)/signoff/early SIGNOFF_DIR=build/signoff/$(TOP)_140 SIGNOFF_REPORT=build/signoff/$(TOP)_140/report.json EM_SIGNOFF_DIR=build/signoff/$(TOP)_140
 
 .PHONY: grade-signoff-run grade-own-checks grade-ci-bench
 

@@ -138,6 +138,14 @@ Spare cells
 
 The 36 spare flops are in the scan chains (chains 0 to 6 of 1,003 or 1,004 flops, chain 7 of 202) and on ungated leaves of their clocks. A later change uses a spare gate by cutting its tie net and routing to its pins, and a spare flop by cutting its D and reset ties. Its clock and scan connections stay.
 
+Density
+-------
+
+``make grade-fill-density`` runs sign-off's DRC with the kit's density rules on the 2.0 filled GDS. As for 1.0 and 1.1, it fails on the global TopMetal2 minimum alone, the chip's layer, and stays in as a listed miss::
+
+    FAIL  drc          3 of 4 items passed, 1202 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1075.68, 767.34) in sittella_rsd
+
 What is not checked
 -------------------
 

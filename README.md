@@ -126,7 +126,7 @@ Open in release 2.0:
 
 - Sign-off's rtl check rests one compare point, u_pix_front.s2_gate, on random cycles, as in 1.0.
 - The spares have not been exercised by a trial metal-only change.
-- The density rule TM2.c is not checked on the 2.0 filled GDS. The block fills Metal1 to TopMetal1 as 1.0 does, and TopMetal2 is the chip's.
+- The density rule TM2.c (global TopMetal2 minimum) fails on the 2.0 filled GDS, as on 1.0's and 1.1's, because TopMetal2 is the chip's. Every other density rule of the kit passes (`make grade-fill-density`, a listed miss).
 - As for 1.0, the Liberty and SPEF views carry no fill, dynamic IR drop and signal-wire current limits are not analysed, and equivalence of a swapped m_axis_cand_tdata pair gives no answer.
 
 ## RTL freeze
