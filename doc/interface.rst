@@ -61,10 +61,10 @@ Registers are 32 bits wide. Bits not listed read 0 and ignore writes. Addresses 
 ======  ============  ======  =========================================================================
 offset  name          access  content
 ======  ============  ======  =========================================================================
-0x00    ID            RO      0x5253_0100 in release 1.0, 0x5253_0101 in release 1.1 (bits 7:0 are the revision)
+0x00    ID            RO      0x5253_0100 in release 1.0, 0x5253_0101 in releases 1.1 and 2.0, 0x5253_0102 in release 2.1 (bits 7:0 are the revision)
 0x04    CTRL          WO      bit 0 COMMIT: writing 1 copies the staging registers 0x10 to 0x1C into the committed set; reads 0
-0x08    STATUS        R/W1C   bits 4:0 event flags (below); bit 8 CORE_READY (RO)
-0x0C    IRQ_ENABLE    RW      bits 4:0 enable the matching STATUS flags onto irq
+0x08    STATUS        R/W1C   bits 4:0 event flags and, from release 2.1, bit 5 READY (below); bit 8 CORE_READY (RO)
+0x0C    IRQ_ENABLE    RW      bits 4:0, and bit 5 from release 2.1, enable the matching STATUS flags onto irq
 0x10    FRAME         RW      staging: LINES_M1 in 7:0 (reset 63), DUMP in 8 (reset 0)
 0x14    GATE          RW      staging: T_RED in 7:0 (reset 120), T_BLUE in 15:8 (reset 120), MIN_MAG in 26:16 (reset 96)
 0x18    CLAMP         RW      staging: K3 in 4:0 (reset 8), K5 in 12:8 (reset 10), K7 in 20:16 (reset 10)
@@ -88,9 +88,12 @@ bit  name            set when
 2    START_MISSING   a beat without TUSER arrived while a frame start was expected
 3    LINE_LENGTH     TLAST disagreed with the end of a 256-pixel line
 4    CAND_OVERFLOW   a frame had more than 32 survivors
+5    READY           CORE_READY rose (release 2.1)
 ===  ==============  ===============================================================
 
 CORE_READY is high while the core is out of reset and has finished clearing its memories. CAND_LAST and CORE_READY are core values read directly (the clocks are synchronous). CAND_LAST is 0 after core_rst_n.
+
+READY lets software wait for the end of the clearing on irq instead of polling CORE_READY. The register domain keeps a copy of CORE_READY, taken at every cfg_clk edge and in reset too. READY is set at a cfg_clk edge at which CORE_READY is high, the copy is low and the register domain is out of reset. CORE_READY rises once after each core reset, when the clearing ends, and falls at the first core_clk edge after the core's reset synchronizer asserts. A rise that comes while the register domain is in reset is dropped, as events are, and CORE_READY then reads 1 with READY at 0. A high level of CORE_READY that no cfg_clk edge samples sets nothing. READY is cleared by writing 1 to bit 5 of STATUS and by cfg_rst_n, and core_rst_n leaves it as it is. Up to release 2.0, bit 5 of STATUS and of IRQ_ENABLE reads 0 and ignores writes.
 
 In release 1.0 CAND_LAST bits 15:8 read 0. In release 1.1 DROPPED and bits 5:0 change together, at the core_clk edge at which the frame's last record is accepted, so a frame with N survivors reads ``min(N, 32)`` in bits 5:0 and ``min(max(N - 32, 0), 255)`` in DROPPED. Both fields hold until the next frame's last record is accepted, so software reads them on FRAME_DONE. They read 0 after core_rst_n until the next frame finishes. cfg_rst_n does not change them.
 
@@ -125,7 +128,7 @@ Requests that meet
      - no effect on frames in flight; the next frame start takes the new set
    * - settings change between two frames with no gap
      - each frame uses its own set to its last record, including the drain
-   * - core_rst_n alone during a frame or during an event crossin
+   * - core_rst_n alone during a frame or during an event crossing
      - frames in flight are lost, pending events are dropped, no event is raised or repeated; registers keep their values
    * - cfg_rst_n alone during a frame or during an event crossing
      - registers go to their reset values, events during the reset are dropped, the core runs on; frames starting afterwards take the reset values
@@ -143,6 +146,20 @@ Requests that meet
      - the reset wins: the master has the record, but CAND_LAST reads 0 in both fields, no FRAME_DONE is raised and FRAME_COUNT does not count the frame
    * - core_rst_n whose first core_clk edge comes one to three edges after the acceptance of a frame's last record
      - CAND_LAST shows the frame until the reset clears it; the frame's FRAME_DONE event is then in its crossing and may be dropped by the reset, so FRAME_COUNT may not count it
+   * - CORE_READY already high when cfg_rst_n releases (release 2.1)
+     - READY stays 0, because the copy followed CORE_READY during the reset; CORE_READY reads 1
+   * - CORE_READY rises while the register domain is in reset (release 2.1)
+     - dropped: READY reads 0 after the release and CORE_READY reads 1
+   * - core_rst_n asserted again while the memories are still being cleared (release 2.1)
+     - CORE_READY stays low and the clearing starts again after the release; READY is set once, when the last clearing ends
+   * - both resets, in either order (release 2.1)
+     - READY is set when the clearing ends if the register domain is out of reset at the first cfg_clk edge that sees CORE_READY high, and is dropped otherwise; with both released together it is set, since the register domain leaves reset within three cfg_clk edges and the clearing takes 512 core_clk cycles
+   * - write of 1 to STATUS bit 5 in the cfg_clk edge at which READY is set (release 2.1)
+     - READY stays set (the event wins, as for bits 4:0)
+   * - write of IRQ_ENABLE in the cfg_clk edge at which READY is set (release 2.1)
+     - irq takes the new flag and the new enable from that edge: with bit 5 written 1 irq is high after the edge, with bit 5 written 0 READY does not raise irq
+   * - scan mode (release 2.1)
+     - READY, its copy of CORE_READY and IRQ_ENABLE bit 5 are scan flops in the cfg_clk chain like the rest of the register domain; after a test their content is what was shifted in, so cfg_rst_n and core_rst_n are applied before use, as for every register
    * - pixel beat or register access in the first cycle after a reset ends
      - not accepted until the domain's synchronizer has released (two edges of its clock), then accepted normally; pixels also wait for the 512-cycle clearing
 

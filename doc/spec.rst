@@ -212,7 +212,7 @@ core_rst_n and cfg_rst_n are active low and may be asserted and released at any 
 reset              minimum low time      what it clears
 =================  ====================  ===============================================
 core_rst_n         4 core_clk cycles     all core state: input, votes, ring, score path, smoother, list, frames in flight, both settings sets; afterwards the banks and the score lines are cleared (512 cycles) before s_axis_pix_tready rises
-cfg_rst_n          3 cfg_clk cycles      all register state: staging and committed settings to their reset values, STATUS, IRQ_ENABLE, FRAME_COUNT, and the AXI4-Lite slave
+cfg_rst_n          3 cfg_clk cycles      all register state: staging and committed settings to their reset values, STATUS (READY too), IRQ_ENABLE, FRAME_COUNT, and the AXI4-Lite slave
 =================  ====================  ===============================================
 
 The minimum lengths hold each synchronizer's output low for at least two edges of the other domain's view, which the event crossings below rely on. Shorter pulses are not supported.
@@ -225,6 +225,8 @@ A reset of one domain alone:
 Events from core to cfg (FRAME_DONE, START_EARLY, START_MISSING, LINE_LENGTH, CAND_OVERFLOW) each use a toggle in the core and a copy of it in the cfg domain, which the core reads back. An event is raised in STATUS when the toggle and its copy differ at a cfg_clk edge at which neither domain is in reset, and the copy then takes the toggle's value. The core flips a toggle only while the copy equals it, and holds later events of that type as pending until then. Events of one type that come closer together than this round trip (two to three core_clk cycles) are therefore merged into one. Frames are always far enough apart for FRAME_COUNT to count each of them.
 
 While either domain is in reset the copy follows the toggle, so a reset of one domain alone neither creates nor repeats an event. An event whose toggle flips while either domain is in reset, or that is pending when the core is reset, is dropped. An event whose toggle has already flipped when a reset starts is delivered if a cfg_clk edge sees the difference before that reset's synchronizer output falls, and dropped otherwise. It is never delivered twice.
+
+From release 2.1 the register domain also keeps a copy of CORE_READY, taken at every cfg_clk edge and in reset too, and sets STATUS bit 5 (READY) at an edge that sees CORE_READY high, the copy low and its own domain out of reset. CORE_READY is a level, so this needs no toggle. A rise while the register domain is in reset is dropped, as an event is, and a core reset that starts while the memories are being cleared gives one READY, at the end of the clearing that follows it. The cases are listed in the interface description (Requests that meet).
 
 Units and interfaces
 --------------------
