@@ -1,4 +1,4 @@
-include = ["signoff/sittella_rsd_140.limits.toml", "signoff/power_sources.toml", "signoff/sittella_rsd.common.toml"]
+include = ["signoff/sittella_rsd_140.block.toml"]
 design = "grade_140/design.json"
 
 # Release 2.0: the patched RTL's synthesis at 7.14 ns, and its own layout and filled GDS.
@@ -6,12 +6,3 @@ design = "grade_140/design.json"
 synth = "build/grade_140/flow/synth/sittella_rsd.v"
 def = "build/grade_140/flow/sittella_rsd.final.def"
 gds = "build/grade_140/fill/sittella_rsd_filled.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-vars = { CORE_PERIOD = "7.14" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
