@@ -99,3 +99,13 @@ define eco-difference
 	  status=$$?; grep -E "EQUIVALENT|first difference" run.log; [ $$status -eq 1 ] || { echo "eco-difference: exit $$status"; exit 1; }; }
 	$(PYTHON) tools/difference_points.py $(3)/report.json --out $(4)
 endef
+
+# spare-patch NEW, LAYOUT, DIR, DEF: the change between the two netlists, mapped by synthesis onto the layout's free
+# spare types, as DIR/patch.json and DIR/patch.tcl. The script's exit status goes to DIR/exit_status, 3 for a
+# change that the spares can't take.
+define spare-patch
+	rm -rf $(3) && mkdir -p $(3)
+	$(PYTHON) eco_140/spare_patch.py --new $(1) --layout $(2) $(addprefix --liberty ,$(SYNTH_LIB_FILES)) \
+	  --scan-twin sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 --def $(4) --gatesyn $(GATESYN) --out $(3) > $(3)/spare_patch.log 2>&1; \
+	  echo $$? > $(3)/exit_status; cat $(3)/spare_patch.log
+endef
