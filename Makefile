@@ -19,6 +19,7 @@ all: views
 -include scripts/em_check.mk
 -include eco/eco.mk
 -include grade_140/grade.mk
+-include eco_140/eco.mk
 
 # TESTBENCH
 bench:
