@@ -174,7 +174,8 @@ eco-sameword-counts: eco-src
 
 eco-clock-report: eco-layout
 	@mkdir -p $(ECO_REPORTS)
-	CLOCK_DB=6_final.odb CLOCK_SDC=6_1_fill.sdc $(ECO_ORFS) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
+	CLOCK_DB=6_final.odb CLOCK_SDC=6_1_fill.sdc CLOCK_SPEF_STEM=$(abspath $(ECO_PARASITICS))/final \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
 	  RUN_LOG_NAME_STEM=clock_report > $(ECO_REPORTS)/clock_report.txt 2>&1; status=$$?; \
 	  sed -n '/^CLOCKS/,$$p' $(ECO_REPORTS)/clock_report.txt; exit $$status
 

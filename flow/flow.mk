@@ -271,9 +271,11 @@ route-timing: route
 	$(call extract-corners,$(FLOW_BUILD)/sittella_rsd.route.def,$(PARASITICS_DIR)/5_route,$(FLOW_BUILD)/logs/extract_route.log)
 	$(call stage-timing,5_route,extracted,$(FLOW_BUILD)/reports/route_timing.rpt)
 
-clock-report: cts
+# The tree is judged on the final database with the extraction that the ECO stage wrote for it.
+clock-report: eco
 	@mkdir -p $(dir $(CLOCK_REPORT))
-	CLOCK_DB=$(notdir $(CTS_ODB)) CLOCK_SDC=4_cts.sdc $(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
+	CLOCK_DB=6_final.odb CLOCK_SDC=6_1_fill.sdc CLOCK_SPEF_STEM=$(abspath $(PARASITICS_DIR))/final \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
 	  RUN_LOG_NAME_STEM=clock_report > $(CLOCK_REPORT) 2>&1; status=$$?; \
 	  sed -n '/^CLOCKS/,$$p' $(CLOCK_REPORT); exit $$status
 

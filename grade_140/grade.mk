@@ -61,11 +61,11 @@ grade-compare-lef-fault: grade-views
 	  echo "grade-compare-lef-fault: the comparison failed on the damaged abstract, as it must"; \
 	fi
 
-# The clock report must fail the 1.0 tree, whose SRAMs are clocked with their registers, against this
-# grade's schedule.
+# The clock report must fail the routed 1.0 tree, whose SRAMs are clocked with their registers, against
+# this grade's schedule.
 GRADE_ADVANCE := $(shell sed -n 's/^export SRAM_CLOCK_ADVANCE *= *//p' grade_140/config.mk)
 
-grade-clock-report-fault: cts
+grade-clock-report-fault: eco
 	@if $(MAKE) --no-print-directory clock-report SRAM_CLOCK_ADVANCE=$(GRADE_ADVANCE) \
 	    CLOCK_REPORT=$(GRADE_BUILD)/flow/reports/clock_report_fault.txt > /dev/null; then \
 	  echo "grade-clock-report-fault: the report passed an unscheduled tree"; exit 1; \
