@@ -9,7 +9,7 @@ Ports
 =============================  ======  =====  ========  ===================================================
 port                           dir     width  clock     function
 =============================  ======  =====  ========  ===================================================
-core_clk                       in      1                core clock, 117.5 MHz
+core_clk                       in      1                core clock, 117.5 MHz (140 MHz in releases 2.0 and 2.1)
 cfg_clk                        in      1                register clock, core_clk divided by two, edge-aligned
 core_rst_n                     in      1      async     core reset, active low
 cfg_rst_n                      in      1      async     register reset, active low
@@ -103,7 +103,7 @@ AXI4-Lite behavior
 - A write is accepted when both s_axil_awvalid and s_axil_wvalid are high: awready and wready rise together for one cycle. The response follows in the next cycle and is held until bready. No new write is accepted while a response is waiting.
 - A read is accepted when arvalid is high and no read data is waiting. rvalid follows in the next cycle with the data and is held until rready.
 - wstrb is honored byte by byte on the RW registers. CTRL.COMMIT and the STATUS clears act only when byte 0 is enabled.
-- While cfg_rst_n holds the slave in reset, awready, wready, arready, bvalid and rvalid are low, and irq is low.
+- While cfg_rst_n holds the slave in reset, awready, wready, arready, bvalid and rvalid are low, and irq is low. They fall at the first cfg_clk edge after the register domain's synchronizer asserts, which is the third cfg_clk edge after cfg_rst_n falls.
 
 Requests that meet
 ------------------
@@ -150,8 +150,12 @@ Requests that meet
      - READY stays 0, because the copy followed CORE_READY during the reset; CORE_READY reads 1
    * - CORE_READY rises while the register domain is in reset (release 2.1)
      - dropped: READY reads 0 after the release and CORE_READY reads 1
-   * - core_rst_n asserted again while the memories are still being cleared (release 2.1)
+   * - core_rst_n whose synchronizer asserts while the memories are still being cleared (release 2.1)
      - CORE_READY stays low and the clearing starts again after the release; READY is set once, when the last clearing ends
+   * - core_rst_n whose synchronizer asserts within two core_clk cycles after the clearing ends, so that core_rst_n fell up to two cycles before its end (release 2.1)
+     - CORE_READY is high for one or two core_clk cycles; READY is set if a cfg_clk edge samples it high and is set again when the next clearing ends, so software can see two READY events for one reset sequence
+   * - an event or a rise of CORE_READY seen at the cfg_clk edge at which the register domain's synchronizer asserts (READY from release 2.1, the event flags in every release)
+     - the flag is set at that edge and cleared by the reset just after it; irq, if the flag is enabled, is high for that one cfg_clk cycle, and the flag reads 0 after the reset
    * - both resets, in either order (release 2.1)
      - READY is set when the clearing ends if the register domain is out of reset at the first cfg_clk edge that sees CORE_READY high, and is dropped otherwise; with both released together it is set, since the register domain leaves reset within three cfg_clk edges and the clearing takes 512 core_clk cycles
    * - write of 1 to STATUS bit 5 in the cfg_clk edge at which READY is set (release 2.1)

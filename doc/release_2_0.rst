@@ -8,20 +8,20 @@ Targets
 
 Only the two functional clock periods change. Every other limit is that of release 1.0, and the port budgets stay in nanoseconds, because the ISP, the DMA and the AXI4-Lite fabric keep their delays.
 
-============================  ==========================  ==========================
-item                          releases 1.0 and 1.1        release 2.0
-============================  ==========================  ==========================
-core_clk, func                8.51 ns (117.5 MHz)         7.14 ns (140 MHz)
-cfg_clk, func                 17.02 ns                    14.28 ns, half of core_clk
-scan shift                    40 ns                       40 ns
-uncertainty, setup / hold     0.26 / 0.05 ns              0.26 / 0.05 ns
-OCV, corners                  5%, slow setup, slow and    the same
-                              fast hold
-pixel / candidate / AXI4-Lite 3.4 / 3.8 / 8.5 ns          3.4 / 3.8 / 8.5 ns
-outline, keep-out, pin edges  2151.36 x 1534.68 um        the same, pins in the same places
-static IR drop, layers        3%, Metal1 to TopMetal1     the same
-throughput, routed netlist    0.9 pixels per cycle        0.9 pixels per cycle
-============================  ==========================  ==========================
+=============================  ==========================  ==========================
+item                           releases 1.0 and 1.1        release 2.0
+=============================  ==========================  ==========================
+core_clk, func                 8.51 ns (117.5 MHz)         7.14 ns (140 MHz)
+cfg_clk, func                  17.02 ns                    14.28 ns, half of core_clk
+scan shift                     40 ns                       40 ns
+uncertainty, setup / hold      0.26 / 0.05 ns              0.26 / 0.05 ns
+OCV, corners                   5%, slow setup, slow and    the same
+                               fast hold
+pixel / candidate / AXI4-Lite  3.4 / 3.8 / 8.5 ns          3.4 / 3.8 / 8.5 ns
+outline, keep-out, pin edges   2151.36 x 1534.68 um        the same, pins in the same places
+static IR drop, layers         3%, Metal1 to TopMetal1     the same
+throughput, routed netlist     0.9 pixels per cycle        0.9 pixels per cycle
+=============================  ==========================  ==========================
 
 The testbench is release 1.1's (tb/ with the patch in eco/), run unchanged.
 
@@ -30,20 +30,20 @@ Where the time goes at 7.14 ns
 
 We start from the release 1.1 sign-off run, read by path group (``scripts/worst_paths.py``). Each setup slack at slow loses 1.37 ns with the core period, and paths launched or captured by cfg_clk alone lose 2.74 ns. Hold does not depend on the period.
 
-=====================  ==============  ==============  ==========================================================
-group, func slow setup 8.51 ns (1.1)   7.14 ns, same   how it closes
-                                       layout
-=====================  ==============  ==============  ==========================================================
-SRAM read              +0.947          -0.423          SRAM clock pins scheduled 0.9 ns ahead (below)
-other logic            +1.986          +0.616          placement and repair, as in 1.0
-vote bank loop         +2.092          +0.722          one cycle, unsplit, as in 1.0
-candidate ready input  +1.861          +0.491          output stage placed afresh, as one unit
-AXI4-Lite inputs       +4.284          +1.544          cfg_clk paths, 2.74 ns less
-between clocks         +4.722          +3.352          one core period, as before
-scan, func mode        +5.100          +3.730
-reset recovery         +3.846          +2.476
-SRAM inputs            +6.484          +5.114          gives up the SRAM clock advance
-=====================  ==============  ==============  ==========================================================
+=======================  ==============  ==============  ==========================================================
+group, func slow setup   8.51 ns (1.1)   7.14 ns, same   how it closes
+                                         layout
+=======================  ==============  ==============  ==========================================================
+SRAM read                +0.947          -0.423          SRAM clock pins scheduled 0.9 ns ahead (below)
+other logic              +1.986          +0.616          placement and repair, as in 1.0
+vote bank loop           +2.092          +0.722          one cycle, unsplit, as in 1.0
+candidate ready input    +1.861          +0.491          output stage placed afresh, as one unit
+AXI4-Lite inputs         +4.284          +1.544          cfg_clk paths, 2.74 ns less
+between clocks           +4.722          +3.352          one core period, as before
+scan, func mode          +5.100          +3.730
+reset recovery           +3.846          +2.476
+SRAM inputs              +6.484          +5.114          gives up the SRAM clock advance
+=======================  ==============  ==============  ==========================================================
 
 The SRAM read is the only path that cannot close at 7.14 ns with the SRAM clocked with its capture register. In the worst 1.1 path (u_bank_r7_even, A_DOUT[19]) the read takes 6.935 ns from A_CLK to A_DOUT with the 5% derate, the capture flop's setup is 0.323 ns and the uncertainty 0.26 ns, which leaves 7.14 - 7.518 = -0.378 ns before the clocks. The SRAM's clock arrives at 1.267 ns (late) and the capture register's at 1.134 ns (early), with 0.087 ns of reconvergence credit, which gives -0.424 ns.
 
@@ -94,7 +94,7 @@ Spare cells
 
 The base carries the spare set that the release 1.1 record sized from that ECO's cells, a quarter more of each type: 30 sg13g2_sdfrbpq_1, 3 buf_8, 3 buf_4, 4 buf_2, 22 buf_1, 39 inv_1, 19 o21ai_1, 18 a21oi_1, 18 nand3_1, 15 a22oi_1, 14 nand2_1, 13 a21o_1, 12 nor3_1, 8 a221oi_1, 8 nand4_1, 4 nand2b_1, 3 each of and2_1, and4_1, nor2_1 and nor2b_1, 2 xor2_1, and 5 each of tielo and tiehi, 254 cells of about 3,900 um2. Six more sg13g2_sdfrbpq_1 on cfg_clk serve the register block. The spares' inputs take about 72 tie cells more, at most eight pins a tie.
 
-They are created after global placement (``grade_140/spares.tcl``). Each type is shared out over boxes centred on the units that the global placement has just made: 10% of it, rounded down, in each of four 200 x 200 um boxes around the pixel front end, the vote generator, the score path and the suppression stage, and the rest in a 600 x 400 um box around the candidate list and the register block, where the 1.1 change went. A type of fewer than ten cells therefore stays whole in the first box. The six cfg_clk flops sit beside the register block. Gate and buffer inputs are tied low, and these cells are held against repair. The flops are clocked from their clock port, so the tree puts them on ungated leaves. Their reset is tied inactive and their D tied low, and they are stitched into the scan chains, the cfg_clk ones into chain 7.
+They are created after global placement (``grade_140/spares.tcl``). Each type is shared out over boxes centred on the units that the global placement has just made: 10% of it, rounded down, in each of four 200 x 200 um boxes around the pixel front end, the vote generator, the score path and the suppression stage, and the rest in a 600 x 400 um box around the candidate list and the register block, where the 1.1 change went. A type of fewer than ten cells therefore stays whole in the box around the candidate list and the register block. The six cfg_clk flops sit beside the register block. Gate and buffer inputs are tied low, and these cells are held against repair. The flops are clocked from their clock port, so the tree puts them on ungated leaves. Their reset is tied inactive and their D tied low, and they are stitched into the scan chains, the cfg_clk ones into chain 7.
 
 A later change reaches a spare gate by cutting its tie net and routing to its pins in metal. A spare flop keeps its clock and scan connections, and a change cuts only its D and reset ties.
 

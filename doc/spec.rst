@@ -201,7 +201,7 @@ Clocks and resets
 Clocks
 ~~~~~~
 
-core_clk runs at 117.5 MHz (8.51 ns). cfg_clk is core_clk divided by two in the SoC's clock controller (17.02 ns), and both arrive edge-aligned within 0.1 ns at the block's pins. The constraints add that alignment error to the uncertainty of every path between the two clocks. Inside the block both trees are built with a skew bound of 0.15 ns, and the cfg_clk tree, which has about 200 registers against about 7,000 on core_clk, gets delay buffers next to its port until the mean register latencies of the two clocks are equal at the slow corner. The SRAM clock pins are balanced with the flops of core_clk, because the hold budget of their pins assumes it. Every path between them is timed as a synchronous path, with at least one core_clk period. Values pass between the domains as held levels or toggles, never as one-cycle pulses, because a one-cycle core pulse can fall between cfg_clk edges.
+core_clk runs at 117.5 MHz (8.51 ns). cfg_clk is core_clk divided by two in the SoC's clock controller (17.02 ns), and both arrive edge-aligned within 0.1 ns at the block's pins. The constraints add that alignment error to the uncertainty of every path between the two clocks. Inside the block both trees are built with a skew bound of 0.15 ns, and the cfg_clk tree, which has about 200 registers against about 7,000 on core_clk, gets delay buffers next to its port until the mean register latencies of the two clocks are equal at the slow corner. The SRAM clock pins are balanced with the flops of core_clk, because the hold budget of their pins assumes it. Every path between them is timed as a synchronous path, with at least one core_clk period. Releases 2.0 and 2.1 run core_clk at 7.14 ns (140 MHz) and cfg_clk at 14.28 ns, and their SRAM clock pins are scheduled 0.9 ns ahead of the registers that their read data reaches, as the release 2.0 plan describes. Values pass between the domains as held levels or toggles, never as one-cycle pulses, because a one-cycle core pulse can fall between cfg_clk edges.
 
 Resets
 ~~~~~~
@@ -212,7 +212,7 @@ core_rst_n and cfg_rst_n are active low and may be asserted and released at any 
 reset              minimum low time      what it clears
 =================  ====================  ===============================================
 core_rst_n         4 core_clk cycles     all core state: input, votes, ring, score path, smoother, list, frames in flight, both settings sets; afterwards the banks and the score lines are cleared (512 cycles) before s_axis_pix_tready rises
-cfg_rst_n          3 cfg_clk cycles      all register state: staging and committed settings to their reset values, STATUS (READY too), IRQ_ENABLE, FRAME_COUNT, and the AXI4-Lite slave
+cfg_rst_n          3 cfg_clk cycles      all register state: staging and committed settings to their reset values, STATUS (with READY in release 2.1), IRQ_ENABLE, FRAME_COUNT, and the AXI4-Lite slave
 =================  ====================  ===============================================
 
 The minimum lengths hold each synchronizer's output low for at least two edges of the other domain's view, which the event crossings below rely on. Shorter pulses are not supported.
@@ -226,7 +226,7 @@ Events from core to cfg (FRAME_DONE, START_EARLY, START_MISSING, LINE_LENGTH, CA
 
 While either domain is in reset the copy follows the toggle, so a reset of one domain alone neither creates nor repeats an event. An event whose toggle flips while either domain is in reset, or that is pending when the core is reset, is dropped. An event whose toggle has already flipped when a reset starts is delivered if a cfg_clk edge sees the difference before that reset's synchronizer output falls, and dropped otherwise. It is never delivered twice.
 
-From release 2.1 the register domain also keeps a copy of CORE_READY, taken at every cfg_clk edge and in reset too, and sets STATUS bit 5 (READY) at an edge that sees CORE_READY high, the copy low and its own domain out of reset. CORE_READY is a level, so this needs no toggle. A rise while the register domain is in reset is dropped, as an event is, and a core reset that starts while the memories are being cleared gives one READY, at the end of the clearing that follows it. The cases are listed in the interface description (Requests that meet).
+From release 2.1 the register domain also keeps a copy of CORE_READY, taken at every cfg_clk edge and in reset too, and sets STATUS bit 5 (READY) at an edge that sees CORE_READY high, the copy low and its own domain out of reset. CORE_READY is a level, so this needs no toggle. A rise while the register domain is in reset is dropped, as an event is, and a core reset whose synchronizer asserts while the memories are being cleared gives one READY, at the end of the clearing that follows it. A core reset whose synchronizer asserts just after the clearing ends leaves CORE_READY high for one or two core_clk cycles, which READY catches if a cfg_clk edge falls in them. The cases are listed in the interface description (Requests that meet).
 
 Units and interfaces
 --------------------
