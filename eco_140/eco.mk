@@ -87,8 +87,12 @@ ECO140_AS_BUILD = $(GRADE_AS_BUILD) FLOW_BUILD=$(ECO140_FLOW) FLOW_WORK=$(ECO140
 
 .PHONY: eco140-layout eco140-layout-run eco140-views eco140-views-run
 
+# Hold repair on spare buffers brings every endpoint of the change to 2.0's worst signed-off fast hold,
+# which keeps the 10 ps allowed between the flow and sign-off above the build's target of 0.05 ns.
+ECO140_HOLD_TARGET := 0.080
+
 eco140-layout: eco140-patch
-	$(call when-changed,$(ECO140_BUILD)/stamps/layout,$(ECO140_BUILD)/stamps/patch eco_140/layout.tcl eco/figures.tcl \
+	$(call when-changed,$(ECO140_BUILD)/stamps/layout,$(ECO140_BUILD)/stamps/patch eco_140/layout.tcl eco_140/repair.tcl eco/figures.tcl \
 	  $(ECO_HOOKS) flow/extract.tcl flow/write_def.tcl,$(ECO140_FINAL_GDS),eco140-layout-run)
 
 eco140-layout-run:
@@ -97,10 +101,18 @@ eco140-layout-run:
 	cp $(GRADE_WORK)/results/ihp-sg13g2/sittella_rsd/eco/6_1_fill.sdc $(ECO140_RESULTS)/5_eco_start.sdc
 	ECO_HOOKS=$(abspath $(ECO_HOOKS)) ECO_FIGURES=$(abspath eco/figures.tcl) ECO_PATCH=$(abspath $(ECO140_PATCH_DIR))/patch.tcl \
 	  ECO_SPEF_STEM=$(abspath $(GRADE_BUILD))/flow/parasitics/final ECO_REPORT_DIR=$(abspath $(ECO140_REPORTS)) \
-	  ECO_RESULTS_DIR=$(ECO140_RESULTS) \
+	  ECO_RESULTS_DIR=$(ECO140_RESULTS) ECO_STAGE=routed ECO_OUT_DB=5_eco_patched.odb \
 	  $(ECO140_ORFS) run RUN_SCRIPT=$(abspath eco_140/layout.tcl) RUN_LOG_NAME_STEM=eco_layout \
 	  > $(ECO140_FLOW)/logs/eco_layout.log 2>&1 || { tail -30 $(ECO140_FLOW)/logs/eco_layout.log; exit 1; }
 	@grep "^ECO" $(ECO140_FLOW)/logs/eco_layout.log
+	ODB_FILE=$(ECO140_RESULTS)/5_eco_patched.odb DEF_FILE=$(abspath $(ECO140_FLOW))/sittella_rsd.patched.def $(PNR_EXE) -exit flow/write_def.tcl \
+	  > $(ECO140_FLOW)/logs/write_patched_def.log 2>&1
+	$(call extract-corners,$(ECO140_FLOW)/sittella_rsd.patched.def,$(ECO140_FLOW)/parasitics/patched,$(ECO140_FLOW)/logs/extract_patched.log)
+	ECO_HOOKS=$(abspath $(ECO_HOOKS)) ECO_FIGURES=$(abspath eco/figures.tcl) ECO_SPEF_STEM=$(abspath $(ECO140_FLOW))/parasitics/patched \
+	  ECO_REPORT_DIR=$(abspath $(ECO140_REPORTS)) ECO_RESULTS_DIR=$(ECO140_RESULTS) ECO_HOLD_TARGET=$(ECO140_HOLD_TARGET) \
+	  $(ECO140_ORFS) run RUN_SCRIPT=$(abspath eco_140/repair.tcl) RUN_LOG_NAME_STEM=eco_repair \
+	  > $(ECO140_FLOW)/logs/eco_repair.log 2>&1 || { tail -30 $(ECO140_FLOW)/logs/eco_repair.log; exit 1; }
+	@grep "^ECO" $(ECO140_FLOW)/logs/eco_repair.log
 	cp $(ECO140_RESULTS)/5_eco_start.sdc $(ECO140_RESULTS)/6_1_fill.sdc
 	$(ECO140_ORFS) do-6_report do-gds > $(ECO140_FLOW)/logs/final_report.log 2>&1 || { tail -30 $(ECO140_FLOW)/logs/final_report.log; exit 1; }
 	ODB_FILE=$(ECO140_RESULTS)/6_final.odb DEF_FILE=$(abspath $(ECO140_FINAL_DEF)) $(PNR_EXE) -exit flow/write_def.tcl \
@@ -154,19 +166,20 @@ eco140-equivalence-fault: eco140-equivalence-netlist
 	@echo "eco140-equivalence-fault: the checker told the 2.1 layout from the 2.0 RTL, as it must"
 
 # REFUSAL OF A CHANGE THAT NEEDS NEW CELLS
-# An 8-bit scratch register on top of the 2.1 RTL needs eight cfg_clk flops, and 2.0 has six spare flops on
-# that clock, three of them free after 2.1. The patch script must refuse it and make no patch.
+# An 8-bit scratch register on top of the 2.1 RTL needs eight cfg_clk flops more, and 2.0 has six spare flops
+# on that clock, three of them free after 2.1. The patch script must refuse it and make no patch. It runs on
+# the placed 2.0 netlist, whose spares are those of the routed one, so CI can run it.
 ECO140_FAULT       := $(ECO140_BUILD)/fault
 ECO140_FAULT_FILES  = $(subst $(ECO140_SRC)/,$(ECO140_FAULT)/src/,$(ECO140_RTL_FILES))
 
 .PHONY: eco140-spare-fault
 
-eco140-spare-fault: eco140-src grade-views
+eco140-spare-fault: eco140-src eco140-placed-netlist
 	rm -rf $(ECO140_FAULT) && mkdir -p $(ECO140_FAULT)/src
 	cp -r $(ECO140_SRC)/rtl $(ECO140_FAULT)/src/
 	patch -d $(ECO140_FAULT)/src -p1 -s < tests/faults/spares/scratch_register.patch
 	CORE_PERIOD=$(ECO140_PERIOD) FLOW_SCAN_FREE=1 $(MAKE) --no-print-directory eco140-fault-synth
-	$(call spare-patch,$(ECO140_FAULT)/synth.v,$(GRADE_FINAL_NETLIST),$(ECO140_FAULT)/patch,$(GRADE_BUILD)/flow/sittella_rsd.final.def)
+	$(call spare-patch,$(ECO140_FAULT)/synth.v,$(ECO140_PLACED)/start.v,$(ECO140_FAULT)/patch,$(GRADE_BUILD)/flow/sittella_rsd.placed.def)
 	@status=$$(cat $(ECO140_FAULT)/patch/exit_status); \
 	  if [ $$status -eq 3 ] && grep -q "cfg_clk registers" $(ECO140_FAULT)/patch/refused.txt && [ ! -f $(ECO140_FAULT)/patch/patch.json ]; then \
 	    echo "eco140-spare-fault: the patch script refused a change that needs new flops, as it must"; \
@@ -206,3 +219,118 @@ eco140-compare-masks-fault: eco140-views
 eco140-compare-lef: eco140-views
 	$(PYTHON) scripts/compare_lef.py --reference $(GRADE_VIEWS)/sittella_rsd.lef --candidate $(ECO140_VIEWS)/sittella_rsd.lef
 	cmp $(GRADE_VIEWS)/sittella_rsd.lef $(ECO140_VIEWS)/sittella_rsd.lef && echo "eco140-compare-lef: the 2.1 LEF equals the 2.0 LEF"
+
+# THE CHANGE ON THE PLACED 2.0 LAYOUT
+# CI makes the same change on the placed 2.0 database, whose spares are in place from global placement, and
+# proves the patched netlist equal to the 2.1 RTL. Nothing is routed.
+ECO140_PLACED      := $(ECO140_BUILD)/placed
+ECO140_PLACED_WORK := $(abspath $(ECO140_PLACED)/orfs)
+ECO140_PLACED_DIR  := $(ECO140_PLACED_WORK)/results/ihp-sg13g2/sittella_rsd/placed
+ECO140_PLACED_ORFS  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath grade_140/config.mk) \
+                      WORK_HOME=$(ECO140_PLACED_WORK) OPENROAD_EXE=$(PNR_EXE) FLOW_VARIANT=placed
+
+.PHONY: eco140-placed-netlist eco140-placed-equivalence
+
+eco140-placed-netlist: grade-place
+	rm -rf $(ECO140_PLACED) && mkdir -p $(ECO140_PLACED_DIR) $(ECO140_PLACED)/logs $(ECO140_PLACED)/reports \
+	  $(ECO140_PLACED)/equivalence/in
+	cp $(GRADE_RESULTS)/3_place.odb $(ECO140_PLACED_DIR)/5_eco_start.odb
+	cp $(GRADE_RESULTS)/3_place.sdc $(ECO140_PLACED_DIR)/5_eco_start.sdc
+	NETLIST_DB=$(ECO140_PLACED_DIR)/5_eco_start.odb NETLIST_FILE=$(abspath $(ECO140_PLACED))/start.v $(ECO140_PLACED_ORFS) run \
+	  RUN_SCRIPT=$(abspath eco_140/write_netlist.tcl) RUN_LOG_NAME_STEM=start_netlist > $(ECO140_PLACED)/logs/start_netlist.log 2>&1 \
+	  || { tail -20 $(ECO140_PLACED)/logs/start_netlist.log; exit 1; }
+
+eco140-placed-equivalence: eco140-synth eco140-placed-netlist
+	$(call spare-patch,$(ECO140_NETLIST),$(ECO140_PLACED)/start.v,$(ECO140_PLACED)/patch,$(GRADE_BUILD)/flow/sittella_rsd.placed.def)
+	@exit $$(cat $(ECO140_PLACED)/patch/exit_status)
+	ECO_HOOKS=$(abspath $(ECO_HOOKS)) ECO_PATCH=$(abspath $(ECO140_PLACED))/patch/patch.tcl ECO_REPORT_DIR=$(abspath $(ECO140_PLACED))/reports \
+	  ECO_RESULTS_DIR=$(ECO140_PLACED_DIR) ECO_STAGE=placed ECO_OUT_DB=5_eco_patched.odb \
+	  $(ECO140_PLACED_ORFS) run RUN_SCRIPT=$(abspath eco_140/layout.tcl) RUN_LOG_NAME_STEM=eco_layout \
+	  > $(ECO140_PLACED)/logs/eco_layout.log 2>&1 || { tail -30 $(ECO140_PLACED)/logs/eco_layout.log; exit 1; }
+	@grep "^ECO" $(ECO140_PLACED)/logs/eco_layout.log | tail -3
+	NETLIST_DB=$(ECO140_PLACED_DIR)/5_eco_patched.odb NETLIST_FILE=$(abspath $(ECO140_PLACED))/equivalence/in/netlist.v \
+	  $(ECO140_PLACED_ORFS) run RUN_SCRIPT=$(abspath flow/equivalence_netlist.tcl) RUN_LOG_NAME_STEM=equivalence_netlist \
+	  > $(ECO140_PLACED)/logs/equivalence_netlist.log 2>&1 || { tail -20 $(ECO140_PLACED)/logs/equivalence_netlist.log; exit 1; }
+	$(call equivalence-reference,sittella_rsd,$(ECO140_RTL_FILES),scan_out,$(ECO140_PLACED)/equivalence/in/ref.v)
+	$(call check-equivalence,sittella_rsd,$(ECO140_PLACED)/equivalence)
+
+# OWN CHECKS ON 2.1
+# The RTL unit tests run on the 2.1 sources and the layout checks on the 2.1 layout with its folders. The
+# floorplan, placement and flow checks have nothing new to judge on a metal-only change and are not repeated.
+ECO140_CHECKS := eco140-model-test eco140-score-unit eco140-sameword-counts eco140-clock-report eco140-compare-lef \
+                 eco140-compare-masks eco140-compare-masks-fault eco140-check-abstract eco140-abstract-trial \
+                 eco140-handoff-sta eco140-handoff-models eco140-power-sources eco140-scan-sim eco140-xcheck \
+                 eco140-equivalence eco140-equivalence-fault eco140-spare-fault eco140-correlation eco140-em-check
+
+.PHONY: eco140-own-checks $(ECO140_CHECKS) eco140-signoff-run eco140-fill-density eco140-picture
+
+eco140-own-checks: eco140-views
+	status=0; \
+	for target in $(ECO140_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "own check $$target FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+eco140-model-test: eco140-src
+	cd $(ECO140_SRC) && $(PYTHON) -m model.test_model
+
+eco140-score-unit: eco140-src
+	$(MAKE) --no-print-directory score-unit SCORE_UNIT_DIR=$(ECO140_BUILD)/tb/score_unit \
+	  SCORE_UNIT_FILES="$(addprefix $(ECO140_SRC)/,rtl/rsd_pkg.sv rtl/record_fifo.sv rtl/score_path.sv tests/unit/score_path_tb.sv)" \
+	  SCORE_UNIT_CASES=$(ECO140_SRC)/tests/unit/score_cases.hex
+
+eco140-sameword-counts: eco140-src
+	$(MAKE) --no-print-directory sameword-counts RTL_FILES="$(ECO140_RTL_FILES)" SAMEWORD_CASE=$(ECO140_SRC)/tests/cases/sameword \
+	  SAMEWORD_RUN=$(ECO140_BUILD)/sameword/counts
+
+eco140-check-abstract: eco140-views
+	$(ABSTRACT_CHECK) $(ECO140_VIEWS)/sittella_rsd.lef
+
+eco140-abstract-trial: eco140-views
+	$(call abstract-trial,$(ECO140_VIEWS)/sittella_rsd.lef,$(ECO140_BUILD)/abstract/trial)
+
+eco140-handoff-sta: eco140-views
+	$(MAKE) --no-print-directory handoff-sta $(ECO140_AS_BUILD)
+
+eco140-handoff-models: eco140-views
+	$(MAKE) --no-print-directory handoff-models $(ECO140_AS_BUILD)
+
+eco140-power-sources: eco140-views
+	$(PYTHON) scripts/power_sources.py --def $(ECO140_FINAL_DEF) --out $(ECO140_REPORTS)/power_sources.toml
+	diff -q signoff/power_sources.toml $(ECO140_REPORTS)/power_sources.toml
+
+# The chains are those of 2.0: the spare flops that the change took keep their scan links.
+eco140-scan-sim: eco140-views
+	$(MAKE) --no-print-directory scan-sim NETCHECK_DIR=$(ECO140_BUILD)/netcheck NETCHECK_NETLIST=$(ECO140_VIEWS)/sittella_rsd.v \
+	  SCAN_STITCH_LOG=$(GRADE_WORK)/logs/ihp-sg13g2/sittella_rsd/base/3_3_place_gp.log
+
+eco140-xcheck: eco140-views
+	$(MAKE) --no-print-directory xcheck NETCHECK_DIR=$(ECO140_BUILD)/netcheck NETCHECK_NETLIST=$(ECO140_VIEWS)/sittella_rsd.v
+
+# The flow's final slack of the 2.1 layout against its last sign-off run.
+eco140-correlation: eco140-views
+	$(MAKE) --no-print-directory correlation $(ECO140_AS_BUILD)
+
+eco140-em-check:
+	$(MAKE) --no-print-directory em-check EM_SIGNOFF_DIR=build/signoff/$(TOP)_140_eco EM_DEF=$(ECO140_FINAL_DEF) \
+	  EM_REPORT=$(ECO140_REPORTS)/em_check.txt
+
+# SIGN-OFF OF 2.1
+eco140-signoff-run: eco140-views
+	signoff run $(ECO140_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
+
+# Sign-off's DRC with the kit's density rules on the filled 2.1 GDS, as for the earlier releases.
+eco140-fill-density: eco140-views
+	signoff run signoff/$(TOP)_140_eco_filled.toml --only drc -j 4 --out $(ECO140_BUILD)/fill/signoff-drc
+
+# PICTURE OF THE CHANGE
+# The spares that the change took, the registers that it rewired and the nets of both.
+ECO140_PICTURE := $(ECO140_FLOW)/sittella_rsd_eco_area.png
+
+eco140-picture: eco140-layout
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(ECO140_FINAL_DEF)) IMAGE_FILE=$(abspath $(ECO140_PICTURE)) \
+	  SPARES_FILE=$(abspath $(ECO140_REPORTS))/spares_used.txt REWIRED_FILE=$(abspath $(ECO140_REPORTS))/rewired.txt \
+	  HOLD_FILE=$(abspath $(ECO140_REPORTS))/hold_repair.txt LEF_FILES="$(SYNTH_TECH_LEF) $(SYNTH_LEF_FILES)" \
+	  openroad -exit eco_140/picture.tcl > $(ECO140_FLOW)/logs/eco_picture.log 2>&1 || { tail -20 $(ECO140_FLOW)/logs/eco_picture.log; exit 1; }
+	@grep "^PICTURE" $(ECO140_FLOW)/logs/eco_picture.log
+	convert $(ECO140_PICTURE) -resize 900x -colors 128 PNG8:$(ECO140_PICTURE)

@@ -6,13 +6,17 @@ source $::env(ECO_HOOKS)
 set db [ord::get_db]
 
 # START
-# Both corners are timed on the extraction of the routed 2.0 layout.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF_STEM)_$corner.spef
+# On the routed 2.0 layout both corners are timed on its extraction. On the placed layout (CI) the change
+# is only made, for its equivalence check, and nothing is routed.
+set routed [expr {$::env(ECO_STAGE) eq "routed"}]
+if {$routed} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF_STEM)_$corner.spef
+  }
+  source $::env(ECO_FIGURES)
+  figures start
+  eco_open_edits
 }
-source $::env(ECO_FIGURES)
-figures start
-eco_open_edits
 
 proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]
@@ -271,10 +275,12 @@ foreach entry [dict get $patch registers] {
   }
 }
 
+set rewired {}
 foreach entry [dict get $patch rewire] {
   set inst [find_inst [dict get $entry instance]]
   set iterm [$inst findITerm [dict get $entry pin]]
   reconnect $iterm [reference_net [dict get $entry to] [center $inst]]
+  lappend rewired "[$inst getName]/[dict get $entry pin]"
 }
 
 # A spare's output that drives nothing after the change would be a floating net: none may be left.
@@ -295,6 +301,9 @@ close $report
 set report [open $::env(ECO_REPORT_DIR)/tie_cuts.txt w]
 puts $report [join $cut_ties "\n"]
 close $report
+set report [open $::env(ECO_REPORT_DIR)/rewired.txt w]
+puts $report [join $rewired "\n"]
+close $report
 set report [open $::env(ECO_REPORT_DIR)/touched_nets.txt w]
 puts $report [join [lsort [dict keys $touched]] "\n"]
 close $report
@@ -302,23 +311,25 @@ puts "ECO: [dict size $register_spare] spare flops and [dict size $gate_spare] s
 
 # ROUTING
 # Every cell is locked, so that the edit session routes the touched nets and moves nothing.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+if {$routed} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set result [eco_place_and_route]
+  puts "ECO: routed, $result"
+  figures routed
+
+  set violations [check_antennas]
+  puts "ECO: $violations antenna violations"
+  if {$violations} {
+    utl::error ECO 110 "the routed change breaks the antenna rule on $violations nets"
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-set result [eco_place_and_route]
-puts "ECO: routed, $result"
-figures routed
-
-set violations [check_antennas]
-puts "ECO: $violations antenna violations"
-if {$violations} {
-  utl::error ECO 110 "the routed change breaks the antenna rule on $violations nets"
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-write_db $::env(ECO_RESULTS_DIR)/6_1_fill.odb
+write_db $::env(ECO_RESULTS_DIR)/$::env(ECO_OUT_DB)

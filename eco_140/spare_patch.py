@@ -27,6 +27,9 @@ class Refused(Exception):
     pass
 
 
+MAPPING_BASE = ("sg13g2_inv_1", "sg13g2_buf_1", "sg13g2_nand2_1")
+
+
 # SPARES
 def read_places(path):
     """Placed components of a DEF as {name: (x, y)} in microns."""
@@ -477,16 +480,20 @@ def write_module(patch, path):
     return {name: symbol for symbol, name in ports.items()}, outputs
 
 
-def synthesize(module, liberty, allowed, out, log, gatesyn):
+def synthesize(module, liberty, allowed, out, log, command):
+    """Maps the module onto the allowed cells with the synthesis command, which reads its inputs from the
+    environment: PATCH_LIB, PATCH_DONT_USE (a file of barred cells, one a line), PATCH_MODULE, PATCH_NETLIST."""
     with open(liberty) as lib:
         cells = re.findall(r"\n\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", lib.read())
-    banned = [cell for cell in cells if cell not in allowed]
-    command = [gatesyn, "--top", "eco_change", "--lib", liberty, "--same-polarity", "-o", out, module]
-    for cell in banned:
-        command += ["--dont-use", cell]
+    barred = out + ".dont_use"
+    with open(barred, "w") as handle:
+        handle.write("\n".join(cell for cell in cells if cell not in allowed) + "\n")
+    environment = dict(os.environ, PATCH_LIB=liberty, PATCH_DONT_USE=barred, PATCH_MODULE=module, PATCH_NETLIST=out)
+    if os.path.exists(out):
+        os.remove(out)
     with open(log, "w") as handle:
-        status = subprocess.call(command, stdout=handle, stderr=subprocess.STDOUT)
-    if status:
+        status = subprocess.call(command, shell=True, env=environment, stdout=handle, stderr=subprocess.STDOUT)
+    if status or not os.path.exists(out):
         raise Refused(f"synthesis of the change failed (exit {status}), see {log}")
     instances, _ = base.read_netlist(out)
     return instances
@@ -505,7 +512,7 @@ def main(argv=None):
     parser.add_argument("--def", dest="def_file", required=True, help="routed layout, for the places of the spares")
     parser.add_argument("--reach", type=float, nargs="+", default=[150.0, 250.0, 400.0, 1e9],
                         help="Manhattan distances in um from the rewired registers, tried in order")
-    parser.add_argument("--gatesyn", default=os.environ.get("GATESYN", "gatesyn"))
+    parser.add_argument("--synthesize", required=True, help="command that maps the change's module onto the allowed cells")
     parser.add_argument("--out", required=True, help="folder of the patch")
     args = parser.parse_args(argv)
     os.makedirs(args.out, exist_ok=True)
@@ -542,11 +549,13 @@ def main(argv=None):
         for reach in args.reach:
             near = {cell: [name for name in names if abs(places[name][0] - center[0]) + abs(places[name][1] - center[1]) <= reach]
                     for cell, names in gates.items()}
-            allowed = {cell for cell, names in near.items() if names}
+            # Synthesis needs an inverter, a buffer and a two-input gate to map at all, so those types are
+            # offered from the whole block; a mapping that uses one of them beyond the reach doesn't fit.
+            allowed = {cell for cell, names in near.items() if names} | (set(MAPPING_BASE) & set(gates))
             while allowed:
                 try:
                     instances = synthesize(module, args.liberty[0], allowed, mapped,
-                                           os.path.join(args.out, f"synthesis_{attempt}.log"), args.gatesyn)
+                                           os.path.join(args.out, f"synthesis_{attempt}.log"), args.synthesize)
                 except Refused as failure:
                     # Synthesis needs an inverter, a buffer and a two-input gate among the types offered.
                     print(f"spare_patch: no mapping within {reach:.0f} um: {failure}")

@@ -8,11 +8,12 @@ def = "build/eco_140/flow/sittella_rsd.final.def"
 gds = "build/eco_140/fill/sittella_rsd_filled.gds"
 
 # FROZEN 2.0 LAYOUT
-# Every base layer stays as in 2.0: the change only rewires spare and tie cells in metal and vias.
+# Every base layer stays as in 2.0: the change only rewires spare and tie cells in metal and vias. The change
+# may touch Metal1 to Metal5 and Via1 to Via4; the layers named below are held as they are, wires and vias.
 [frozen]
 start = "build/grade_140/flow/sittella_rsd.final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1"]
 reason = "release 2.1 is a metal-only change on the routed 2.0 layout, made on its spare and tie cells"
 
 # ECO TARGETS
