@@ -106,6 +106,6 @@ endef
 define spare-patch
 	rm -rf $(3) && mkdir -p $(3)
 	$(PYTHON) eco_140/spare_patch.py --new $(1) --layout $(2) $(addprefix --liberty ,$(SYNTH_LIB_FILES)) \
-	  --scan-twin sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 --def $(4) --gatesyn $(GATESYN) --out $(3) > $(3)/spare_patch.log 2>&1; \
+	  --scan-twin sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 --def $(4) --synthesize "$(GATESYN) $(abspath tools/synth_patch.tcl)" --out $(3) > $(3)/spare_patch.log 2>&1; \
 	  echo $$? > $(3)/exit_status; cat $(3)/spare_patch.log
 endef
