@@ -20,6 +20,7 @@ all: views
 -include eco/eco.mk
 -include grade_140/grade.mk
 -include eco_140/eco.mk
+-include eco_140/clock.mk
 
 # TESTBENCH
 bench:
@@ -60,9 +61,9 @@ SIGNOFF_FLAGS ?=
 signoff-run: views
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
 
-# Release 1.0, the release 1.1 ECO on it and the 140 MHz release 2.0 are signed off in one call, each with
-# its own configuration.
-signoff: views eco-views grade-views
+# Release 1.0, the release 1.1 ECO on it, the 140 MHz release 2.0 and the metal-only release 2.1 on it are
+# signed off in one call, each with its own configuration.
+signoff: views eco-views grade-views eco140-views
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -70,6 +71,8 @@ signoff: views eco-views grade-views
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory grade-signoff-run || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco140-signoff-run || status=1; \
+	$(MAKE) --no-print-directory eco140-own-checks || status=1; \
 	exit $$status
 
 clean:
