@@ -33,6 +33,23 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Nets rerouted: the spare inputs cut from their tie nets, the change's own nets and the rewired pins (61 in
+# the first layout), the hold buffer's two nets, and neighbours that the router moves; 67 in layout B. The
+# bound leaves a third for a further repair round.
+[[goal]]
+figure = "nets_rerouted"
+max = 100
+
+# 2.0's margins: worst setup at slow within 20 ps of 2.0's signed-off +0.3835 ns, and fast hold at or above
+# the build's post-route hold target.
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.3635
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.05
+
 # MUTANTS
 # Only axil_regs changes in release 2.1. The other modules are those of release 1.1, whose configuration
 # draws its mutants in the modules that it changed, and of release 1.0, which draws them over every module.
