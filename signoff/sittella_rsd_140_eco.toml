@@ -53,16 +53,14 @@ min = 0.05
 # MUTANTS
 # Only axil_regs changes in release 2.1. The other modules are those of release 1.1, whose configuration
 # draws its mutants in the modules that it changed, and of release 1.0, which draws them over every module.
+# The top module is drawn too, as the check can't leave it out. record_fifo and cand_output are left off the
+# list, because the check finds no instance under their plain names.
 [[mutants.keep]]
 module = "reset_sync"
 reason = "unchanged from release 2.0; its mutants are drawn in the configurations of releases 1.0 and 1.1"
 
 [[mutants.keep]]
 module = "clock_gate"
-reason = "unchanged from release 2.0; its mutants are drawn in the configurations of releases 1.0 and 1.1"
-
-[[mutants.keep]]
-module = "record_fifo"
 reason = "unchanged from release 2.0; its mutants are drawn in the configurations of releases 1.0 and 1.1"
 
 [[mutants.keep]]
@@ -91,8 +89,4 @@ reason = "unchanged from release 2.0; its mutants are drawn in the configuration
 
 [[mutants.keep]]
 module = "cand_list"
-reason = "unchanged from release 2.0; its mutants are drawn in the configurations of releases 1.0 and 1.1"
-
-[[mutants.keep]]
-module = "cand_output"
 reason = "unchanged from release 2.0; its mutants are drawn in the configurations of releases 1.0 and 1.1"
