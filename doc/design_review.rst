@@ -228,3 +228,58 @@ The plan of the 140 MHz grade (in the release 2.0 plan) was read by a reviewer w
      - minor
      - Corrected in the plan. Sign-off's skew figure read 0.149 to 0.203 ns on the 2.0 layouts, so it leaves the SRAM pins out, and the plan says so.
      - plan
+
+Release 2.1 change
+------------------
+
+The plan of the metal-only change (the release 2.1 plan) was read by a reviewer who had no part in it and had only the specification and the plan. The reviewer worked the READY flag through both resets in every order, the cfg_clk edges that coincide with a core_clk edge or not, the crossing of CORE_READY at 7.14 ns at both corners, the ungated spare flop for IRQ_ENABLE bit 5, the read multiplexer, the spare and tie counts and their places, and found no serious fault. The copy and READY logic, IRQ_ENABLE bit 5 on an ungated flop, the ID and read multiplexer change, irq with IRQ_ENABLE written in the edge of the rise, the 52 cut tie pins, the layers and the CORE_READY setup budget were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - core_rst_n falling one or two core_clk cycles before the clearing ends asserts its synchronizer only after CORE_READY has risen, so CORE_READY is high for one or two cycles. READY is then set (if a cfg_clk edge samples it) and set again after the next clearing, where the documents promised one READY for a reset during the clearing.
+     - minor
+     - No logic change. The interface description and the specification define the case by the synchronizer's output and give the outcome of a reset just after the clearing ends.
+     - interface description, Requests that meet; testbench resets run (core_rst_n swept over the end of the clearing)
+   * - R2
+     - The CORE_READY copy had +0.059 ns of fast hold against the 0.05 ns target, closer than the 10 ps allowed between the flow and sign-off. A hold miss there could lose READY: the copy takes the new level while the READY set logic still sees the old one.
+     - minor
+     - Hold repair on spare buffers to 2.0's worst fast hold (0.08 ns): one sg13g2_buf_1 spare in front of the copy's D input. The copy's hold is now +0.11 ns at fast and +0.48 ns at slow.
+     - layout 2.1-B, sign-off slack; goal on fast hold
+   * - R3
+     - An event or a rise of CORE_READY seen at the cfg_clk edge at which the register domain's synchronizer asserts sets its flag, and irq, for one cycle before the reset clears them, while the interface said irq is low while cfg_rst_n holds the slave in reset. The same holds for bits 4:0 in every release.
+     - minor
+     - No logic change. The interface description states that the outputs and irq fall at the third cfg_clk edge after cfg_rst_n falls and gives the one-cycle irq as a case.
+     - interface description, AXI4-Lite behavior and Requests that meet
+   * - R4
+     - The specification and the port table gave only the 117.5 MHz clocks, the reset table's READY had no release, and the model's status file was defined for bits 4:0.
+     - minor
+     - The specification's Clocks section and the port table give the 2.0 and 2.1 clocks, the reset table marks READY as release 2.1.
+     - specification, Clocks and Resets
+   * - R5
+     - The plan's test list left out IRQ_ENABLE written in the edge of the rise, a CORE_READY high shorter than a cfg_clk period, both cfg_clk phases of the rise and a random start state for the copy flop, which has no reset.
+     - minor
+     - The testbench's 2.1 patch covers each listed case from the specification.
+     - testbench, resets and axil runs
+   * - R6
+     - The plan did not say whether a write of 1 to bit 5 or the set wins in one edge.
+     - note
+     - The plan says the set wins, as the interface description does.
+     - release 2.1 plan, Logic of the change
+   * - R7
+     - The 2.0 plan's "stays whole in the first box" named the wrong box, and the mapping refused the 150 and 250 um reaches for want of a buffer that the final mapping does not use.
+     - note
+     - Wording corrected. The mapping is offered the inverter, buffer and two-input NAND spares of the whole block at every reach. At this change it still fits only at 400 um, because the nearer spares hold too few inverters and NAND gates.
+     - patch log of layout 2.1-B
+   * - R8
+     - The CORE_READY budget left out the setup uncertainty.
+     - note
+     - The plan gives 7.14 - 0.26 - 0.1 = 6.78 ns before setup and OCV.
+     - release 2.1 plan, Timing

@@ -349,12 +349,14 @@ Every flop is a scan flop. The chains are kept within one clock domain and stitc
 Reference model and test cases
 ------------------------------
 
-The model (model/) implements this specification at the level of frames, votes and records, with no cycle timing. It generates the project's test scenes and expected outputs into tests/cases/, one folder per case, and every generated file says which generator made it. The formats, all readable by ``$readmemh``:
+The model (model/) implements this specification at the level of frames, votes and records, with no cycle timing (release 2.1 adds a cycle model of the register domain, below). It generates the project's test scenes and expected outputs into tests/cases/, one folder per case, and every generated file says which generator made it. The formats, all readable by ``$readmemh``:
 
 - ``pixels.hex``: one line per input beat, 7 hex digits ``{tuser, tlast, tdata[23:0]}`` (bits 25:0).
 - ``settings.hex``: four lines per frame, in frame order: FRAME, GATE, CLAMP and SCORE as written to the registers (8 hex digits each).
 - ``expect.hex``: one line per output record, 9 hex digits ``{tlast, tdata[31:0]}``.
 - ``status.hex``: one line, the STATUS bits 4:0 expected after the case with every event enabled.
 - ``meta.txt``: the number of frames, beats and records, and the settings in words.
+
+From release 2.1 the model also steps the register domain once per cfg_clk edge, with both reset synchronizers at core_clk resolution, for the READY flag. Its folder ``registers`` holds ``registers.txt`` (the ID value and the STATUS bit masks) and ``ready.txt``, a list of reset and register scenarios. Each scenario places resets, writes and reads at edge offsets from anchors that the testbench measures (the start, each core reset's release and the first cfg_clk edge that sees CORE_READY high after it), and gives the data that every read must return and the irq level after every cfg_clk edge. The generator refuses a scenario whose outcome depends on the exact length of the clearing.
 
 Each frame's settings must be committed after the previous frame's first pixel has been accepted and before its own first pixel is offered.
