@@ -247,7 +247,7 @@ The plan of the metal-only change (the release 2.1 plan) was read by a reviewer 
      - core_rst_n falling one or two core_clk cycles before the clearing ends asserts its synchronizer only after CORE_READY has risen, so CORE_READY is high for one or two cycles. READY is then set (if a cfg_clk edge samples it) and set again after the next clearing, where the documents promised one READY for a reset during the clearing.
      - minor
      - No logic change. The interface description and the specification define the case by the synchronizer's output and give the outcome of a reset just after the clearing ends.
-     - interface description, Requests that meet; testbench resets run (core_rst_n swept over the end of the clearing)
+     - interface description, Requests that meet; testbench resets run (core_rst_n swept over eight core_clk cycles at the end of the clearing, scenarios core_at_end_on and core_at_end_between)
    * - R2
      - The CORE_READY copy had +0.059 ns of fast hold against the 0.05 ns target, closer than the 10 ps allowed between the flow and sign-off. A hold miss there could lose READY: the copy takes the new level while the READY set logic still sees the old one.
      - minor
@@ -257,7 +257,7 @@ The plan of the metal-only change (the release 2.1 plan) was read by a reviewer 
      - An event or a rise of CORE_READY seen at the cfg_clk edge at which the register domain's synchronizer asserts sets its flag, and irq, for one cycle before the reset clears them, while the interface said irq is low while cfg_rst_n holds the slave in reset. The same holds for bits 4:0 in every release.
      - minor
      - No logic change. The interface description states that the outputs and irq fall at the third cfg_clk edge after cfg_rst_n falls and gives the one-cycle irq as a case.
-     - interface description, AXI4-Lite behavior and Requests that meet
+     - interface description, AXI4-Lite behavior and Requests that meet; testbench scenario cfg_assert_at_rise (irq high for one cfg_clk cycle)
    * - R4
      - The specification and the port table gave only the 117.5 MHz clocks, the reset table's READY had no release, and the model's status file was defined for bits 4:0.
      - minor
@@ -266,8 +266,8 @@ The plan of the metal-only change (the release 2.1 plan) was read by a reviewer 
    * - R5
      - The plan's test list left out IRQ_ENABLE written in the edge of the rise, a CORE_READY high shorter than a cfg_clk period, both cfg_clk phases of the rise and a random start state for the copy flop, which has no reset.
      - minor
-     - The testbench's 2.1 patch covers each listed case from the specification.
-     - testbench, resets and axil runs
+     - The testbench's 2.1 patch replays the model's scenarios for each listed case, with core_rst_n released on a cfg_clk edge and between edges. A random start state of the copy flop is not driven by the testbench, which runs the RTL from one start; it rests on sign-off's gate-level runs, which start at random.
+     - testbench, resets and axil runs (scenarios enable_at_rise, clear_at_rise, core_at_end_on and core_at_end_between); sign-off gatesim
    * - R6
      - The plan did not say whether a write of 1 to bit 5 or the set wins in one edge.
      - note
