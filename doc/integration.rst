@@ -62,6 +62,17 @@ Release 2.0 is the release 1.1 function at 140 MHz: core_clk 7.14 ns and cfg_clk
 - The base carries 260 spare cells for later metal-only changes, named ``spare_*`` (the run record "Release 2.0 at 140 MHz" gives their places).
 - Power on the workload is 51.1 mW at 140 MHz (40.8 mW for 1.1 at 117.5 MHz), about 42 mA for each net.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with one register change made in metal alone, so a chip built with 2.0 redoes only its metal masks. ``make eco140-views`` writes its views, the same files as above, into build/eco_140/views/.
+
+- Software sees ID 0x5253_0102. STATUS bit 5 (READY) is set when CORE_READY rises after a core reset, is cleared by writing 1, and reaches irq through IRQ_ENABLE bit 5. Software that waited for CORE_READY by polling can enable READY and wait for irq. A core reset whose synchronizer asserts just after the clearing ends can give two READY events for one reset sequence (the interface description lists the cases).
+- The masks to redo are Metal1 to Metal5 and Via1 to Via4. Every front-end layer, TopVia1 and TopMetal1 are those of 2.0, fill included (``make eco140-compare-masks``).
+- The LEF is byte for byte 2.0's. The Liberty views are written from the 2.1 layout, so their tables differ from 2.0's by small amounts (one slew index reads 0.03197 ns against 0.03200 ns, for example). The mean register arrival of core_clk is 1.821 ns at slow and 0.811 ns at fast, as in 2.0 (routed clock report).
+- Timing at the ports and every clock figure are those of 2.0: worst setup +0.384 ns at slow, worst hold +0.080 ns at fast.
+- 235 of 2.0's 260 spare cells remain for a later change, 3 of them flops on cfg_clk (the run record of release 2.1 lists them).
+
 Placement and pins
 ------------------
 

@@ -75,7 +75,7 @@ Skew and its checks:
 
 - Sign-off's clock check compares the registers on port paths with their mean arrival (2% of the period, 143 ps at 7.14 ns). The port registers stay on the registers' tree, so that check and the port budgets, which count from that mean, are unaffected.
 - Sign-off's clock_skew_ns figure is a recorded figure, not a limit. It leaves the SRAM clock pins out (0.149 to 0.203 ns on the 2.0 layouts), so the schedule does not show in it.
-- The own clock report (``make grade-clock-report``) takes the skew over the registers alone (0.30 ns at most). It holds each SRAM's A_CLK against the earliest register that the SRAM's read data reaches: at least 0.69 ns ahead and at most A + 0.15 ns at slow, and ahead at fast. Its insertion limit is that of 1.0 plus A.
+- The own clock report (``make grade-clock-report``) takes the skew over the registers alone. It read the tree on the placement's estimate with 0.30 ns at most when 2.0 was released, and from release 2.1 on it reads the routed tree with 0.28 ns at most (the release 2.1 record). It holds each SRAM's A_CLK against the earliest register that the SRAM's read data reaches: at least 0.69 ns ahead and at most A + 0.15 ns at slow, and ahead at fast. Its insertion limit is that of 1.0 plus A.
 - The clock gate in front of each SRAM arrives earlier than the SRAM, so its enable's setup check loses the advance as well as the 1.37 ns of the period. Sign-off times it as a setup check, and the 2.0 record lists it beside the groups.
 
 The core_clk pin is on the south edge and the tree's root near the middle of the die. A held buffer beside the pin takes the port net, and the tree is built behind it, so that the port net is one pin and a timing model's lumped pin capacitance matches the flat block.

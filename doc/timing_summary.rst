@@ -249,7 +249,7 @@ clock skew 0.151 ns, port register skew 0.065 ns, IR drop 1.43 mV (0.119%)
 Release 2.0
 -----------
 
-Release 2.0 is a new layout of the 1.1 function at core_clk 7.14 ns and cfg_clk 14.28 ns (the release 2.0 plan and the run record "Release 2.0 at 140 MHz"). Its grid, straps and feed points are those of 1.0. The tables below come from its recorded sign-off run on commit ff97f65 (``make grade-signoff-run SIGNOFF_FLAGS=--record``), with the clock arrivals and port slacks from the flow's final timing of the same layout (``make grade-correlation`` puts the two within 0.5 ps), printed by ``scripts/timing_summary.py``. The core_clk rows of the clock table count the 16 SRAM clock pins with the registers, so their minimum and spread show the SRAM clock schedule: the SRAM pins lead the registers behind their read data by 0.79 to 0.91 ns at slow and 0.33 to 0.39 ns at fast (``make grade-clock-report``). Sign-off's clock skew figure leaves the SRAM pins out.
+Release 2.0 is a new layout of the 1.1 function at core_clk 7.14 ns and cfg_clk 14.28 ns (the release 2.0 plan and the run record "Release 2.0 at 140 MHz"). Its grid, straps and feed points are those of 1.0. The tables below come from its recorded sign-off run on commit ff97f65 (``make grade-signoff-run SIGNOFF_FLAGS=--record``), with the clock arrivals and port slacks from the flow's final timing of the same layout (``make grade-correlation`` puts the two within 0.5 ps), printed by ``scripts/timing_summary.py``. The core_clk rows of the clock table count the 16 SRAM clock pins with the registers, so their minimum and spread show the SRAM clock schedule: the SRAM pins lead the registers behind their read data by 0.786 to 0.899 ns at slow and 0.316 to 0.375 ns at fast on the routed tree (``make grade-clock-report``). Sign-off's clock skew figure leaves the SRAM pins out.
 
 =====  ======  =========  =========  ========  ========  ==========  =========
 mode   corner  setup WNS  setup TNS  hold WNS  hold TNS  setup ends  hold ends
@@ -344,3 +344,89 @@ Not analysed
   change that fill causes.
 - The inside of the SRAMs, which sign-off and the flow take from the kit's Liberty and LEF views.
 - Crosstalk on timing. Coupling capacitance is counted as grounded capacitance.
+
+Release 2.1
+-----------
+
+Release 2.1 is the 2.0 layout with the READY interrupt made in metal on its spares (the release 2.1 plan and the run record "Release 2.1, metal-only change on 2.0"). Grid, straps, feed points and clock trees are those of 2.0. The tables below come from its recorded sign-off run (``make eco140-signoff-run SIGNOFF_FLAGS=--record``), with the clock arrivals and port slacks from the flow's final timing of the same layout, printed by ``scripts/timing_summary.py``. Against 2.0 only the register inputs moved, by the spares in the read multiplexer (worst setup at slow +1.130 ns against +1.845 ns), and every other figure is within a few picoseconds of 2.0's. On the routed tree the SRAM pins lead the registers behind their read data by 0.786 to 0.899 ns at slow and 0.316 to 0.375 ns at fast (``make eco140-clock-report``).
+
+=====  ======  =========  =========  ========  ========  ==========  =========
+mode   corner  setup WNS  setup TNS  hold WNS  hold TNS  setup ends  hold ends
+=====  ======  =========  =========  ========  ========  ==========  =========
+func   slow    +0.384     0.000      +0.207    0.000     15917       15915
+func   fast    +2.278     0.000      +0.080    0.000     15917       15915
+shift  slow    +7.392     0.000      +0.207    0.000     14938       14936
+shift  fast    +8.910     0.000      +0.080    0.000     14938       14936
+=====  ======  =========  =========  ========  ========  ==========  =========
+
+=====  ======  =====  ============  =======  =============================================================================
+mode   corner  check  path group    slack    worst path
+=====  ======  =====  ============  =======  =============================================================================
+func   slow    setup  asynchronous  +2.775   u_core_reset.stage2$_DFF_P_ to u_pix_front.pix_record[6]$_DFF_PP0_
+func   slow    setup  cfg_clk       +1.130   s_axil_araddr[4] to u_axil_regs.rdata[0]$_DFFE_PP_
+func   slow    setup  core_clk      +0.384   u_bank_r5_odd.u_sram.g_512.u_sram to u_bank_r5_odd.captured_data[17]$_DFF_P_
+func   slow    setup  path delay    +4.532   cfg_rst_n to u_cfg_reset.stage1$_DFF_P_
+func   slow    hold   asynchronous  +0.947   u_core_reset.stage2$_DFF_P_ to u_pix_front.g_settings[1].loaded[54]$_DFF_PP0_
+func   slow    hold   cfg_clk       +0.315   s_axil_wdata[24] to u_axil_regs.staging[35]$_DFFE_PP0P_
+func   slow    hold   core_clk      +0.207   u_bank_r5_odd.write_data[13]$_DFF_P_ to u_bank_r5_odd.u_sram.g_512.u_sram
+func   fast    setup  asynchronous  +5.219   u_core_reset.stage2$_DFF_P_ to u_bank_r7_even.retire_valid$_DFF_PP0_
+func   fast    setup  cfg_clk       +3.905   s_axil_araddr[4] to u_axil_regs.rdata[0]$_DFFE_PP_
+func   fast    setup  core_clk      +2.278   m_axis_cand_tready to u_cand_list.state[0]$_DFFE_PP0P_
+func   fast    setup  path delay    +6.050   cfg_rst_n to u_cfg_reset.stage1$_DFF_P_
+func   fast    hold   asynchronous  +0.338   u_core_reset.stage2$_DFF_P_ to u_pix_front.g_settings[1].loaded[54]$_DFF_PP0_
+func   fast    hold   cfg_clk       +0.094   s_axil_wdata[24] to u_axil_regs.staging[35]$_DFFE_PP0P_
+func   fast    hold   core_clk      +0.080   u_bank_r5_odd.write_data[13]$_DFF_P_ to u_bank_r5_odd.u_sram.g_512.u_sram
+shift  slow    setup  cfg_clk       +25.350  s_axil_araddr[4] to u_axil_regs.rdata[0]$_DFFE_PP_
+shift  slow    setup  core_clk      +27.706  m_axis_cand_tready to u_cand_list.state[0]$_DFFE_PP0P_
+shift  slow    setup  path delay    +7.392   cfg_rst_n to u_cfg_reset.stage1$_DFF_P_
+shift  slow    hold   cfg_clk       +0.315   s_axil_wdata[24] to u_axil_regs.staging[35]$_DFFE_PP0P_
+shift  slow    hold   core_clk      +0.207   u_bank_r5_odd.write_data[13]$_DFF_P_ to u_bank_r5_odd.u_sram.g_512.u_sram
+shift  fast    setup  cfg_clk       +28.125  s_axil_araddr[4] to u_axil_regs.rdata[0]$_DFFE_PP_
+shift  fast    setup  core_clk      +28.938  m_axis_cand_tready to u_cand_list.state[0]$_DFFE_PP0P_
+shift  fast    setup  path delay    +8.910   cfg_rst_n to u_cfg_reset.stage1$_DFF_P_
+shift  fast    hold   cfg_clk       +0.094   s_axil_wdata[24] to u_axil_regs.staging[35]$_DFFE_PP0P_
+shift  fast    hold   core_clk      +0.080   u_bank_r5_odd.write_data[13]$_DFF_P_ to u_bank_r5_odd.u_sram.g_512.u_sram
+=====  ======  =====  ============  =======  =============================================================================
+
+========  ======  =========  ===========  ======  ======  ======
+clock     corner  registers  latency min  mean    max     spread
+========  ======  =========  ===========  ======  ======  ======
+core_clk  slow    7040       0.9543       1.9104  2.0422  1.0879
+cfg_clk   slow    202        2.1247       2.1369  2.1447  0.0200
+core_clk  fast    7040       0.4662       0.8509  0.8930  0.4267
+cfg_clk   fast    202        0.8898       0.9048  0.9142  0.0244
+========  ======  =========  ===========  ======  ======  ======
+
+=========  =========  ======  ===========  ==========
+interface  direction  corner  setup slack  hold slack
+=========  =========  ======  ===========  ==========
+pixel      input      slow    1.6306       0.4561
+pixel      output     slow    2.4913       0.5899
+candidate  input      slow    1.0486       0.5307
+candidate  output     slow    1.5512       0.7215
+registers  input      slow    1.1301       0.3148
+registers  output     slow    4.6193       0.4337
+scan       input      slow    9.4963       0.3451
+scan       output     slow    none         none
+pixel      input      fast    2.7996       0.1308
+pixel      output     fast    3.0816       0.2000
+candidate  input      fast    2.2781       0.1548
+candidate  output     fast    2.4635       0.2292
+registers  input      fast    3.9047       0.0937
+registers  output     fast    5.1800       0.1371
+scan       input      fast    10.0689      0.1032
+scan       output     fast    none         none
+=========  =========  ======  ===========  ==========
+
+=============  =====
+power          mW
+=============  =====
+total          51.06
+clock network  11.57
+SRAMs          9.32
+registers      27.88
+logic          2.29
+leakage        0.01
+=============  =====
+
+clock skew 0.201 ns, port register skew 0.063 ns, IR drop 1.02 mV (0.085%)

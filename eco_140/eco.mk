@@ -283,6 +283,9 @@ eco140-sameword-counts: eco140-src
 	$(MAKE) --no-print-directory sameword-counts RTL_FILES="$(ECO140_RTL_FILES)" SAMEWORD_CASE=$(ECO140_SRC)/tests/cases/sameword \
 	  SAMEWORD_RUN=$(ECO140_BUILD)/sameword/counts
 
+# The abstract's facts are those that the 2.1 views wrote beside it.
+eco140-check-abstract: ABSTRACT_BUILD = $(ECO140_BUILD)/abstract
+eco140-check-abstract: ABSTRACT_LEF = $(ECO140_VIEWS)/sittella_rsd.lef
 eco140-check-abstract: eco140-views
 	$(ABSTRACT_CHECK) $(ECO140_VIEWS)/sittella_rsd.lef
 

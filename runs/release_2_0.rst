@@ -129,7 +129,7 @@ Layout C, at slow on the placement's estimate (``make grade-clock-report``)::
     cfg_clk   slow      202   2.032   2.036   2.040   0.008   -
     cfg_clk   fast      202   0.866   0.871   0.875   0.009   -
 
-Sign-off's clock skew figure reads 0.203 ns on the routed layout (0.150 ns in 1.0, against the tree builder's aim of 0.15 ns with its routing reserve), and the clock report's spread of the registers alone is 0.078 ns at slow and 0.119 ns at fast on the placement's estimate, within its limit of 0.30 ns. The tree builder made 1,338 core_clk buffers (1,156 in 1.0) and 45 on cfg_clk, and 11 delay buffers bring cfg_clk's mean latency to core_clk's (-0.036 ns at slow, +0.115 ns at fast after the tree). Each SRAM's A_CLK leads the earliest register behind its read data by 0.79 to 0.91 ns at slow and 0.33 to 0.39 ns at fast. Hold repair put 250 buffers in after the tree and 189 at global route, against 808 and 77 in 1.0, since the SRAM inputs, which needed most of them, now have the advance to spare.
+Sign-off's clock skew figure reads 0.203 ns on the routed layout (0.150 ns in 1.0, against the tree builder's aim of 0.15 ns with its routing reserve), and the clock report's spread of the registers alone is 0.078 ns at slow and 0.119 ns at fast on the placement's estimate, within its limit of 0.30 ns. The tree builder made 1,338 core_clk buffers (1,156 in 1.0) and 45 on cfg_clk, and 11 delay buffers bring cfg_clk's mean latency to core_clk's (-0.036 ns at slow, +0.115 ns at fast after the tree). Each SRAM's A_CLK leads the earliest register behind its read data by 0.79 to 0.91 ns at slow and 0.33 to 0.39 ns at fast on that estimate (0.786 to 0.899 and 0.316 to 0.375 ns on the routed tree, read later with the routed clock report of the release 2.1 record, which also finds the two clocks' mean latencies -0.213 ns apart at slow, against -0.069 ns on the estimate in the report's own measure). Hold repair put 250 buffers in after the tree and 189 at global route, against 808 and 77 in 1.0, since the SRAM inputs, which needed most of them, now have the advance to spare.
 
 Spare cells
 -----------

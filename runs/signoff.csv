@@ -27,6 +27,20 @@ sittella_rsd_140,setup_slack_ns,0.383512
 sittella_rsd_140,synth_cells,32420
 sittella_rsd_140,timed_endpoints,30847
 sittella_rsd_140,wire_length_um,1.9627e+06
+sittella_rsd_140_eco,bench_pixels_per_cycle,0.9947
+sittella_rsd_140_eco,cell_area_um2,754752
+sittella_rsd_140_eco,core_area_um2,3.22237e+06
+sittella_rsd_140_eco,die_area_um2,3.30165e+06
+sittella_rsd_140_eco,excepted_endpoints,8
+sittella_rsd_140_eco,exceptions,8
+sittella_rsd_140_eco,hold_slack_ns,0.079541
+sittella_rsd_140_eco,max_delays_ns,17.14
+sittella_rsd_140_eco,period_ns,7.14
+sittella_rsd_140_eco,power_mw,51.0584
+sittella_rsd_140_eco,setup_slack_ns,0.383512
+sittella_rsd_140_eco,synth_cells,32467
+sittella_rsd_140_eco,timed_endpoints,30855
+sittella_rsd_140_eco,wire_length_um,1.96983e+06
 sittella_rsd_eco,bench_pixels_per_cycle,0.9947
 sittella_rsd_eco,cell_area_um2,749735
 sittella_rsd_eco,core_area_um2,3.22237e+06

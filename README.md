@@ -1,6 +1,6 @@
 # Sittella-RSD
 
-Sittella-RSD is the traffic-sign shape detector of an ADAS camera SoC, built as one flat hard macro on IHP SG13G2 at 117.5 MHz. It takes one RGB888 pixel per cycle over AXI4-Stream, keeps red and blue Sobel edges, votes along each edge's gradient at radii of 3, 5 and 7 pixels into six SRAM vote banks, scores every 2x2-pixel cell as its row retires, smooths the scores, suppresses non-maxima and sends up to 32 candidates per frame over a second AXI4-Stream. Settings and status are on AXI4-Lite. The design has about 30,000 logic cells, eight SRAM macros, full scan and clock gating. Release 2.0 is the same block, with the release 1.1 function, laid out anew for 140 MHz on the same outline and pins.
+Sittella-RSD is the traffic-sign shape detector of an ADAS camera SoC, built as one flat hard macro on IHP SG13G2 at 117.5 MHz. It takes one RGB888 pixel per cycle over AXI4-Stream, keeps red and blue Sobel edges, votes along each edge's gradient at radii of 3, 5 and 7 pixels into six SRAM vote banks, scores every 2x2-pixel cell as its row retires, smooths the scores, suppresses non-maxima and sends up to 32 candidates per frame over a second AXI4-Stream. Settings and status are on AXI4-Lite. The design has about 30,000 logic cells, eight SRAM macros, full scan and clock gating. Release 2.0 is the same block, with the release 1.1 function, laid out anew for 140 MHz on the same outline and pins, and release 2.1 adds a READY interrupt to 2.0 in metal alone.
 
 ![Routed layout: the two SRAM columns, the logic spine between them and the northeast keep-out](runs/routed_layout.png)
 
@@ -115,7 +115,7 @@ The figures below come from the recorded sign-off run of commit ff97f65 (`make g
 | same-word votes, score arithmetic | bit for bit | 221 to 333 pairs per bank; 66,688 cells | met |
 | DRC, LVS | clean | 0 markers, clean, on the filled GDS | met |
 | coverage, mutants | | 99.8% lines and branches; 30 of 30 and 20 of 20 over every module | met |
-| SRAM clock schedule | plan: 0.9 ns ahead, at least 0.69 ns | SRAMs lead their capture registers by 0.79 to 0.91 ns at slow (`make grade-clock-report`) | met |
+| SRAM clock schedule | plan: 0.9 ns ahead, at least 0.69 ns | SRAMs lead their capture registers by 0.786 to 0.899 ns at slow on the routed tree (`make grade-clock-report`) | met |
 | flow against sign-off | within 10 ps | within 0.5 ps on 8 figures | met |
 | power, workload at 140 MHz | | 51.1 mW (11.6 mW clock) | recorded |
 | spare cells | the 1.1 record's set | 260 cells, 74 tie cells, 4,844 um2 | built |
@@ -128,6 +128,38 @@ Open in release 2.0:
 - The spares have not been exercised by a trial metal-only change.
 - The density rule TM2.c (global TopMetal2 minimum) fails on the 2.0 filled GDS, as on 1.0's and 1.1's, because TopMetal2 is the chip's. Every other density rule of the kit passes (`make grade-fill-density`, a listed miss).
 - As for 1.0, the Liberty and SPEF views carry no fill, dynamic IR drop and signal-wire current limits are not analysed, and equivalence of a swapped m_axis_cand_tdata pair gives no answer.
+
+## Release 2.1
+
+Release 2.1 is release 2.0 with one register change made in metal and vias alone, so the chip's front-end masks stand. After a core reset, software can now wait for the end of the memory clearing on irq instead of polling CORE_READY: STATUS bit 5 (READY) is set when CORE_READY rises, is cleared by writing 1, and reaches irq through IRQ_ENABLE bit 5. ID reads 0x5253_0102. The change uses 3 of 2.0's spare flops, 22 of its spare gates and buffers and 53 of its tie pins: no cell is added, removed, moved or resized. The RTL, model and testbench changes are patches in eco_140/ applied after those of eco/ to a copy in build/eco_140/src, and `make eco140-views` synthesizes the 2.1 RTL, finds the logic that differs, maps it onto the free spares, rewires and routes them in the routed 2.0 database and writes the views into build/eco_140/views/. The plan and its review are in [doc/release_2_1.rst](doc/release_2_1.rst) and [doc/design_review.rst](doc/design_review.rst), the runs in [runs/release_2_1.rst](runs/release_2_1.rst), and the picture of the change is [runs/eco_area_2_1.png](runs/eco_area_2_1.png).
+
+The figures below come from the recorded sign-off run of commit 90e6830 (`make eco140-signoff-run SIGNOFF_FLAGS=--record`, SIGNOFF PASS, 30 checks, with the locked 140 MHz limits, the frozen check and the release's own goals) and the own checks on the same layout (`make eco140-own-checks`).
+
+| target | specification | release 2.1 | status |
+|---|---|---|---|
+| change in metal only (own goals) | 0 cells added, removed, moved or resized; base layers, ports, pins, pin order, outline, TopVia1 and TopMetal1 as in 2.0 | 0, 0, 0, 0; frozen check 7 of 7; 67 nets rerouted (bound 100) | met |
+| masks | base layers unchanged | Metal1 to Metal5 and Via1 to Via4 change, no base layer (`make eco140-compare-masks`) | met |
+| core clock, slow, 5% OCV | 7.14 ns (cfg_clk 14.28 ns) | setup slack +0.384 ns (func), +7.392 ns (shift); 2.0: +0.384 ns | met |
+| setup against 2.0 (own goal) | within 20 ps of +0.3835 ns | +0.3835 ns | met |
+| fast hold (own goal) | at or above the post-route target of 0.05 ns | +0.080 ns (fast), +0.207 ns (slow); the new CORE_READY crossing +0.107 ns | met |
+| flow against sign-off | within 10 ps | within 0.5 ps on 8 figures (`make eco140-correlation`) | met |
+| LEF | equal to 2.0's | byte for byte (`make eco140-compare-lef`) | met |
+| port budgets | pixel 3.4 ns, candidate 3.8 ns, AXI4-Lite 8.5 ns | worst port setup +1.046 ns; AXI4-Lite inputs +1.130 ns (2.0: +1.845); port register skew 0.063 ns | met |
+| static IR drop | 3% per rail | 0.085% (1.02 mV) | met |
+| throughput (locked goal) | 0.9 pixels per cycle | 0.9947 on the 2.1 RTL and on the routed netlist | met |
+| same-word votes, score arithmetic | bit for bit | 221 to 333 pairs per bank; 66,688 cells, on the 2.1 RTL | met |
+| DRC, LVS | clean | 0 markers, clean, on the filled GDS | met |
+| coverage, mutants | coverage at 2.0's level or better | 99.797% lines, 99.765% branches; 27 of 30 and 19 of 20 drawn in axil_regs and the top | met |
+| scan | all eight chains through | shift simulation through chains 0 to 7 of the 2.1 netlist (`make eco140-scan-sim`) | met |
+| clock report, routed | skew and balance at most 0.28 ns (aim 0.15 ns and routing reserve 0.13 ns) | skew 0.201 ns, balance -0.214 ns at slow; SRAM leads 0.786 to 0.899 ns at slow, 0.316 to 0.375 ns at fast | met |
+| spares left | | 235 of 260, 3 of them cfg_clk flops | recorded |
+
+Open in release 2.1:
+
+- Three mutants survive in the changed module's draw: an AXI4-Lite valid stuck high inside the write handshake, which only a master that drops AWVALID against the protocol could show, and the register clock gate's enable stuck open (two draws), which changes power alone; sign-off's proof of the latter did not finish. The fourth survivor is release 1.1's unread settings bit in the top. They are listed, not answered by a test.
+- The routed clock report finds core_clk's and cfg_clk's mean register latencies 0.213 ns apart at slow in 2.0 and 2.1, over the 0.15 ns to which the tree was built on the estimate. It is within the routed limit, and every path between the clocks is signed off. A next base should size the cfg_clk delay buffers on the routed extraction.
+- The mapping fitted only at 400 um from the register block, because the spares near it hold too few inverters and NAND gates; the next base should put more of them, and more cfg_clk flops, beside the register block.
+- TM2.c fails on the filled GDS as for the earlier releases (TopMetal2 is the chip's), Liberty and SPEF carry no fill, dynamic IR and signal-wire current limits are not analysed, and sign-off's rtl check rests u_pix_front.s2_gate on random cycles, as in 2.0.
 
 ## RTL freeze
 
