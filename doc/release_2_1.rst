@@ -71,7 +71,7 @@ The change adds paths inside the register domain and one into it.
 - CORE_READY into the register domain. The init_done flags are core_clk registers, and the copy and READY flops take them on cfg_clk. The worst launch is a core_clk edge between two cfg_clk edges, which leaves 7.14 - 0.26 - 0.1 = 6.78 ns (period, setup uncertainty and the alignment allowance) before the setup time and OCV. The path is a gate, a buffer and 380 um of wire, so it keeps several nanoseconds at slow.
 - AXI4-Lite inputs into the read data. rdata[0], rdata[1] and rdata[5] gain one to three spare gates after the existing multiplexer. The input budget of 8.5 ns leaves 5.78 ns of the 14.28 ns cfg_clk period, and 2.0 had more than 1.5 ns of slack on these paths. We measure +1.14, +1.44 and +1.53 ns at slow (layout 2.1-A), so the worst setup of the block (+0.384 ns, a core_clk path in a bank) does not move.
 - irq and the new registers' inputs: above +1.1 ns at slow.
-- Hold. The new paths need no hold buffer, which the change could not add. The shortest is CORE_READY into the copy flop at fast: +0.059 ns (layout 2.1-A), against the post-route target of 0.05 ns, because the cfg_clk leaf of the copy flop is about 0.16 ns later than the init_done flags' core_clk leaves. If a later layout of the change falls below the target, a spare buffer (there are 22 buf_1 spares) goes into that net, with the router's detour as the second means. No sizing and no new buffer is used.
+- Hold. The shortest new path is CORE_READY into the copy flop at fast, +0.059 ns in layout 2.1-A against the post-route target of 0.05 ns, because the cfg_clk leaf of the copy flop is about 0.16 ns later than the init_done flags' core_clk leaves. That is closer than the 10 ps allowed between the flow and sign-off, and a hold miss there could lose READY (review R2). The layout script therefore repairs every endpoint of the change below 2.0's worst signed-off fast hold, 0.08 ns, on the extraction made as sign-off makes it, with the free spare buffer nearest to it (there are 22 buf_1 spares). The router's detour is the second means. No cell is sized and no buffer is added.
 - Fanout and slew: the added loads sit on nets whose drivers had room under the limit of eight, and no slew or capacitance limit is broken.
 
 Routing and masks

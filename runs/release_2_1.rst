@@ -1,7 +1,7 @@
 Release 2.1, metal-only change on 2.0
 =====================================
 
-Release 2.1 is the routed 2.0 database with the READY interrupt and ID revision 2 made in metal and vias on 2.0's spare and tie cells (the release 2.1 plan in doc/). ``make eco140-views`` builds it from the 2.0 final database to the filled GDS and the views in build/eco_140/views, in about 8 minutes after 2.0: synthesis of the 2.1 RTL, the patch onto the spares, rewiring and incremental routing, hold repair on a spare buffer, fill and views. No cell was added, removed, moved or resized, and no base layer changed.
+Release 2.1 is the routed 2.0 database with the READY interrupt and ID revision 2 made in metal and vias on 2.0's spare and tie cells (the release 2.1 plan in doc/). ``make eco140-views`` builds it from the 2.0 final database to the filled GDS and the views in build/eco_140/views, in about 7 minutes after 2.0: synthesis of the 2.1 RTL, the patch onto the spares, rewiring and incremental routing, hold repair on a spare buffer, fill and views. No cell was added, removed, moved or resized, and no base layer changed.
 
 .. image:: eco_area_2_1.png
 
@@ -103,6 +103,8 @@ Masks
     Metal5.filler             67/22  interconnect       1854      2011
     compare_masks: 13 layers differ, masks Metal1, Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4
     compare_masks: no base layer differs
+
+``make eco140-fill-density`` runs sign-off's DRC with the kit's density rules on the filled 2.1 GDS: every rule passes but TM2.c, the global TopMetal2 minimum, as for the earlier releases, since TopMetal2 is the chip's (a listed miss).
 
 The masks to redo are Metal1 to Metal5 and Via1 to Via4. TopVia1, TopMetal1 and every front-end layer are unchanged, fill included. The comparison fails on a copy of the 2.1 GDS with one nand2_1 moved by a site (``make eco140-compare-masks-fault``: Cont, pSD and NWell differ). The 2.1 LEF is byte for byte 2.0's (``make eco140-compare-lef``).
 

@@ -159,7 +159,7 @@ Open in release 2.1:
 - Three mutants survive in the changed module's draw: an AXI4-Lite valid stuck high inside the write handshake, which only a master that drops AWVALID against the protocol could show, and the register clock gate's enable stuck open (two draws), which changes power alone; sign-off's proof of the latter did not finish. The fourth survivor is release 1.1's unread settings bit in the top. They are listed, not answered by a test.
 - The routed clock report finds core_clk's and cfg_clk's mean register latencies 0.213 ns apart at slow in 2.0 and 2.1, over the 0.15 ns to which the tree was built on the estimate. It is within the routed limit, and every path between the clocks is signed off. A next base should size the cfg_clk delay buffers on the routed extraction.
 - The mapping fitted only at 400 um from the register block, because the spares near it hold too few inverters and NAND gates; the next base should put more of them, and more cfg_clk flops, beside the register block.
-- TM2.c fails on the filled GDS as for the earlier releases (TopMetal2 is the chip's), Liberty and SPEF carry no fill, dynamic IR and signal-wire current limits are not analysed, and sign-off's rtl check rests u_pix_front.s2_gate on random cycles, as in 2.0.
+- TM2.c fails on the filled 2.1 GDS as for the earlier releases, every other density rule passing (`make eco140-fill-density`, a listed miss, TopMetal2 is the chip's); Liberty and SPEF carry no fill, dynamic IR and signal-wire current limits are not analysed, and sign-off's rtl check rests u_pix_front.s2_gate on random cycles, as in 2.0.
 
 ## RTL freeze
 
@@ -177,6 +177,7 @@ The RTL is frozen at commit b679495, the last commit that changed rtl/ (it set t
 | flow/ | floorplan, pins, power grid, scan, clock tree, repair, routing, ECO, extraction, fill, abstract and view scripts on OpenROAD-flow-scripts |
 | scripts/ | the project's own checks, reports and generators |
 | grade_140/ | the release 2.0 flow settings, clock schedule and spare-cell hooks, and its make targets |
+| eco_140/ | the release 2.1 patches to the RTL, model and testbench, the patch onto the spares, the layout and repair scripts of the metal-only change, and its make targets |
 | eco/ | the release 1.1 patches to the RTL, model and testbench, and the ECO's netlist patch, layout and check scripts |
 | signoff/ | sign-off configurations, locked limits |
 | runs/ | run records, the table of runs and the layout pictures |
@@ -188,13 +189,16 @@ Needed on the machine: the `signoff` command (the project's sign-off), the synth
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-checks, case check, score unit test, same-word probe, testbench with coverage and mutants, flow through placement with its checks, equivalence of the placed netlist with a broken copy, early sign-off, for release 1.1 the patched testbench with coverage and mutants and the ECO layout's equivalence with the patched RTL (and its difference from the 1.0 RTL), and for release 2.0 the flow through placement with its flow, floorplan and scan checks, the placed netlist's equivalence with the 1.1 RTL and early sign-off |
+| `bash .ci/run` | the test command: model self-checks, case check, score unit test, same-word probe, testbench with coverage and mutants, flow through placement with its checks, equivalence of the placed netlist with a broken copy, early sign-off, for release 1.1 the patched testbench with coverage and mutants and the ECO layout's equivalence with the patched RTL (and its difference from the 1.0 RTL), for release 2.0 the flow through placement with its flow, floorplan and scan checks, the placed netlist's equivalence with the 1.1 RTL and early sign-off, and for release 2.1 its testbench with coverage and mutants, the change on the placed 2.0 spares with its equivalence to the 2.1 RTL, and the refusal of a change that needs new flops |
 | `make bench` | the testbench alone |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make views` | the whole layout to GDS, fill and the hand-off views in build/views/ |
-| `make signoff` | every release: the 1.0 layout, the 1.1 ECO on it and the 2.0 layout, the full sign-off run of each configuration and the project's own checks on each layout (`SIGNOFF_FLAGS=--record` or `--release` for a kept run) |
+| `make signoff` | every release: the 1.0 layout, the 1.1 ECO on it, the 2.0 layout and the 2.1 change on it, the full sign-off run of each configuration and the project's own checks on each layout (`SIGNOFF_FLAGS=--record` or `--release` for a kept run) |
 | `make grade-views` | release 2.0: its own layout at 7.14 ns, fill and views in build/grade_140/views/; any 1.0 target runs for 2.0 as `grade-TARGET` |
 | `make grade-own-checks` | the project's own checks on the 2.0 layout |
+| `make eco140-views` | release 2.1: the change on the routed 2.0 layout's spares, its fill and views in build/eco_140/views/ |
+| `make eco140-bench`, `make eco140-own-checks` | the release 2.1 testbench on its patched copy, and the own checks on the 2.1 layout |
+| `make eco140-compare-masks` | the per-layer comparison of the 2.0 and 2.1 filled GDS |
 | `make eco-views` | the release 1.1 ECO on the routed 1.0 layout, its fill and its views in build/eco/views/ |
 | `make eco-bench` | the release 1.1 testbench on the patched copy of the sources |
 | `make eco-own-checks` | the project's own checks on the ECO layout and the patched sources |
