@@ -164,3 +164,18 @@ The own checks (``make eco140-own-checks``) passed on the same layout: the 2.1 m
 
 The abstract check failed in the first pass of the own checks, because its rule read the facts of the 1.0 abstract, which had not been written in that build folder. It now reads those that the 2.1 views write, and passes.
 
+Release run
+-----------
+
+A fresh clone of commit cf56bb3 beside the locked limits, with an empty build folder, ran ``make signoff SIGNOFF_FLAGS=--release`` in 73 minutes. It rebuilt 1.0, the 1.1 ECO, 2.0 and the 2.1 change on it, and gave::
+
+    SIGNOFF PASS sittella_rsd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sittella_rsd_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS sittella_rsd_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  frozen       7 of 7 items passed, 144 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sittella_rsd_140_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+with the own checks passing on all four layouts and nothing open, exit 0. The rebuilt final DEFs hash as those of the working checkout: 1.0 28e3b043..., 1.1 689011c8..., 2.0 5253c755... (as before this release) and 2.1 04d271aa....
+

@@ -34,6 +34,7 @@ both, fresh clone      release_1_1_eco     sign-off         +0.947 ns  0        
 release 2.0            release_2_0         sign-off         +0.384 ns  0         +0.207 / +0.080    0         0            1.847 mm2   PASS under --release, all three, fresh clone of 9015772
 2.1 layout A           release_2_1         metal ECO, GDS   +0.384 ns  0         +0.207 / +0.059    0         0            1.847 mm2   FAIL: frozen (layers key named the changed layers); 20 of 21 pass
 2.1 layout B           release_2_1         sign-off         +0.384 ns  0         +0.207 / +0.080    0         0            1.847 mm2   PASS, 30 checks, recorded on 90e6830; own checks pass
+release 2.1            release_2_1         sign-off         +0.384 ns  0         +0.207 / +0.080    0         0            1.847 mm2   PASS under --release, all four, fresh clone of cf56bb3
 =====================  ==================  ===============  =========  ========  =================  ========  ===========  ==========  ===========================================
 
 Areas are of cells and SRAMs together, fill left out. The first placement and the clock tree trial came from

@@ -39,6 +39,7 @@ Closed:
 - The flow times every routed layout on sign-off's parasitics, and its final figures agree with sign-off's within 0.5 ps ([runs/correlation.rst](runs/correlation.rst)). The ECO stage's hold target of 0.05 ns then leaves 80 ps of signed-off fast hold for 120 buffers.
 - The hand-off views are what chip integration reads: resolved SDC per mode and corner that a plain timer reads ([runs/handoff_views.rst](runs/handoff_views.rst)), an abstract with the keep-out open, a footprint and antenna figures ([runs/abstract.rst](runs/abstract.rst)), and a filled GDS ([runs/fill.rst](runs/fill.rst)). [doc/timing_summary.rst](doc/timing_summary.rst) gives the block's timing, clocks, power and grid.
 - Release 2.0, the 140 MHz grade, is built and signed off on its own layout at 7.14 ns (the section below): SIGNOFF PASS in its recorded run with the locked 140 MHz limits, then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit 9015772, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1 and 2.0 in 43 minutes with every own check passing. CI, which now places 2.0 and checks it too, passes in a fresh clone of commit 77e5be3 with an empty HOME, 16 steps in 9 minutes.
+- Release 2.1, the READY interrupt made in metal on 2.0's spares, is signed off (the section below): SIGNOFF PASS in its recorded run of commit 90e6830, with the frozen check on the 2.0 database and its own goals (no cell added, removed, moved or resized, base layers unchanged), then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit cf56bb3, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1, 2.0 and 2.1 in 73 minutes with every own check passing and the final DEFs of 1.0, 1.1 and 2.0 unchanged. CI, which now also runs the 2.1 testbench and makes the change on the placed 2.0 spares, passes in a fresh clone of commit 068b620 with an empty HOME, 18 steps in 16 minutes.
 - All twelve testbench runs pass against the model, on RTL and at gate level (three random starts and all ones). Coverage is 99.8% of lines and 99.8% of branches, and all 30 drawn mutants and all 20 control mutants are caught.
 
 Open or unchecked:
@@ -133,7 +134,7 @@ Open in release 2.0:
 
 Release 2.1 is release 2.0 with one register change made in metal and vias alone, so the chip's front-end masks stand. After a core reset, software can now wait for the end of the memory clearing on irq instead of polling CORE_READY: STATUS bit 5 (READY) is set when CORE_READY rises, is cleared by writing 1, and reaches irq through IRQ_ENABLE bit 5. ID reads 0x5253_0102. The change uses 3 of 2.0's spare flops, 22 of its spare gates and buffers and 53 of its tie pins: no cell is added, removed, moved or resized. The RTL, model and testbench changes are patches in eco_140/ applied after those of eco/ to a copy in build/eco_140/src, and `make eco140-views` synthesizes the 2.1 RTL, finds the logic that differs, maps it onto the free spares, rewires and routes them in the routed 2.0 database and writes the views into build/eco_140/views/. The plan and its review are in [doc/release_2_1.rst](doc/release_2_1.rst) and [doc/design_review.rst](doc/design_review.rst), the runs in [runs/release_2_1.rst](runs/release_2_1.rst), and the picture of the change is [runs/eco_area_2_1.png](runs/eco_area_2_1.png).
 
-The figures below come from the recorded sign-off run of commit 90e6830 (`make eco140-signoff-run SIGNOFF_FLAGS=--record`, SIGNOFF PASS, 30 checks, with the locked 140 MHz limits, the frozen check and the release's own goals) and the own checks on the same layout (`make eco140-own-checks`).
+The figures below come from the recorded sign-off run of commit 90e6830 (`make eco140-signoff-run SIGNOFF_FLAGS=--record`, SIGNOFF PASS, 30 checks, with the locked 140 MHz limits, the frozen check and the release's own goals) and the own checks on the same layout (`make eco140-own-checks`). The release run of a fresh clone of commit cf56bb3 rebuilt the same layout (the same final DEF) and gave SIGNOFF PASS under the release bars, record 16 of 16, nothing open.
 
 | target | specification | release 2.1 | status |
 |---|---|---|---|
