@@ -42,6 +42,14 @@ define equivalence-reference
 	  > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
 endef
 
+# equivalence-reference-all TOP, FILES, OUT: the RTL as the checker's reference with every port, for a
+# synthesized netlist, which keeps the scan outputs that the RTL ties low.
+define equivalence-reference-all
+	mkdir -p $(dir $(3))
+	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIB_FILES)) --findings $(3).findings -o $(3) $(2) \
+	  > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+endef
+
 # equivalence-job TOP, DIR: DIR/job.yaml from tools/equivalence.yaml, with both clocks listed, scan_en held at 0
 # and the rule on clock and reset pulses off.
 define equivalence-job
@@ -85,6 +93,19 @@ define run-simulation
 	mkdir -p $(3)
 	timeout $(RTL_SIM_TIMEOUT) $(POPPY) sim --top $(1) $(2) $(4) > $(3)/run.log 2>&1; status=$$?; \
 	  tail -3 $(3)/run.log; exit $$status
+endef
+
+# run-workload-simulation TOP, FILELIST, DIR, PLUSARGS: the locked testbench on RTL with four threads, in DIR/run.log,
+# with the exit status in DIR/exit_status and the wall time in DIR/seconds. Registers start at zero, because in
+# four states the RTL's assertions fire on the unknown values of the first edges, before the reset has acted.
+# A dump also takes the memories.
+WORKLOAD_SIM_TIMEOUT ?= 900
+define run-workload-simulation
+	mkdir -p $(3)
+	rm -f $(3)/run.log $(3)/exit_status $(3)/seconds
+	start=$$(date +%s); \
+	timeout $(WORKLOAD_SIM_TIMEOUT) $(POPPY) sim -f $(2) --top $(1) --threads 4 --x-initial 0 +vcd_arrays $(4) \
+	  > $(3)/run.log 2>&1; echo $$? > $(3)/exit_status; echo $$(( $$(date +%s) - start )) > $(3)/seconds
 endef
 
 # DIFFERENCE OF TWO SYNTHESES
