@@ -51,7 +51,8 @@ if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
 set setup_misses [expr {min([dict get $before setup_slow], [dict get $before setup_fast]) < 0.0}]
 set hold_misses [expr {min([dict get $before hold_slow], [dict get $before hold_fast]) < $hold_margin}]
 set rule_misses [expr {[dict get $before design_rules] > 0}]
-if {!$setup_misses && !$hold_misses && !$rule_misses} {
+set balance [expr {[info exists ::env(ECO_BALANCE_TCL)] && $::env(ECO_BALANCE_TCL) ne ""}]
+if {!$setup_misses && !$hold_misses && !$rule_misses && !$balance} {
   puts "ECO: nothing to repair"
   write_db $::env(ECO_RESULTS_DIR)/6_1_fill.odb
   exit
@@ -60,6 +61,9 @@ if {!$setup_misses && !$hold_misses && !$rule_misses} {
 set pins_before [net_pins $block]
 remove_fillers
 global_route -start_incremental
+if {$balance} {
+  source $::env(ECO_BALANCE_TCL)
+}
 if {$rule_misses} {
   repair_design
 }

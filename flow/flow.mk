@@ -159,17 +159,19 @@ finish-run:
 # The result is finished as a variant of its own, becomes the final DEF and GDS, and is extracted again.
 ECO_RESULTS     := $(FLOW_WORK)/results/ihp-sg13g2/sittella_rsd/eco
 # ECO_HOLD_MARGIN overrides the hold target of flow/eco.tcl for a trial. The stage's stamp does not see it.
+# ECO_BALANCE_TCL names a script that the stage runs on the routed extraction ahead of the repair.
 ECO_HOLD_MARGIN ?=
+ECO_BALANCE_TCL ?=
 
 eco: finish
 	$(call when-changed,$(FLOW_BUILD)/stamps/eco,$(FLOW_BUILD)/stamps/finish flow/eco.tcl flow/extract.tcl \
-	  scripts/scale_spef.py,$(ECO_RESULTS)/6_final.gds,eco-run)
+	  scripts/scale_spef.py $(ECO_BALANCE_TCL),$(ECO_RESULTS)/6_final.gds,eco-run)
 
 eco-run:
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(call extract-corners,$(ROUTED_DEF),$(PARASITICS_DIR)/routed,$(FLOW_BUILD)/logs/extract_routed.log)
-	ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF_STEM=$(abspath $(PARASITICS_DIR))/routed \
+	ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_BALANCE_TCL=$(if $(ECO_BALANCE_TCL),$(abspath $(ECO_BALANCE_TCL))) ECO_SPEF_STEM=$(abspath $(PARASITICS_DIR))/routed \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco > $(FLOW_BUILD)/logs/eco.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/logs/eco.log; exit 1; }
 	@grep "^ECO" $(FLOW_BUILD)/logs/eco.log
@@ -272,9 +274,11 @@ route-timing: route
 	$(call stage-timing,5_route,extracted,$(FLOW_BUILD)/reports/route_timing.rpt)
 
 # The tree is judged on the final database with the extraction that the ECO stage wrote for it.
+CLOCK_BALANCE_LIMIT ?=
+
 clock-report: eco
 	@mkdir -p $(dir $(CLOCK_REPORT))
-	CLOCK_DB=6_final.odb CLOCK_SDC=6_1_fill.sdc CLOCK_SPEF_STEM=$(abspath $(PARASITICS_DIR))/final \
+	CLOCK_DB=6_final.odb CLOCK_SDC=6_1_fill.sdc CLOCK_SPEF_STEM=$(abspath $(PARASITICS_DIR))/final CLOCK_BALANCE_LIMIT=$(CLOCK_BALANCE_LIMIT) \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
 	  RUN_LOG_NAME_STEM=clock_report > $(CLOCK_REPORT) 2>&1; status=$$?; \
 	  sed -n '/^CLOCKS/,$$p' $(CLOCK_REPORT); exit $$status

@@ -8,24 +8,28 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-set spare_types {
-  sg13g2_sdfrbpq_1 30
-  sg13g2_buf_8 3  sg13g2_buf_4 3  sg13g2_buf_2 4  sg13g2_buf_1 22
-  sg13g2_inv_1 39  sg13g2_o21ai_1 19  sg13g2_a21oi_1 18  sg13g2_nand3_1 18  sg13g2_a22oi_1 15
-  sg13g2_nand2_1 14  sg13g2_a21o_1 13  sg13g2_nor3_1 12  sg13g2_a221oi_1 8  sg13g2_nand4_1 8
-  sg13g2_nand2b_1 4  sg13g2_and2_1 3  sg13g2_and4_1 3  sg13g2_nor2_1 3  sg13g2_nor2b_1 3  sg13g2_xor2_1 2
-  sg13g2_tielo 5  sg13g2_tiehi 5
+if {![info exists spare_types]} {
+  set spare_types {
+    sg13g2_sdfrbpq_1 30
+    sg13g2_buf_8 3  sg13g2_buf_4 3  sg13g2_buf_2 4  sg13g2_buf_1 22
+    sg13g2_inv_1 39  sg13g2_o21ai_1 19  sg13g2_a21oi_1 18  sg13g2_nand3_1 18  sg13g2_a22oi_1 15
+    sg13g2_nand2_1 14  sg13g2_a21o_1 13  sg13g2_nor3_1 12  sg13g2_a221oi_1 8  sg13g2_nand4_1 8
+    sg13g2_nand2b_1 4  sg13g2_and2_1 3  sg13g2_and4_1 3  sg13g2_nor2_1 3  sg13g2_nor2b_1 3  sg13g2_xor2_1 2
+    sg13g2_tielo 5  sg13g2_tiehi 5
+  }
 }
 
 # Units and their shares: most of the set around the candidate list and the register block, where the
 # release 1.1 change went, and the rest around the other units, spread over a box of the given size.
 # A share is rounded down, so a type of fewer than ten cells stays whole in the first group.
-set groups {
-  {u_cand_list u_axil_regs} 0.6 600 400
-  {u_pix_front} 0.1 200 200
-  {u_vote_gen} 0.1 200 200
-  {u_score_path} 0.1 200 200
-  {u_nms} 0.1 200 200
+if {![info exists groups]} {
+  set groups {
+    {u_cand_list u_axil_regs} 0.6 600 400
+    {u_pix_front} 0.1 200 200
+    {u_vote_gen} 0.1 200 200
+    {u_score_path} 0.1 200 200
+    {u_nms} 0.1 200 200
+  }
 }
 
 proc unit_center {block prefixes} {
@@ -62,7 +66,13 @@ foreach {prefixes share width height} $groups {
   lassign [unit_center $block $prefixes] center_x center_y
   set members {}
   dict for {master count} $spare_types {
-    set own [expr {$group_index == 0 ? $count - 4 * int(floor($count * 0.1)) : int(floor($count * $share))}]
+    set own [expr {int(floor($count * $share))}]
+    if {$group_index == 0} {
+      set own $count
+      foreach {other_prefixes other_share other_width other_height} [lrange $groups 4 end] {
+        set own [expr {$own - int(floor($count * $other_share))}]
+      }
+    }
     for {set i 0} {$i < $own} {incr i} { lappend members $master }
   }
   set columns [expr {max(1, int(ceil(sqrt([llength $members] * $width / double($height)))))}]
@@ -80,10 +90,15 @@ foreach {prefixes share width height} $groups {
   incr group_index
 }
 
-# Six flops for the register block sit beside it on cfg_clk, 20 um apart.
+# Flops for the register block sit beside it on cfg_clk, three to a row, 20 um apart.
+if {![info exists cfg_flop_count]} {
+  set cfg_flop_count 6
+}
+set cfg_rows [expr {($cfg_flop_count + 2) / 3}]
 lassign [unit_center $block {u_axil_regs}] center_x center_y
-for {set i 0} {$i < 6} {incr i} {
-  lappend places [list cfg_flop [expr {$center_x + ($i % 3 - 1) * 20 * $dbu}] [expr {$center_y + ($i / 3 - 0.5) * 20 * $dbu}]]
+for {set i 0} {$i < $cfg_flop_count} {incr i} {
+  lappend places [list cfg_flop [expr {$center_x + ($i % 3 - 1) * 20 * $dbu}] \
+      [expr {$center_y + ($i / 3 - ($cfg_rows - 1) / 2.0) * 20 * $dbu}]]
 }
 
 # CELLS
