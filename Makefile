@@ -21,6 +21,8 @@ all: views
 -include grade_140/grade.mk
 -include eco_140/eco.mk
 -include eco_140/clock.mk
+-include lp_140/lp.mk
+-include lp_140/equivalence.mk
 
 # TESTBENCH
 bench:
