@@ -23,6 +23,8 @@ all: views
 -include eco_140/clock.mk
 -include lp_140/lp.mk
 -include lp_140/equivalence.mk
+-include lp_140/power.mk
+-include lp_140/activity.mk
 
 # TESTBENCH
 bench:

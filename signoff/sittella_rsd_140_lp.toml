@@ -12,3 +12,23 @@ gds = "build/lp_140/fill/sittella_rsd_filled.gds"
 [[goal]]
 figure = "power_mw"
 max = 43.4
+
+# MUTANTS
+# Release 3.0 changes cand_list, cand_output, nms, pix_front, record_fifo, score_path, vote_bank, vote_gen,
+# vote_queue and the top, and its mutants are drawn there. The modules below are those of release 2.1,
+# whose configurations draw their mutants.
+[[mutants.keep]]
+module = "reset_sync"
+reason = "unchanged from release 2.1; its mutants are drawn in the configurations of releases 1.0 and 1.1"
+
+[[mutants.keep]]
+module = "clock_gate"
+reason = "unchanged from release 2.1; its mutants are drawn in the configurations of releases 1.0 and 1.1"
+
+[[mutants.keep]]
+module = "core_events"
+reason = "unchanged from release 2.1; its mutants are drawn in the configurations of releases 1.0 and 1.1"
+
+[[mutants.keep]]
+module = "axil_regs"
+reason = "unchanged from release 2.1; its mutants are drawn in the configuration of release 2.1"
