@@ -283,3 +283,88 @@ The plan of the metal-only change (the release 2.1 plan) was read by a reviewer 
      - note
      - The plan gives 7.14 - 0.26 - 0.1 = 6.78 ns before setup and OCV.
      - release 2.1 plan, Timing
+
+Release 3.0 plan
+----------------
+
+The power plan (the release 3.0 plan) was read by a reviewer who had no part in it and had the requirements, the specification and the plan alone. The reviewer worked a gate's enable at slow and its hold at fast, the vote bank's forward path with back-to-back same-word votes, an enable that changes as a reset ends, both resets in each order, scan shift and capture through the new gates, the SRAM clock schedule and the cfg_clk domain, and added cases on registers behind write-only enables, the gate activity check, the power arithmetic, the spares and the ID. Two findings were serious faults of the plan's wording, which did not say which registers stay ungated and claimed a saving from held operands that could only come from registers differing from 2.1. The RTL had neither fault: the plan was corrected to what the RTL does, and no RTL change followed from the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The plan checked a gate's enable against the falling edge with half a period of budget. The gate's latch closes at the rising edge, so setup and hold are both checked there, with one period less the gate's clock advance over the enable's register. The plan also said every enable comes from its own unit, but the vote generator's buffer gates and the NMS input gate take valids from the unit before.
+     - minor
+     - The plan states the rising-edge check and names the two enables from another unit with the retire buffer's as the paths to watch. Nothing fails: the worst enable at slow keeps +1.62 ns and at fast hold +0.25 ns.
+     - sign-off slack, both modes and corners; worst per group "clock gate enables" in the run record (layout 3.0-A)
+   * - L2
+     - Back-to-back same-word votes through a gated forward path. No 3.0 gate is on the bank's pipeline, history or compare flags, and the loop's registers keep 2.1's clock branch, so the five-cycle bound and the one-cycle loop are unchanged, but the plan did not say so.
+     - minor
+     - The plan lists the forward-and-add pipeline and its history among the registers that stay on 2.1's clocks. The loop's worst slack at slow is +1.204 ns against +1.222 ns in 2.0.
+     - testbench sameword run on the 3.0 RTL; same-word unit counts on 3.0 (``make lp140-sameword-counts``); sign-off slack; routed netlist throughput in sign-off's gatesim
+   * - L3
+     - An enable that changes in the cycle that a reset ends. The plan's "taken at the next falling edge" misdescribed the latch, and the latches' unknown start was not mentioned.
+     - note
+     - Wording corrected: the enable is passed while the clock is low and held from the rising edge, computed from reset values in that cycle, and the latches settle in the first low phase.
+     - testbench resets run on 3.0 (minimum-length resets); sign-off gatesim, which runs the routed netlist from a random start
+   * - L4
+     - The plan's enables read as if valid bits and pointers were gated by a write term. A skid register whose valid sat behind the push gate would send a record twice after a pop without a push, and would not withdraw TVALID in a core reset with TREADY low.
+     - serious
+     - The plan lists what stays ungated: every valid, full and occupancy flag, every count and pointer that moves on a pop, every port driver, every register crossing between the clocks and the bank pipeline. The RTL gates data registers alone, with 2.1's load conditions.
+     - register-by-register equivalence of the 3.0 synthesis with the 2.1 RTL; testbench stalls and backpressure runs (pops without pushes) and resets run
+   * - L5
+     - Both resets in each order hold only if no crossing register is behind a 3.0 gate, which the plan did not state.
+     - note
+     - The plan names the crossing registers as ungated. core_events and axil_regs are unchanged from 2.1.
+     - testbench resets and axil runs on 3.0; equivalence with the 2.1 RTL
+   * - L6
+     - Scan: with scan_mode as the test enable, the enable pins of the new gates add untestable stuck-at faults, and a gate that synthesis inserted on its own would have no test enable.
+     - minor
+     - The plan lists 258 untestable enable-pin faults as a test gap of the specification's gating rule, and states that synthesis adds no gate (174 latch gates in the netlist, each in a wrapper). scan_mode must be high one low phase before the first shift edge.
+     - scan shift simulation through the eight chains of the routed netlist (``make lp140-scan-sim``); sign-off structure check of the gates' test enables
+   * - L7
+     - The SRAM lead was bounded only on the mean; each gated branch must keep its lead over the SRAM branch, and hold into the SRAMs binds at slow, which the targets did not list.
+     - minor
+     - The plan gives the lead of each macro against the schedule's band and lists hold at every corner in both modes as a target. Routed leads are 0.798 to 0.956 ns at slow and 0.324 to 0.390 ns at fast, hold into the SRAMs at slow +0.223 ns.
+     - routed clock report (``make lp140-clock-report``); sign-off slack
+   * - L8
+     - The cfg_clk trim comes after routing; each removed buffer takes hold from paths between the clocks, one chain serves both corners and the spare flops count in the mean.
+     - minor
+     - The plan says which gap the step minimizes, that the spares count in the mean, and that the ECO hold repair and sign-off's hold check follow the trim. Two buffers came out, and the worst hold between the clocks at fast is +0.067 ns.
+     - routed clock report (balance +0.043 / +0.032 ns); sign-off slack at fast
+   * - L9
+     - The retire buffer gate is open while the pointer is on the entry, wider than the writes of a word, and keeps one entry per bank clocked at idle.
+     - minor
+     - Not changed. That is 2.1's load condition, and a narrower enable would make 768 flops hold values unlike 2.1's. The plan lists it as measure P8, not taken, with its saving.
+     - gate activity check; idle power run
+   * - L10
+     - The plan claimed a saving from operands held still, which would need registers that load in cycles where the gate is closed, and then they would differ from 2.1 and the paired proof would fail.
+     - serious
+     - The measure was dropped from the plan: every gated register had the gate's condition as its enable in 2.1, so its operands were already held, and the saving is the clock pins and the tree.
+     - register-by-register equivalence; power table by group, 2.0 against 3.0
+   * - L11
+     - The gate activity check misses a wrong enable below its allowance, netlist changes, flops left ungated, and idle behaviour, and its allowances come from the RTL it checks. The plan's table gave 0.05 where the rule gives 0.10 for three gate groups.
+     - minor
+     - The plan states these limits and the table was corrected. The flops behind each gate are counted in the netlist by the power table, and idle power is measured.
+     - ``make lp140-gate-activity`` and its fault; power table's gate list; idle and blanking runs
+   * - L12
+     - Power arithmetic: the clock parts did not add up, the gate counts of P3 and P4 were wrong, and the tree saving had no derivation.
+     - note
+     - Counts and figures corrected, the tree saving derived from the 2.0 tree's levels. The reviewer's own estimate without the tree saving was 41.1 mW.
+     - power of layout 3.0-A, 34.784 mW, with the 2.0 against 3.0 table by unit, group and clock level
+   * - L13
+     - The 12 cfg_clk spare flops are registers that no output reads and need ties and a scan place.
+     - minor
+     - The plan states that they hold tied values and are left out of the placed comparison as every spare is. They are scan flops on chain 7, as 2.0's six were.
+     - floorplan and scan checks; scan shift simulation; placed-netlist equivalence
+   * - L14
+     - The ID 0x5253_0102 is 2.1's, so software cannot tell 3.0 from 2.1.
+     - note
+     - Not changed: the release keeps 2.1's register map and every port's behaviour, so the ID stays, and the chip tells the two by the macro it places.
+     - testbench axil run (ID read)

@@ -88,3 +88,13 @@ lp140-signoff-run: lp140-views
 
 lp140-fill-density: lp140-views
 	signoff run signoff/$(TOP)_140_lp_filled.toml --only drc -j 4 --out $(LP140_BUILD)/fill/signoff-drc
+
+# Spares of 3.0 against 2.0: types, those near the register block and the cfg_clk flops' places.
+.PHONY: lp140-spare-report
+
+lp140-spare-report:
+	@test -f $(LP140_BUILD)/flow/sittella_rsd.final.def -a -f $(GRADE_BUILD)/flow/sittella_rsd.final.def || \
+	  { echo "lp140-spare-report: make grade-views and lp140-views first"; exit 1; }
+	mkdir -p $(LP140_BUILD)/reports
+	$(PYTHON) scripts/spare_report.py $(LP140_BUILD)/flow/sittella_rsd.final.def \
+	  --reference $(GRADE_BUILD)/flow/sittella_rsd.final.def --names 2.0 3.0 | tee $(LP140_BUILD)/reports/spares.txt

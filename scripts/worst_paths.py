@@ -5,7 +5,8 @@ import sys
 
 CORNERS = ("slow_1p08V_125C", "fast_1p32V_m40C")
 MODES = ("func", "shift")
-GROUPS = ("SRAM read", "SRAM inputs", "vote bank loop", "between clocks", "ports", "scan", "reset", "other logic")
+GROUPS = ("SRAM read", "SRAM inputs", "vote bank loop", "clock gate enables", "between clocks", "ports", "scan", "reset",
+          "other logic")
 
 
 def instance(pin):
@@ -23,6 +24,8 @@ def classify(check, start, end, clock_of):
         return "scan"
     if "/" not in start or "/" not in end:
         return "ports"
+    if end.endswith("/GATE"):
+        return "clock gate enables"
     start_clock = clock_of.get(instance(start))
     end_clock = clock_of.get(instance(end))
     if start_clock and end_clock and start_clock != end_clock:
