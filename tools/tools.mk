@@ -50,11 +50,15 @@ define equivalence-reference-all
 	  > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
 endef
 
-# equivalence-job TOP, DIR: DIR/job.yaml from tools/equivalence.yaml, with both clocks listed, scan_en held at 0
-# and the rule on clock and reset pulses off.
+# equivalence-job TOP, DIR, TEMPLATE: DIR/job.yaml from TEMPLATE (tools/equivalence.yaml if none is given), with
+# both clocks listed, scan_en held at 0 and the rule on clock and reset pulses off. EQUIVALENCE_WALL, where set,
+# takes the place of the template's wall budget in seconds.
+EQUIVALENCE_WALL ?=
+
 define equivalence-job
 	libs=$$(printf "'%s', " $(SYNTH_LIB_FILES) | sed 's/, $$//'); \
-	  sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$$libs|" tools/equivalence.yaml > $(2)/job.yaml
+	  sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$$libs|" $(if $(EQUIVALENCE_WALL),-e "s|^budget_wall_s: .*|budget_wall_s: $(EQUIVALENCE_WALL)|") \
+	  $(or $(3),tools/equivalence.yaml) > $(2)/job.yaml
 endef
 
 # check-equivalence TOP, DIR: proves DIR/in/netlist.v equal to DIR/in/ref.v. The checker refuses a path through a
@@ -64,6 +68,17 @@ define check-equivalence
 	$(call equivalence-job,$(1),$(2))
 	cd $$(realpath $(2)) && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -E "Verdict|error" run.log | tail -3; echo "equivalence check: exit $$status"; exit $$status; }
+endef
+
+# check-equivalence-paired TOP, DIR: as check-equivalence with tools/equivalence_paired.yaml, registers paired one to
+# one by name and every library clock gate read as the enable of the flops behind it. Copies of a gate may stand
+# for one gate of the reference (cloned_gates). The checker refuses golden_x: dont_care with paired registers, so an
+# x of the reference has to match whatever value it takes. The last lines of the diagnosis go to the terminal.
+define check-equivalence-paired
+	$(call equivalence-job,$(1),$(2),tools/equivalence_paired.yaml)
+	cd $$(realpath $(2)) && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -E "diagnosis: (registers without|[0-9]+ registers)|Verdict|error" run.log | tail -6; \
+	  echo "equivalence check: exit $$status"; exit $$status; }
 endef
 
 # check-difference TOP, DIR: the same job on a broken copy in DIR/in. It passes only when the checker finds a
