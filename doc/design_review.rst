@@ -317,7 +317,7 @@ The power plan (the release 3.0 plan) was read by a reviewer who had no part in 
      - The plan's enables read as if valid bits and pointers were gated by a write term. A skid register whose valid sat behind the push gate would send a record twice after a pop without a push, and would not withdraw TVALID in a core reset with TREADY low.
      - serious
      - The plan lists what stays ungated: every valid, full and occupancy flag, every count and pointer that moves on a pop, every port driver, every register crossing between the clocks and the bank pipeline. The RTL gates data registers alone, with 2.1's load conditions.
-     - register-by-register equivalence of the 3.0 synthesis with the 2.1 RTL; testbench stalls and backpressure runs (pops without pushes) and resets run
+     - workload comparison of every register with 2.1 (``make lp140-register-compare``); proof of the 3.0 synthesis against the 2.1 RTL at the outputs; testbench stalls and backpressure runs (pops without pushes) and resets run
    * - L5
      - Both resets in each order hold only if no crossing register is behind a 3.0 gate, which the plan did not state.
      - note
@@ -347,7 +347,7 @@ The power plan (the release 3.0 plan) was read by a reviewer who had no part in 
      - The plan claimed a saving from operands held still, which would need registers that load in cycles where the gate is closed, and then they would differ from 2.1 and the paired proof would fail.
      - serious
      - The measure was dropped from the plan: every gated register had the gate's condition as its enable in 2.1, so its operands were already held, and the saving is the clock pins and the tree.
-     - register-by-register equivalence; power table by group, 2.0 against 3.0
+     - workload comparison of every register with 2.1 (``make lp140-register-compare``); power table by group, 2.0 against 3.0
    * - L11
      - The gate activity check misses a wrong enable below its allowance, netlist changes, flops left ungated, and idle behaviour, and its allowances come from the RTL it checks. The plan's table gave 0.05 where the rule gives 0.10 for three gate groups.
      - minor

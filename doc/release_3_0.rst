@@ -67,7 +67,7 @@ P8     A narrower retire buffer enable (word valid and pointer)            0.5 m
 
 P1 to P5 together give an estimate of 12.3 mW, which would bring the workload to about 38.8 mW, with a margin of about 4.6 mW to the goal. P1 and P2 alone give 8.2 mW (42.9 mW) and reach 43.4 mW on their own, so the goal does not rest on the smaller measures or on the tree. P5 is taken from the 2.0 tree. About 60% of the trunk's 8.0 mW is in its leaf level (4.8 mW), and with the ungated sinks down from 3,995 to about 1,100 some 3.5 mW of it goes, less about 1.2 mW for the leaf buffers that the newly gated sinks need behind their gates. A gate draws about 3 uW when it runs, so the 129 gates cost about 0.4 mW, counted in the estimate.
 
-Every register behind a new gate already had an enable in 2.1, and the gate's enable is exactly that load condition, so the hold multiplexers of 2.1 stay and each register keeps 2.1's value in every cycle. The operands of the score path's multipliers and comparators were already held still by those enables in 2.1, so holding operands gives no saving of its own here, and the saving is that of the flops' clock pins and the tree. P8 would clock a retire buffer entry only when a word arrives, where 2.1 loads the entry under the write pointer in every cycle. The entries would then hold values that differ from 2.1's, read by no output, and the register-by-register proof against 2.1 would no longer hold for 768 flops, so P8 is left for a later release that needs it.
+Every register behind a new gate already had an enable in 2.1, and the gate's enable is exactly that load condition, so the hold multiplexers of 2.1 stay and each register keeps 2.1's value in every cycle. The operands of the score path's multipliers and comparators were already held still by those enables in 2.1, so holding operands gives no saving of its own here, and the saving is that of the flops' clock pins and the tree. P8 would clock a retire buffer entry only when a word arrives, where 2.1 loads the entry under the write pointer in every cycle. The entries would then hold values that differ from 2.1's, read by no output, and the workload comparison of every register with 2.1 would no longer hold for 768 flops, so P8 is left for a later release that needs it.
 
 Costs in timing and area. Each enable is the same condition that loads the registers in 2.1, so the hold multiplexers stay. The 3.0 synthesis has 70 cells more than 2.1's (32,545 against 32,475): 129 gates, no flop more or less, and 59 fewer logic cells where synthesis shared the enable decode with the gates. Every enable is combinational from registers, through at most a pointer compare. The gate's latch is transparent while its clock is low and closes at the rising edge, so the enable's setup and hold are both checked at the rising edge that the gate passes, and the setup budget is one period less the amount by which the gate's clock is earlier than that of the register that launches the enable. The gates sit in front of the leaves, so the tree gives them an earlier clock than their registers, typically by a few buffers. Two enables come from another unit: the vote generator's buffer entries take pix_valid and pix_ready from the pixel front end, and the NMS input gate takes the cell valid of the score path. These and the retire buffer's enable, the widest fanout of the change (24 gates), are the paths to watch at placement.
 
@@ -104,7 +104,7 @@ These are 129 gates, which with the 45 of 2.1 make 174. The open shares are from
 
 What stays ungated. The gates take data registers alone: FIFO and queue entries, the skid register's data and last flag, stage and step registers, and the vote banks' pending and retire pointers, clearing counter and rows-retired count, whose 2.1 load conditions are the marker, the retire operation, the clearing and the row write. Every valid, full and occupancy flag, every count and pointer that moves on a pop, every register that drives a port, every register that crosses between the clocks (the event toggles and their copies, the committed settings, CAND_LAST, CORE_READY and the READY copy) and the vote bank's forward-and-add pipeline with its history stay on the clocks of 2.1. Synthesis adds no clock gate of its own: the 3.0 netlist holds 174 latch gates, each the cell of a wrapper instance.
 
-Registers that may hold a value no output reads. A gate opens in every cycle in which its registers take a new value in 2.1, and each gated register keeps its hold branch, so each register of 3.0 holds the value of the 2.1 register of the same name in every cycle. The equivalence checker proves that register by register with each clock gate read as the enable of its registers (see Verification). No register of 3.0 can hold a value that differs from 2.1's, so none holds one that only differs where no output reads it; where the proof cannot pair a register, the run record names it and its covering assertion. The 12 cfg_clk spare flops hold their tied values, are read by no output and are left out of the placed netlist's comparison as every spare is.
+Registers that may hold a value no output reads. A gate opens in every cycle in which its registers take a new value in 2.1, and each gated register keeps its hold branch, so each register of 3.0 holds the value of the 2.1 register of the same name in every cycle, and none holds a value that differs from 2.1's where no output reads it. Two checks stand for that claim. The equivalence checker proves the 3.0 synthesis equal to the 2.1 RTL at every output with the registers free, and the workload runs of the 2.1 and 3.0 RTL are compared variable by variable, every register of 2.1 taking the same value at the same time in 3.0 (``make lp140-register-compare``). The register-by-register proof with the gates read as enables, which the release asks for, ends without an answer on this design (see Verification), so the claim rests on the proof at the outputs and on the workload comparison, not on a paired proof. The 12 cfg_clk spare flops hold their tied values, are read by no output and are left out of the placed netlist's comparison as every spare is.
 
 Resets, scan and the cfg_clk domain
 ------------------------------------
@@ -123,7 +123,8 @@ Verification
 ------------
 
 - The 2.1 testbench with its 1.1 and 2.1 patches, unchanged, on the 3.0 RTL and on the routed netlist (throughput 0.9947); the same-word and score unit tests on the 3.0 sources; coverage at 2.1's level or better; mutants drawn in the changed modules, each survivor answered by a test or listed.
-- Equivalence: the 3.0 synthesis against the 2.1 RTL, registers paired one to one, clock gates read as enables; the check must tell the 3.0 synthesis from the 2.0 RTL. The placed 3.0 netlist against the 3.0 RTL.
+- Equivalence: the 3.0 synthesis against the 2.1 RTL, first with registers paired one to one and the clock gates read as enables (``make lp140-rtl-equivalence-paired``). That form ends without an answer: the 2.1 RTL holds x values where the vote queues and the score path read past their entries, which the checker takes as don't care only with free registers, and 83 register bits of the reference find no partner, 77 of them bits that synthesis dropped as unused. It stays as a listed miss, and the proof with free registers (mode replace) stands in for it (``make lp140-rtl-equivalence``). That proof must fail on the 2.0 RTL and on a copy of the 3.0 netlist with the register block's gate tied closed. The placed 3.0 netlist is proved against the 3.0 RTL.
+- Registers against 2.1: the workload runs of both RTL releases dump every variable, and every variable of 2.1 must take the same values at the same times in 3.0. The comparison must fail on a copy whose retire buffer gate g_buffer[4].g_entry[1] is held closed. It covers the workload alone, with every register starting at 0.
 - The gate activity check reads the workload's gate counts and fails on a gate open in more cycles than its allowance. It is seen to fail on a copy with one retire buffer gate's enable held high. A mutant that holds a gate open changes power alone, so sign-off's draw cannot kill it; such mutants stay listed as survivors, and this check covers them. The check reads the RTL run alone, so it cannot see a netlist change, idle or blanking behaviour, flops left on an ungated leaf, or a wrong enable that stays below its allowance (a vote queue gate without its pointer compare is open about 7% of cycles, under 0.10). The allowances come from the 3.0 RTL itself and bound a later change, not this one. The power table's count of flops behind each gate and the idle and blanking power runs cover the netlist side.
 - Power: sign-off's power check with the goal; the power table by unit, group and clock level, 2.0 against 3.0 on the same workload; idle and blanking power from the project's own runs.
 - Clock report on the routed tree: skew, the SRAM leads at slow and fast, and the core_clk and cfg_clk mean latencies within 0.15 ns.
