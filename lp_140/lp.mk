@@ -6,7 +6,7 @@
 LP140_BUILD   := build/lp_140
 LP140_SRC     := $(LP140_BUILD)/src
 LP140_CONFIG  := signoff/$(TOP)_140_lp.toml
-LP140_PATCHES := $(ECO140_PATCHES) lp_140/rtl.patch
+LP140_PATCHES := $(ECO140_PATCHES) lp_140/rtl.patch lp_140/unit.patch
 
 LP140_RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("lp_140/design.json"))["files"]))' 2>/dev/null)
 
@@ -58,7 +58,8 @@ LP140_CHECKS  := eco140-model-test lp140-score-unit lp140-sameword-counts lp140-
                  lp140-check-abstract lp140-abstract-trial lp140-compare-lef lp140-handoff-sta lp140-handoff-models \
                  lp140-flow-check lp140-power-sources lp140-scan-sim lp140-xcheck lp140-placed-equivalence \
                  lp140-rtl-equivalence lp140-rtl-equivalence-fault lp140-em-check lp140-correlation \
-                 lp140-gate-activity lp140-gate-activity-fault
+                 lp140-gate-activity lp140-gate-activity-fault lp140-rtl-equivalence-gate-fault lp140-register-compare \
+                 lp140-register-compare-fault lp140-spare-report
 
 .PHONY: lp140-own-checks lp140-signoff-run lp140-compare-lef lp140-score-unit lp140-sameword-counts lp140-fill-density
 
@@ -69,9 +70,13 @@ lp140-own-checks: lp140-views
 	done; \
 	exit $$status
 
+# The score path's gates are the library's cells, so the unit test takes the kit's functional cell models.
+LP140_GATE_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+
 lp140-score-unit: lp140-src
 	$(MAKE) --no-print-directory score-unit SCORE_UNIT_DIR=$(LP140_BUILD)/tb/score_unit \
-	  SCORE_UNIT_FILES="$(addprefix $(LP140_SRC)/,rtl/rsd_pkg.sv rtl/clock_gate.sv rtl/record_fifo.sv rtl/score_path.sv tests/unit/score_path_tb.sv)" \
+	  SCORE_UNIT_FILES="+define+FUNCTIONAL $(addprefix $(LP140_SRC)/,rtl/rsd_pkg.sv rtl/clock_gate.sv rtl/record_fifo.sv rtl/score_path.sv tests/unit/score_path_tb.sv) $(LP140_GATE_MODELS)" \
 	  SCORE_UNIT_CASES=$(LP140_SRC)/tests/unit/score_cases.hex
 
 lp140-sameword-counts: lp140-src

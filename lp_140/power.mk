@@ -1,5 +1,6 @@
 # POWER REPORTS OF RELEASES 2.0 AND 3.0
-# The tables read a sign-off power run and the layout's netlist. Idle and blanking power come from short
+# The tables read a sign-off power run (by default the full runs of make signoff) and the layout's netlist, with
+# the load share of each register group from the 2.1 workload. Idle and blanking power come from short
 # simulations of the routed netlist, timed on a typical extraction of the final DEF. Nothing is rebuilt.
 
 POWER_RUNS   := build/power_runs
@@ -9,7 +10,7 @@ POWER_WINDOW ?= 4000
 POWER_LINES  ?= 16
 POWER_SCORE_THRESHOLD ?= 8
 
-GRADE_POWER_SIGNOFF ?= build/signoff/p20/power
+GRADE_POWER_SIGNOFF ?= build/signoff/$(TOP)_140/power
 LP140_POWER_SIGNOFF ?= build/signoff/$(TOP)_140_lp/power
 POWER_LOAD_SHARE    ?= build/activity/load_share_2_1.tsv
 
@@ -70,10 +71,10 @@ define idle-power
 	done
 endef
 
-grade-power-table:
+grade-power-table: $(POWER_LOAD_SHARE)
 	$(call power-table,$(GRADE_POWER_SIGNOFF),$(GRADE_BUILD)/views/sittella_rsd.v,$(GRADE_BUILD)/reports/power,release 2.0)
 
-lp140-power-table:
+lp140-power-table: $(POWER_LOAD_SHARE)
 	$(call power-table,$(LP140_POWER_SIGNOFF),$(LP140_BUILD)/views/sittella_rsd.v,$(LP140_BUILD)/reports/power,release 3.0)
 
 grade-idle-power:
@@ -99,3 +100,6 @@ grade-power-check:
 lp140-power-compare:
 	$(PYTHON) scripts/power_compare.py $(GRADE_BUILD)/reports/power $(LP140_BUILD)/reports/power --names 2.0 3.0 \
 	  --out $(LP140_BUILD)/reports/power/compare_2_0.rst
+
+$(POWER_LOAD_SHARE):
+	$(MAKE) --no-print-directory eco140-load-share
