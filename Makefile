@@ -22,9 +22,9 @@ all: views
 -include eco_140/eco.mk
 -include eco_140/clock.mk
 -include lp_140/lp.mk
--include lp_140/equivalence.mk
 -include lp_140/power.mk
 -include lp_140/activity.mk
+-include lp_140/equivalence.mk
 
 # TESTBENCH
 bench:
@@ -65,18 +65,56 @@ SIGNOFF_FLAGS ?=
 signoff-run: views
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
 
-# Release 1.0, the release 1.1 ECO on it, the 140 MHz release 2.0 and the metal-only release 2.1 on it are
-# signed off in one call, each with its own configuration.
-signoff: views eco-views grade-views eco140-views
+# Every release in one call, each with its own configuration: 1.0 and the 1.1 ECO on it, the 140 MHz 2.0 and
+# the metal-only 2.1 on it, and the low-power 3.0. The three lanes build and sign off side by side, each
+# flow at its pinned thread count and each sign-off run on LANE_JOBS cores. The own checks share unit-test
+# folders across lanes, so they take turns under a lock, and the 3.0 checks that read 2.0's views run after
+# lane 2 has built them. Every step runs even when an earlier one fails, and the target fails if any did.
+LANE_LOGS := $(BUILD)/lanes
+LANE_JOBS ?= 5
+
+signoff-lane-1:
 	status=0; \
+	$(MAKE) --no-print-directory views eco-views || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	flock $(LANE_LOGS)/own-checks.lock $(MAKE) --no-print-directory own-checks || status=1; \
+	flock $(LANE_LOGS)/own-checks.lock $(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+signoff-lane-2:
+	status=0; \
+	$(MAKE) --no-print-directory grade-views eco140-views || status=1; \
+	touch $(LANE_LOGS)/views_2_0.done; \
 	$(MAKE) --no-print-directory grade-signoff-run || status=1; \
-	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco140-signoff-run || status=1; \
-	$(MAKE) --no-print-directory eco140-own-checks || status=1; \
+	flock $(LANE_LOGS)/own-checks.lock $(MAKE) --no-print-directory grade-own-checks || status=1; \
+	flock $(LANE_LOGS)/own-checks.lock $(MAKE) --no-print-directory eco140-own-checks || status=1; \
+	exit $$status
+
+signoff-lane-3:
+	status=0; \
+	$(MAKE) --no-print-directory lp140-views || status=1; \
+	$(MAKE) --no-print-directory lp140-signoff-run || status=1; \
+	while [ ! -f $(LANE_LOGS)/views_2_0.done ]; do sleep 10; done; \
+	flock $(LANE_LOGS)/own-checks.lock $(MAKE) --no-print-directory lp140-own-checks || status=1; \
+	exit $$status
+
+.PHONY: signoff-lane-1 signoff-lane-2 signoff-lane-3
+
+signoff:
+	mkdir -p $(LANE_LOGS) && rm -f $(LANE_LOGS)/views_2_0.done
+	$(MAKE) --no-print-directory eco-src eco140-src lp140-src
+	status=0; \
+	for lane in 1 2 3; do \
+	  $(MAKE) --no-print-directory signoff-lane-$$lane JOBS=$(LANE_JOBS) > $(LANE_LOGS)/lane_$$lane.log 2>&1 & \
+	  eval pid_$$lane=$$!; \
+	done; \
+	for lane in 1 2 3; do \
+	  eval pid=\$$pid_$$lane; \
+	  if wait $$pid; then echo "lane $$lane passed"; else echo "lane $$lane FAILED"; status=1; fi; \
+	  grep -E "^SIGNOFF|own check .* FAILED" $(LANE_LOGS)/lane_$$lane.log; \
+	done; \
 	exit $$status
 
 clean:
