@@ -59,7 +59,7 @@ LP140_CHECKS  := eco140-model-test lp140-score-unit lp140-sameword-counts lp140-
                  lp140-flow-check lp140-power-sources lp140-scan-sim lp140-xcheck lp140-placed-equivalence \
                  lp140-rtl-equivalence lp140-rtl-equivalence-fault lp140-em-check lp140-correlation \
                  lp140-gate-activity lp140-gate-activity-fault lp140-rtl-equivalence-gate-fault lp140-register-compare \
-                 lp140-register-compare-fault lp140-spare-report
+                 lp140-register-compare-fault lp140-spare-report lp140-mutant-answers
 
 .PHONY: lp140-own-checks lp140-signoff-run lp140-compare-lef lp140-score-unit lp140-sameword-counts lp140-fill-density
 
@@ -103,3 +103,23 @@ lp140-spare-report:
 	mkdir -p $(LP140_BUILD)/reports
 	$(PYTHON) scripts/spare_report.py $(LP140_BUILD)/flow/sittella_rsd.final.def \
 	  --reference $(GRADE_BUILD)/flow/sittella_rsd.final.def --names 2.0 3.0 | tee $(LP140_BUILD)/reports/spares.txt
+
+# SURVIVORS OF SIGN-OFF'S DRAW
+# A copy of the 3.0 sources with the surviving mutant of the retire buffer's word information (the last flag of
+# r3 even entry 3 inverted where it is written) must fail the score unit test, which the testbench does not.
+LP140_MUTANT       := tests/faults/mutants/score_info_last.patch
+LP140_MUTANT_BUILD := $(LP140_BUILD)/mutant
+
+.PHONY: lp140-mutant-answers
+
+lp140-mutant-answers: lp140-src
+	rm -rf $(LP140_MUTANT_BUILD) && mkdir -p $(LP140_MUTANT_BUILD)
+	cp -r $(LP140_SRC) $(LP140_MUTANT_BUILD)/src
+	patch -d $(LP140_MUTANT_BUILD)/src -p1 --no-backup-if-mismatch --forward -s < $(LP140_MUTANT)
+	if $(MAKE) --no-print-directory score-unit SCORE_UNIT_DIR=$(LP140_MUTANT_BUILD)/score_unit \
+	  SCORE_UNIT_FILES="+define+FUNCTIONAL $(addprefix $(LP140_MUTANT_BUILD)/src/,rtl/rsd_pkg.sv rtl/clock_gate.sv rtl/record_fifo.sv rtl/score_path.sv tests/unit/score_path_tb.sv) $(LP140_GATE_MODELS)" \
+	  SCORE_UNIT_CASES=$(LP140_MUTANT_BUILD)/src/tests/unit/score_cases.hex > $(LP140_MUTANT_BUILD)/score_unit.log 2>&1; then \
+	  echo "lp140-mutant-answers: the score unit test passed on the mutant"; exit 1; fi
+	@grep -q "expected score" $(LP140_MUTANT_BUILD)/score_unit/run.log \
+	  || { echo "lp140-mutant-answers: the score unit test failed on the mutant for another reason"; tail -5 $(LP140_MUTANT_BUILD)/score_unit/run.log; exit 1; }
+	@echo "lp140-mutant-answers: the score unit test caught the mutant of the word information's last flag"

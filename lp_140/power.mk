@@ -94,12 +94,15 @@ grade-power-check:
 	  > $(GRADE_BUILD)/reports/power/workload_check.txt
 	cat $(GRADE_BUILD)/reports/power/workload_check.txt
 
-# Release 2.0 against 3.0, from both tables.
+# Release 2.0 against 3.0, from both tables. The entries that 3.0 gates one by one are registers of their own in
+# generate blocks, and are compared under the names of the 2.0 arrays that they make up.
+LP140_GROUP_RENAMES := \.g_buffer\.g_entry\.data$$=.buffer_data \.g_buffer\.g_entry\.g_info\.info$$=.buffer_info \
+                       \.g_line_queue\.data$$=.line_queue \.g_entry\.data$$=.entries
 .PHONY: lp140-power-compare
 
 lp140-power-compare:
 	$(PYTHON) scripts/power_compare.py $(GRADE_BUILD)/reports/power $(LP140_BUILD)/reports/power --names 2.0 3.0 \
-	  --out $(LP140_BUILD)/reports/power/compare_2_0.rst
+	  $(foreach rule,$(LP140_GROUP_RENAMES),--rename '$(rule)') --out $(LP140_BUILD)/reports/power/compare_2_0.rst
 
 $(POWER_LOAD_SHARE):
 	$(MAKE) --no-print-directory eco140-load-share

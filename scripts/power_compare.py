@@ -7,6 +7,7 @@ reStructuredText tables of the before and after figures with their difference.
 import argparse
 import csv
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -46,9 +47,19 @@ def main():
     parser.add_argument("--names", nargs=2, default=["before", "after"], help="column names of the two layouts")
     parser.add_argument("--groups", type=int, default=20, help="register groups to list")
     parser.add_argument("--out", type=Path, help="file for the tables (printed as well)")
+    parser.add_argument("--rename", action="append", default=[], metavar="PATTERN=NAME",
+                        help="a register group of the second table whose name matches PATTERN (a regular "
+                             "expression) is compared under the name that the substitution gives")
     args = parser.parse_args()
 
     (old, old_groups), (new, new_groups) = load(args.before), load(args.after)
+    renamed = {}
+    for rule in args.rename:
+        pattern, _, replacement = rule.partition("=")
+        renamed.update({group: re.sub(pattern, replacement, group) for group in new_groups
+                        if re.search(pattern, group) and group not in renamed})
+    for group, name in renamed.items():
+        new_groups[name] = new_groups.get(name, 0.0) + new_groups.pop(group)
     first, second = args.names
     text = [f"Workload power, {first} {old['total_mw']:.3f} mW and {second} {new['total_mw']:.3f} mW "
             f"({new['total_mw'] - old['total_mw']:+.3f} mW, {100 * (new['total_mw'] / old['total_mw'] - 1):+.1f}%)."]
@@ -78,7 +89,10 @@ def main():
     text.append(rst_table(["instance", first, second, "change"], pair_rows(srams, old["srams"], new["srams"])))
 
     groups = sorted(old_groups, key=lambda name: -old_groups[name])[:args.groups]
-    text.append(f"The {len(groups)} largest register groups of {first}, in mW.")
+    text.append(f"The {len(groups)} largest register groups of {first}, in mW."
+                + (f" Groups of {second} renamed to {first}'s: "
+                   + ", ".join(f"{group} as {name}" for group, name in sorted(renamed.items())) + "."
+                   if renamed else ""))
     text.append(rst_table(["register group", first, second, "change"], pair_rows(groups, old_groups, new_groups)))
 
     output = "\n\n".join(text) + "\n"
