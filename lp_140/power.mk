@@ -96,8 +96,10 @@ grade-power-check:
 
 # Release 2.0 against 3.0, from both tables. The entries that 3.0 gates one by one are registers of their own in
 # generate blocks, and are compared under the names of the 2.0 arrays that they make up.
-LP140_GROUP_RENAMES := \.g_buffer\.g_entry\.data$$=.buffer_data \.g_buffer\.g_entry\.g_info\.info$$=.buffer_info \
-                       \.g_line_queue\.data$$=.line_queue \.g_entry\.data$$=.entries
+LP140_GROUP_RENAMES := \.g_buffer\[\d+\]\.g_entry\[\d+\]\.data$$=.buffer_data \
+                       \.g_buffer\[\d+\]\.g_entry\[\d+\]\.g_info\.info$$=.buffer_info \
+                       \.g_line_queue\[\d+\]\.data$$=.line_queue \.g_entry\[\d+\]\.data$$=.entries
+
 .PHONY: lp140-power-compare
 
 lp140-power-compare:

@@ -41,6 +41,20 @@ sittella_rsd_140_eco,setup_slack_ns,0.383512
 sittella_rsd_140_eco,synth_cells,32467
 sittella_rsd_140_eco,timed_endpoints,30855
 sittella_rsd_140_eco,wire_length_um,1.96983e+06
+sittella_rsd_140_lp,bench_pixels_per_cycle,0.9947
+sittella_rsd_140_lp,cell_area_um2,759753
+sittella_rsd_140_lp,core_area_um2,3.22237e+06
+sittella_rsd_140_lp,die_area_um2,3.30165e+06
+sittella_rsd_140_lp,excepted_endpoints,8
+sittella_rsd_140_lp,exceptions,8
+sittella_rsd_140_lp,hold_slack_ns,0.088924
+sittella_rsd_140_lp,max_delays_ns,17.14
+sittella_rsd_140_lp,period_ns,7.14
+sittella_rsd_140_lp,power_mw,34.3237
+sittella_rsd_140_lp,setup_slack_ns,0.418404
+sittella_rsd_140_lp,synth_cells,32537
+sittella_rsd_140_lp,timed_endpoints,31131
+sittella_rsd_140_lp,wire_length_um,2.09412e+06
 sittella_rsd_eco,bench_pixels_per_cycle,0.9947
 sittella_rsd_eco,cell_area_um2,749735
 sittella_rsd_eco,core_area_um2,3.22237e+06
