@@ -230,6 +230,24 @@ def liberty_pins(path):
     return cells
 
 
+def port_diodes(def_path):
+    """{port: [antenna cell, ...]} from the layout's DEF. The netlist view leaves physical cells out, so the
+    antenna diodes that the router put on port nets are loads that only the layout holds."""
+    text = Path(def_path).read_text()
+    components = dict(re.findall(r"^\s*-\s+(\S+)\s+(\S+)", text.split("END COMPONENTS")[0].split("\nCOMPONENTS")[-1], re.M))
+    nets = text.split("\nNETS")[-1].split("END NETS")[0]
+    diodes = {}
+    for entry in nets.split(";"):
+        if "( PIN " not in entry:
+            continue
+        port = re.search(r"\( PIN (\S+) \)", entry).group(1)
+        cells = [components.get(name, "") for name, _ in re.findall(r"\( (\S+) (\S+) \)", entry) if name != "PIN"]
+        found = [cell for cell in cells if "antenna" in cell]
+        if found:
+            diodes[port.replace("\\", "")] = found
+    return diodes
+
+
 def sdc_limits(path):
     text = Path(path).read_text()
     design = re.search(r"set_max_transition\s+([\d.]+)\s+\[current_design\]", text)
@@ -249,6 +267,7 @@ def pin_checks(corner, model_path, flat, args, failures):
         for cell, pins in parsed.items():
             if cell:
                 kit[cell] = (pins, default)
+    diodes = port_diodes(args.layout) if args.layout else {}
     design_limit, clock_limit = sdc_limits(Path(args.dir) / f"sittella_rsd_func_{corner}.sdc")
     if design_limit is None or clock_limit is None:
         failures.add(f"{corner}: the resolved SDC sets no transition limit for the design or the clocks")
@@ -262,9 +281,16 @@ def pin_checks(corner, model_path, flat, args, failures):
             continue
         checked += 1
         modelled = max(float(pin.get(key, pin["capacitance"])) for key in ("rise_capacitance", "fall_capacitance"))
-        if abs(modelled - data["cap"]) > tolerance:
+        flat_cap = data["cap"]
+        for cell in diodes.get(port, []):
+            diode = kit.get(cell, ({}, None))[0].get("A")
+            if diode is None:
+                failures.add(f"{corner} {port}: antenna cell {cell} of the layout is not in the kit's library")
+                continue
+            flat_cap += max(float(diode.get(key, diode.get("capacitance", 0))) for key in ("rise_capacitance", "fall_capacitance"))
+        if abs(modelled - flat_cap) > tolerance:
             failures.add(f"{corner} {port}: model capacitance {modelled * 1000:.2f} fF, first loads and wire "
-                         f"{data['cap'] * 1000:.2f} fF")
+                         f"{flat_cap * 1000:.2f} fF" + (f" with {len(diodes[port])} antenna diode" if port in diodes else ""))
         if not data["loads"]:
             print(f"note {corner} {port}: no load inside the block, transition limit not checked")
             continue

@@ -51,7 +51,7 @@ handoff-sta: handoff-sdc
 # TIMING MODELS IN A WRAPPER
 handoff-models: handoff-sdc
 	$(HANDOFF_CHECK) models --dir $(HANDOFF_DIR) --work $(HANDOFF_BUILD)/models --model-dir $(HANDOFF_VIEWS) \
-	  --limit-ps $(HANDOFF_MODEL_LIMIT_PS)
+	  --limit-ps $(HANDOFF_MODEL_LIMIT_PS) --layout $(HANDOFF_LAYOUT)
 
 handoff-checks: handoff-sta handoff-models
 
@@ -75,7 +75,7 @@ handoff-models-fault: handoff-sdc
 	  sed -f tests/faults/handoff/model.sed $(HANDOFF_VIEWS)/sittella_rsd_$$corner.lib \
 	    > $(HANDOFF_BUILD)/faults/model/sittella_rsd_$$corner.lib; done
 	@if $(HANDOFF_CHECK) models --dir $(HANDOFF_DIR) --work $(HANDOFF_BUILD)/faults/models \
-	    --model-dir $(HANDOFF_BUILD)/faults/model --limit-ps $(HANDOFF_MODEL_LIMIT_PS); then \
+	    --model-dir $(HANDOFF_BUILD)/faults/model --limit-ps $(HANDOFF_MODEL_LIMIT_PS) --layout $(HANDOFF_LAYOUT); then \
 	  echo "handoff-models-fault: the check passed the models edited by tests/faults/handoff/model.sed"; exit 1; \
 	else echo "handoff-models-fault: the check failed on the models edited by tests/faults/handoff/model.sed as it must"; fi
 
