@@ -301,12 +301,12 @@ The power plan (the release 3.0 plan) was read by a reviewer who had no part in 
    * - L1
      - The plan checked a gate's enable against the falling edge with half a period of budget. The gate's latch closes at the rising edge, so setup and hold are both checked there, with one period less the gate's clock advance over the enable's register. The plan also said every enable comes from its own unit, but the vote generator's buffer gates and the NMS input gate take valids from the unit before.
      - minor
-     - The plan states the rising-edge check and names the two enables from another unit with the retire buffer's as the paths to watch. Nothing fails: the worst enable at slow keeps +1.62 ns and at fast hold +0.25 ns.
+     - The plan states the rising-edge check and names the two enables from another unit with the retire buffer's as the paths to watch. Nothing fails: in the released layout the worst enable at slow keeps +1.23 ns (+1.66 ns for the new gates) and the worst at fast hold +0.20 ns.
      - sign-off slack, both modes and corners; worst per group "clock gate enables" in the run record (layout 3.0-A)
    * - L2
      - Back-to-back same-word votes through a gated forward path. No 3.0 gate is on the bank's pipeline, history or compare flags, and the loop's registers keep 2.1's clock branch, so the five-cycle bound and the one-cycle loop are unchanged, but the plan did not say so.
      - minor
-     - The plan lists the forward-and-add pipeline and its history among the registers that stay on 2.1's clocks. The loop's worst slack at slow is +1.204 ns against +1.222 ns in 2.0.
+     - The plan lists the forward-and-add pipeline and its history among the registers that stay on 2.1's clocks. The loop's worst slack at slow is +1.180 ns in the released layout against +1.222 ns in 2.0.
      - testbench sameword run on the 3.0 RTL; same-word unit counts on 3.0 (``make lp140-sameword-counts``); sign-off slack; routed netlist throughput in sign-off's gatesim
    * - L3
      - An enable that changes in the cycle that a reset ends. The plan's "taken at the next falling edge" misdescribed the latch, and the latches' unknown start was not mentioned.
@@ -331,13 +331,13 @@ The power plan (the release 3.0 plan) was read by a reviewer who had no part in 
    * - L7
      - The SRAM lead was bounded only on the mean; each gated branch must keep its lead over the SRAM branch, and hold into the SRAMs binds at slow, which the targets did not list.
      - minor
-     - The plan gives the lead of each macro against the schedule's band and lists hold at every corner in both modes as a target. Routed leads are 0.798 to 0.956 ns at slow and 0.324 to 0.390 ns at fast, hold into the SRAMs at slow +0.223 ns.
+     - The plan gives the lead of each macro against the schedule's band and lists hold at every corner in both modes as a target. In the released layout the routed leads are 0.823 to 0.927 ns at slow and 0.337 to 0.363 ns at fast, and hold into the SRAMs at slow is +0.207 ns.
      - routed clock report (``make lp140-clock-report``); sign-off slack
    * - L8
      - The cfg_clk trim comes after routing; each removed buffer takes hold from paths between the clocks, one chain serves both corners and the spare flops count in the mean.
      - minor
-     - The plan says which gap the step minimizes, that the spares count in the mean, and that the ECO hold repair and sign-off's hold check follow the trim. Two buffers came out, and the worst hold between the clocks at fast is +0.067 ns.
-     - routed clock report (balance +0.043 / +0.032 ns); sign-off slack at fast
+     - The plan says which gap the step minimizes, that the spares count in the mean, and that the ECO hold repair and sign-off's hold check follow the trim. Two buffers came out, and the worst hold between the clocks at fast is +0.130 ns in the released layout.
+     - routed clock report (balance -0.055 / +0.015 ns); sign-off slack at fast
    * - L9
      - The retire buffer gate is open while the pointer is on the entry, wider than the writes of a word, and keeps one entry per bank clocked at idle.
      - minor
@@ -357,7 +357,7 @@ The power plan (the release 3.0 plan) was read by a reviewer who had no part in 
      - Power arithmetic: the clock parts did not add up, the gate counts of P3 and P4 were wrong, and the tree saving had no derivation.
      - note
      - Counts and figures corrected, the tree saving derived from the 2.0 tree's levels. The reviewer's own estimate without the tree saving was 41.1 mW.
-     - power of layout 3.0-A, 34.784 mW, with the 2.0 against 3.0 table by unit, group and clock level
+     - power of the released layout 3.0-C, 34.324 mW, with the 2.0 against 3.0 table by unit, group and clock level
    * - L13
      - The 12 cfg_clk spare flops are registers that no output reads and need ties and a scan place.
      - minor

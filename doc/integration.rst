@@ -73,6 +73,19 @@ Release 2.1 is release 2.0 with one register change made in metal alone, so a ch
 - Timing at the ports and every clock figure are those of 2.0: worst setup +0.384 ns at slow, worst hold +0.080 ns at fast.
 - 235 of 2.0's 260 spare cells remain for a later change, 3 of them flops on cfg_clk (the run record of release 2.1 lists them).
 
+Release 3.0
+-----------
+
+Release 3.0 is a new layout, all layers, of the release 2.1 function with finer clock gating, on the 2.0 outline, keep-out, pins and grid, so it takes 2.0's place in the chip. ``make lp140-views`` writes its views, the same files as above, into build/lp_140/views/.
+
+- Software sees 2.1 exactly: the register map, ID 0x5253_0102 and the behaviour of every port are unchanged. The chip tells 3.0 from 2.1 by the macro it places, not by a register.
+- The LEF's outline, keep-out, pin names, edges, order and places are 2.0's (``make lp140-compare-lef``). Its obstructions and antenna figures are those of the new layout.
+- Power on the workload at 140 MHz is 34.3 mW against 51.1 mW in 2.0, about 29 mA for each supply net. With no pixels the block draws 14.3 mW, and 13.8 mW in the blanking between frames (32.8 and 32.4 mW in 2.0). The grid's current density stays at or below 16.1% of a limit, as in 2.0.
+- The clock insertion is a little shallower: the mean register arrival of core_clk is 1.727 ns at slow and 0.769 ns at fast, against 1.821 and 0.811 ns in 2.0 (routed clock report). The chip's tree must be balanced to the new Liberty views, which carry the new latencies. cfg_clk's mean is within 0.06 ns of core_clk's at both corners.
+- Worst setup +0.418 ns at slow and worst hold +0.089 ns at fast, all ports within their budgets (the timing summary gives them).
+- 174 clock gates, each with scan_mode as its test enable, so scan shift and capture clock every flop as in 2.0. Chain 7 holds 211 flops, 12 of them spares.
+- The base carries 328 spare cells, with more inverters and NAND gates and 12 cfg_clk flops by the register block (run record "Release 3.0, power at 140 MHz").
+
 Placement and pins
 ------------------
 

@@ -102,7 +102,7 @@ u_bank_*.u_clear_gate (6)                             clearing                  
 
 These are 129 gates, which with the 45 of 2.1 make 174. The open shares are from the workload on the 3.0 RTL (``make lp140-gate-activity``, 70,637 core_clk cycles).
 
-What stays ungated. The gates take data registers alone: FIFO and queue entries, the skid register's data and last flag, stage and step registers, and the vote banks' pending and retire pointers, clearing counter and rows-retired count, whose 2.1 load conditions are the marker, the retire operation, the clearing and the row write. Every valid, full and occupancy flag, every count and pointer that moves on a pop, every register that drives a port, every register that crosses between the clocks (the event toggles and their copies, the committed settings, CAND_LAST, CORE_READY and the READY copy) and the vote bank's forward-and-add pipeline with its history stay on the clocks of 2.1. Synthesis adds no clock gate of its own: the 3.0 netlist holds 174 latch gates, each the cell of a wrapper instance.
+What stays ungated. The gates take data registers alone: FIFO and queue entries, the skid register's data and last flag, stage and step registers, and the vote banks' pending and retire pointers, clearing counter and rows-retired count, whose 2.1 load conditions are the marker, the retire operation, the clearing and the row write. Every valid, full and occupancy flag, every count and pointer that moves on a pop, every register that drives a port, every register that crosses between the clocks (the event toggles and their copies, the committed settings, CAND_LAST, CORE_READY and the READY copy) and the vote bank's forward-and-add pipeline with its history stay on the clocks of 2.1. Synthesis adds no clock gate of its own: the 3.0 netlist holds 174 latch gates, each the cell of a wrapper instance. Each entry that has a gate of its own (FIFO, retire buffer and line queue entries) is a register of its own in its generate block that drives its place in the array, so that no array is written under several clocks (the run record gives the tool faults that this avoids).
 
 Registers that may hold a value no output reads. A gate opens in every cycle in which its registers take a new value in 2.1, and each gated register keeps its hold branch, so each register of 3.0 holds the value of the 2.1 register of the same name in every cycle, and none holds a value that differs from 2.1's where no output reads it. Two checks stand for that claim. The equivalence checker proves the 3.0 synthesis equal to the 2.1 RTL at every output with the registers free, and the workload runs of the 2.1 and 3.0 RTL are compared variable by variable, every register of 2.1 taking the same value at the same time in 3.0 (``make lp140-register-compare``). The register-by-register proof with the gates read as enables, which the release asks for, ends without an answer on this design (see Verification), so the claim rests on the proof at the outputs and on the workload comparison, not on a paired proof. The 12 cfg_clk spare flops hold their tied values, are read by no output and are left out of the placed netlist's comparison as every spare is.
 

@@ -430,3 +430,89 @@ leakage        0.01
 =============  =====
 
 clock skew 0.201 ns, port register skew 0.063 ns, IR drop 1.02 mV (0.085%)
+
+Release 3.0
+-----------
+
+Release 3.0 is a new layout of the 2.1 function with 129 more clock gates, on the 2.0 outline, pins and grid (the release 3.0 plan and the run record "Release 3.0, power at 140 MHz"). Its grid, straps and feed points are those of 2.0. The tables below come from its recorded sign-off run on commit 1820387 (``make lp140-signoff-run SIGNOFF_FLAGS=--record``), with the clock arrivals and port slacks from the flow's final timing of the same layout (``make lp140-correlation`` puts the two within 1 ps), printed by ``scripts/timing_summary.py``. Against 2.0 the workload power falls from 51.06 to 34.32 mW, 3.60 mW of it in the clock network and 13.23 mW at the register clock pins, and the SRAMs and logic stay. The worst setup is still the SRAM read into a bank (+0.418 ns against +0.384 ns), and the worst fast hold is +0.089 ns (+0.080 ns in 2.0). On the routed tree the SRAM pins lead the registers behind their read data by 0.823 to 0.927 ns at slow and 0.337 to 0.363 ns at fast, and the mean register latencies of core_clk and cfg_clk are 0.055 ns apart at slow and 0.015 ns at fast (``make lp140-clock-report``). The grid's DC current density is at most 16.1% of a limit, at a Via4 cut of VDD, with 0.95 mV of static IR drop (``make lp140-em-check``).
+
+=====  ======  =========  =========  ========  ========  ==========  =========
+mode   corner  setup WNS  setup TNS  hold WNS  hold TNS  setup ends  hold ends
+=====  ======  =========  =========  ========  ========  ==========  =========
+func   slow    +0.418     0.000      +0.207    0.000     16055       16053
+func   fast    +2.269     0.000      +0.089    0.000     16055       16053
+shift  slow    +7.600     0.000      +0.207    0.000     15076       15074
+shift  fast    +9.001     0.000      +0.089    0.000     15076       15074
+=====  ======  =========  =========  ========  ========  ==========  =========
+
+=====  ======  =====  ============  =======  ==============================================================================================
+mode   corner  check  path group    slack    worst path
+=====  ======  =====  ============  =======  ==============================================================================================
+func   slow    setup  asynchronous  +2.623   u_core_reset.stage2$_DFF_P_ to u_bank_r5_even.clear_count[8]$_DFFE_PP0P_
+func   slow    setup  cfg_clk       +2.483   s_axil_araddr[6] to u_axil_regs.rdata[0]$_DFFE_PP_
+func   slow    setup  core_clk      +0.418   u_bank_r5_even.u_sram.g_512.u_sram to u_bank_r5_even.captured_data[4]$_DFF_P_
+func   slow    setup  path delay    +4.740   cfg_rst_n to u_cfg_reset.stage1$_DFF_P_
+func   slow    hold   asynchronous  +0.935   u_cfg_reset.stage2$_DFF_P_ to u_axil_regs.staging[11]$_DFFE_PP0P_
+func   slow    hold   cfg_clk       +0.351   s_axil_wdata[24] to u_axil_regs.staging[35]$_DFFE_PP0P_
+func   slow    hold   core_clk      +0.207   u_pix_front.write_data[13]$_DFF_P_ to u_pix_front.u_luma_lines.g_256.u_sram
+func   fast    setup  asynchronous  +5.159   u_core_reset.stage2$_DFF_P_ to u_bank_r5_even.history_valid$_DFF_PP0_
+func   fast    setup  cfg_clk       +4.326   s_axil_araddr[6] to u_axil_regs.rdata[0]$_DFFE_PP_
+func   fast    setup  core_clk      +2.269   m_axis_cand_tready to u_cand_list.u_output.cand_dropped[2]$_DFFE_PP_
+func   fast    setup  path delay    +6.141   cfg_rst_n to u_cfg_reset.stage1$_DFF_P_
+func   fast    hold   asynchronous  +0.326   u_cfg_reset.stage2$_DFF_P_ to u_axil_regs.staging[11]$_DFFE_PP0P_
+func   fast    hold   cfg_clk       +0.099   spare_cfg_flop_10 to u_axil_regs.committed[34]$_DFFE_PP_
+func   fast    hold   core_clk      +0.089   u_pix_front.g_settings[0].loaded[26]$_DFF_PP0_ to u_bank_r5_odd.u_queue.entries[145]$_DFFE_PP_
+shift  slow    setup  cfg_clk       +26.703  s_axil_araddr[6] to u_axil_regs.rdata[0]$_DFFE_PP_
+shift  slow    setup  core_clk      +27.656  u_bank_r5_odd.history_data[43]$_DFF_P_ to scan_out[3]
+shift  slow    setup  path delay    +7.600   cfg_rst_n to u_cfg_reset.stage1$_DFF_P_
+shift  slow    hold   cfg_clk       +0.351   s_axil_wdata[24] to u_axil_regs.staging[35]$_DFFE_PP0P_
+shift  slow    hold   core_clk      +0.207   u_pix_front.write_data[13]$_DFF_P_ to u_pix_front.u_luma_lines.g_256.u_sram
+shift  fast    setup  cfg_clk       +28.546  s_axil_araddr[6] to u_axil_regs.rdata[0]$_DFFE_PP_
+shift  fast    setup  core_clk      +28.929  m_axis_cand_tready to u_cand_list.u_output.cand_dropped[2]$_DFFE_PP_
+shift  fast    setup  path delay    +9.001   cfg_rst_n to u_cfg_reset.stage1$_DFF_P_
+shift  fast    hold   cfg_clk       +0.099   spare_cfg_flop_10 to u_axil_regs.committed[34]$_DFFE_PP_
+shift  fast    hold   core_clk      +0.089   u_pix_front.g_settings[0].loaded[26]$_DFF_PP0_ to u_bank_r5_odd.u_queue.entries[145]$_DFFE_PP_
+=====  ======  =====  ============  =======  ==============================================================================================
+
+========  ======  =========  ===========  ======  ======  ======
+clock     corner  registers  latency min  mean    max     spread
+========  ======  =========  ===========  ======  ======  ======
+core_clk  slow    7040       0.8717       1.8108  1.9256  1.0538
+cfg_clk   slow    211        1.8213       1.8704  1.8888  0.0675
+core_clk  fast    7040       0.3928       0.8070  0.8416  0.4488
+cfg_clk   fast    211        0.7564       0.7921  0.8079  0.0515
+========  ======  =========  ===========  ======  ======  ======
+
+=========  =========  ======  ===========  ==========
+interface  direction  corner  setup slack  hold slack
+=========  =========  ======  ===========  ==========
+pixel      input      slow    1.8456       0.4106
+pixel      output     slow    2.5272       0.5784
+candidate  input      slow    1.0322       0.5497
+candidate  output     slow    1.1827       0.5615
+registers  input      slow    2.4830       0.3511
+registers  output     slow    4.6549       0.4329
+scan       input      slow    9.4414       0.4417
+scan       output     slow    none         none
+pixel      input      fast    2.8357       0.1180
+pixel      output     fast    3.0651       0.1681
+candidate  input      fast    2.2699       0.1640
+candidate  output     fast    2.3114       0.1577
+registers  input      fast    4.3257       0.0998
+registers  output     fast    5.1944       0.1286
+scan       input      fast    10.0431      0.1455
+scan       output     fast    none         none
+=========  =========  ======  ===========  ==========
+
+=============  =====
+power          mW
+=============  =====
+total          34.32
+clock network  7.97
+SRAMs          9.32
+registers      14.66
+logic          2.38
+leakage        0.01
+=============  =====
+
+clock skew 0.194 ns, port register skew 0.083 ns, IR drop 0.95 mV (0.079%)

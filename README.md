@@ -1,6 +1,6 @@
 # Sittella-RSD
 
-Sittella-RSD is the traffic-sign shape detector of an ADAS camera SoC, built as one flat hard macro on IHP SG13G2 at 117.5 MHz. It takes one RGB888 pixel per cycle over AXI4-Stream, keeps red and blue Sobel edges, votes along each edge's gradient at radii of 3, 5 and 7 pixels into six SRAM vote banks, scores every 2x2-pixel cell as its row retires, smooths the scores, suppresses non-maxima and sends up to 32 candidates per frame over a second AXI4-Stream. Settings and status are on AXI4-Lite. The design has about 30,000 logic cells, eight SRAM macros, full scan and clock gating. Release 2.0 is the same block, with the release 1.1 function, laid out anew for 140 MHz on the same outline and pins, and release 2.1 adds a READY interrupt to 2.0 in metal alone.
+Sittella-RSD is the traffic-sign shape detector of an ADAS camera SoC, built as one flat hard macro on IHP SG13G2 at 117.5 MHz. It takes one RGB888 pixel per cycle over AXI4-Stream, keeps red and blue Sobel edges, votes along each edge's gradient at radii of 3, 5 and 7 pixels into six SRAM vote banks, scores every 2x2-pixel cell as its row retires, smooths the scores, suppresses non-maxima and sends up to 32 candidates per frame over a second AXI4-Stream. Settings and status are on AXI4-Lite. The design has about 30,000 logic cells, eight SRAM macros, full scan and clock gating. Release 2.0 is the same block, with the release 1.1 function, laid out anew for 140 MHz on the same outline and pins, release 2.1 adds a READY interrupt to 2.0 in metal alone, and release 3.0 is a new layout of the 2.1 function with finer clock gating that draws a third less power.
 
 ![Routed layout: the two SRAM columns, the logic spine between them and the northeast keep-out](runs/routed_layout.png)
 
@@ -162,6 +162,43 @@ Open in release 2.1:
 - The mapping fitted only at 400 um from the register block, because the spares near it hold too few inverters and NAND gates; the next base should put more of them, and more cfg_clk flops, beside the register block.
 - TM2.c fails on the filled 2.1 GDS as for the earlier releases, every other density rule passing (`make eco140-fill-density`, a listed miss, TopMetal2 is the chip's); Liberty and SPEF carry no fill, dynamic IR and signal-wire current limits are not analysed, and sign-off's rtl check rests u_pix_front.s2_gate on random cycles, as in 2.0.
 
+## Release 3.0
+
+Release 3.0 is the release 2.1 function, cycle for cycle and with 2.1's ID and register map, on a new layout of all layers with the 2.0 outline, keep-out, pins and grid, for a SoC with a tighter thermal budget. Its RTL is the 2.1 RTL with a patch of its own (lp_140/rtl.patch) that puts 129 more clock gates, each behind the clock gate wrapper with scan_mode as test enable, on the vote queues, the score path's retire buffer, stages and FIFOs, the candidate and NMS FIFOs, the vote banks' control registers and the pixel front end's line queue. On the testbench's workload at 7.14 ns it draws 34.3 mW, a third less than 2.0's 51.1 mW, with 1,067 flops left on ungated leaves against 3,995. The base also takes up what 2.1 left open: the spare set has more inverters and NAND gates and 12 cfg_clk spare flops beside the register block, and the cfg_clk tree is balanced to core_clk on the routed tree. `make lp140-views` builds it into build/lp_140/ and its views into build/lp_140/views/. The plan and its review are in [doc/release_3_0.rst](doc/release_3_0.rst) and [doc/design_review.rst](doc/design_review.rst), the runs, power tables and figures in [runs/release_3_0.rst](runs/release_3_0.rst), and the layout picture is [runs/routed_layout_3_0.png](runs/routed_layout_3_0.png).
+
+The figures below come from the recorded sign-off run of commit 1820387 (`make lp140-signoff-run SIGNOFF_FLAGS=--record`, SIGNOFF PASS, 29 checks, with the locked 140 MHz limits and the power goal) and the own checks on the same layout (`make lp140-own-checks`).
+
+| target | specification | release 3.0 | status |
+|---|---|---|---|
+| workload power, typical, 7.14 ns (goal) | at most 43.4 mW (15% below 2.0's 51.06 mW) | 34.324 mW: clock network 7.97, registers 14.66, SRAMs 9.32, logic 2.38 | met |
+| idle and blanking power | recorded, no target | 14.31 mW idle and 13.76 mW in blanking (32.84 and 32.42 mW in 2.0) | recorded |
+| function | 2.1's, cycle for cycle | 2.1 testbench with both patches, unchanged: 16 of 16 runs, 24 of 24 at gate level; every variable of the 2.1 RTL equal in 3.0 on the workload (`make lp140-register-compare`) | met |
+| 3.0 synthesis against the 2.1 RTL | register by register, gates as enables | proved at the outputs with registers free (`make lp140-rtl-equivalence`); the register-by-register job ends without an answer | open |
+| core clock, slow, 5% OCV | 7.14 ns (cfg_clk 14.28 ns) | setup slack +0.418 ns (func); clock gate enables +1.226 ns | met |
+| hold, every mode and corner | at fast at or above the build's 0.05 ns target | +0.089 ns (fast), +0.207 ns (slow) | met |
+| flow against sign-off | within 10 ps | within 1 ps on 8 figures (`make lp140-correlation`) | met |
+| outline, keep-out, pins (locked goal) | 2.0's | 3,301,649.16 um2; LEF outline, keep-out, pin names, edges, order and places equal to 2.0's (`make lp140-compare-lef`) | met |
+| static IR drop | 3% per rail | 0.079% (0.95 mV); grid current density at most 16.1% of a limit (`make lp140-em-check`) | met |
+| throughput (locked goal) | 0.9 pixels per cycle, 2.1's 0.9947 | 0.9947 on the routed netlist | met |
+| same-word votes, score arithmetic | bit for bit | at least 221 pairs per bank, 9,216 records matching (`make lp140-sameword-counts`); 66,688 cells (`make lp140-score-unit`) | met |
+| DRC, LVS | clean | 0 markers, clean, on the filled GDS | met |
+| coverage, mutants | coverage at 2.1's level or better; mutants in the changed modules | 99.798% lines, 99.766% branches (2.1: 99.797%, 99.765%); 29 of 30 and 20 of 20 | met |
+| gate activity | no gate open in more cycles than the plan allows | 174 gates within their shares; fails on a gate held open (`make lp140-gate-activity lp140-gate-activity-fault`) | met |
+| core_clk and cfg_clk mean latency, routed | within 0.15 ns | -0.055 ns at slow, +0.015 ns at fast (`make lp140-clock-report`) | met |
+| SRAM clock lead | 0.69 to 1.05 ns at slow | 0.823 to 0.927 ns at slow, 0.337 to 0.363 ns at fast | met |
+| spares | more inverters and NAND gates, cfg_clk flops by the register block | 328 cells; 87 within 200 um of the register block (42 in 2.0); 12 cfg_clk flops 9 to 40 um from it | met |
+| area | | standard cells +5,001 um2 (+0.7%) against 2.0 | recorded |
+
+[doc/integration.rst](doc/integration.rst) says what differs for the chip: nothing at the ports, the lower power, and a clock insertion 0.09 ns earlier than 2.0's. [doc/timing_summary.rst](doc/timing_summary.rst) gives the 3.0 timing and power.
+
+Open in release 3.0:
+
+- The 3.0 synthesis is proved equal to the 2.1 RTL at every output with the registers free, not register by register with the gates read as enables as the release asks: that job (`make lp140-rtl-equivalence-paired`, a listed miss) ends without an answer, because the 2.1 RTL holds x values that the checker takes as don't care only with free registers, and 83 register bits of the reference find no partner. The claim that every register holds 2.1's value rests on that proof at the outputs and on the workload comparison of every variable, which covers the workload alone.
+- The rtl check lists the score path's read pointer and slot counter under [[retimed]], because its reader leaves them without a partner; the equivalence checker proves the netlist.
+- One mutant survives sign-off's draw in the changed modules, a clock inverted at the clock pin of the NMS vertical gate, which a zero-delay simulation cannot tell; it is listed, not answered.
+- The enable pins of the 129 new gates add untestable stuck-at faults with scan_mode as the test enable, as the specification's gating rule has it (review L6). The gate activity check covers the workload alone and cannot see a wrong enable below its allowance.
+- No trial metal-only change has been mapped onto the 3.0 spares, and the kit's density rules have not been run on the 3.0 filled GDS (`make lp140-fill-density`; TM2.c fails on every earlier release, because TopMetal2 is the chip's). Liberty and SPEF carry no fill, dynamic IR drop and signal-wire current limits are not analysed, and sign-off's rtl check rests u_pix_front.s2_gate on random cycles, as in 2.0.
+
 ## RTL freeze
 
 The RTL is frozen at commit b679495, the last commit that changed rtl/ (it set the queue depth to 9). The outline for that netlist, at 1.4:1 and 52% starting utilization, is 2151.36 x 1534.68 um (die_area_um2 = 3,301,649.16), which the locked limits now hold as a goal. Later RTL changes need a reason from a report, a review or a failing test.
@@ -178,6 +215,7 @@ The RTL is frozen at commit b679495, the last commit that changed rtl/ (it set t
 | flow/ | floorplan, pins, power grid, scan, clock tree, repair, routing, ECO, extraction, fill, abstract and view scripts on OpenROAD-flow-scripts |
 | scripts/ | the project's own checks, reports and generators |
 | grade_140/ | the release 2.0 flow settings, clock schedule and spare-cell hooks, and its make targets |
+| lp_140/ | the release 3.0 RTL patch, its flow settings, spare set and cfg_clk balance step, the gates' allowed open shares, and the make targets of its layout, power reports, equivalence and gate activity |
 | eco_140/ | the release 2.1 patches to the RTL, model and testbench, the patch onto the spares, the layout and repair scripts of the metal-only change, and its make targets |
 | eco/ | the release 1.1 patches to the RTL, model and testbench, and the ECO's netlist patch, layout and check scripts |
 | signoff/ | sign-off configurations, locked limits |
@@ -190,16 +228,20 @@ Needed on the machine: the `signoff` command (the project's sign-off), the synth
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-checks, case check, score unit test, same-word probe, testbench with coverage and mutants, flow through placement with its checks, equivalence of the placed netlist with a broken copy, early sign-off, for release 1.1 the patched testbench with coverage and mutants and the ECO layout's equivalence with the patched RTL (and its difference from the 1.0 RTL), for release 2.0 the flow through placement with its flow, floorplan and scan checks, the placed netlist's equivalence with the 1.1 RTL and early sign-off, and for release 2.1 its testbench with coverage and mutants, the change on the placed 2.0 spares with its equivalence to the 2.1 RTL, and the refusal of a change that needs new flops |
+| `bash .ci/run` | the test command: model self-checks, case check, score unit test, same-word probe, testbench with coverage and mutants, flow through placement with its checks, equivalence of the placed netlist with a broken copy, early sign-off, for release 1.1 the patched testbench with coverage and mutants and the ECO layout's equivalence with the patched RTL (and its difference from the 1.0 RTL), for release 2.0 the flow through placement with its flow, floorplan and scan checks, the placed netlist's equivalence with the 1.1 RTL and early sign-off, for release 2.1 its testbench with coverage and mutants, the change on the placed 2.0 spares with its equivalence to the 2.1 RTL, and the refusal of a change that needs new flops, and for release 3.0 the flow through placement with its flow, floorplan and scan checks, the 3.0 synthesis against the 2.1 RTL, the placed netlist against the 3.0 RTL and early sign-off |
 | `make bench` | the testbench alone |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make views` | the whole layout to GDS, fill and the hand-off views in build/views/ |
-| `make signoff` | every release: the 1.0 layout, the 1.1 ECO on it, the 2.0 layout and the 2.1 change on it, the full sign-off run of each configuration and the project's own checks on each layout (`SIGNOFF_FLAGS=--record` or `--release` for a kept run) |
+| `make signoff` | every release: the 1.0 layout, the 1.1 ECO on it, the 2.0 layout, the 2.1 change on it and the 3.0 layout, in three lanes side by side (logs in build/lanes/), the full sign-off run of each configuration and the project's own checks on each layout (`SIGNOFF_FLAGS=--record` or `--release` for a kept run) |
 | `make grade-views` | release 2.0: its own layout at 7.14 ns, fill and views in build/grade_140/views/; any 1.0 target runs for 2.0 as `grade-TARGET` |
 | `make grade-own-checks` | the project's own checks on the 2.0 layout |
 | `make eco140-views` | release 2.1: the change on the routed 2.0 layout's spares, its fill and views in build/eco_140/views/ |
 | `make eco140-bench`, `make eco140-own-checks` | the release 2.1 testbench on its patched copy, and the own checks on the 2.1 layout |
 | `make eco140-compare-masks` | the per-layer comparison of the 2.0 and 2.1 filled GDS |
+| `make lp140-views` | release 3.0: its own layout of the 3.0 RTL at 7.14 ns, fill and views in build/lp_140/views/; any 1.0 target runs for 3.0 as `lp140-TARGET` |
+| `make lp140-own-checks` | the project's own checks on the 3.0 layout and sources, the gate activity, register comparison and equivalence with 2.1 among them |
+| `make grade-power-table lp140-power-table lp140-power-compare` | power by unit, register group and clock tree level of 2.0 and 3.0 from their sign-off runs, and the two side by side |
+| `make grade-idle-power lp140-idle-power` | idle and blanking power of the routed 2.0 and 3.0 netlists |
 | `make eco-views` | the release 1.1 ECO on the routed 1.0 layout, its fill and its views in build/eco/views/ |
 | `make eco-bench` | the release 1.1 testbench on the patched copy of the sources |
 | `make eco-own-checks` | the project's own checks on the ECO layout and the patched sources |
