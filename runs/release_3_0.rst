@@ -181,6 +181,19 @@ Function and checks
 - The LEF's outline, keep-out, pin names, edges, order and places equal 2.0's (``make lp140-compare-lef``).
 - The own checks on layout C (``make lp140-own-checks``): the score unit test (66,688 cells), the same-word counts (at least 221 pairs at distance 1 per bank, 9,216 records matching), the floorplan and scan checks (eight chains of 1,003 to 1,004 flops and chain 7 of 211), the abstract and its trial, the LEF comparison, the hand-off SDC and timing sessions, the flow checks, the feed points, the shift simulation, the X check, the placed netlist's equivalence with the 3.0 RTL, the grid's current density (at most 16.1% of a limit, at a Via4 cut of VDD), the flow against sign-off (within 1 ps on every figure) and the checks listed above all passed. The hand-off model check failed on one pin, s_axis_pix_tdata[2], whose model capacitance was 1.93 fF above the netlist's first loads and wire against a tolerance of 1.5 fF. Every pin that differed by more than 0.05 fF carried an antenna diode, which the router had put on the port net and which the netlist view leaves out. The check now reads the diodes from the layout's DEF and passes on 3.0 and 2.0, and still fails on its edited models (commit 89744fd).
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 3924c2f, beside the lock, rebuilt all five releases in its three lanes and gave SIGNOFF PASS under the release bars for each configuration, in 46 minutes::
+
+    SIGNOFF PASS sittella_rsd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sittella_rsd_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS sittella_rsd_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sittella_rsd_140_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS sittella_rsd_140_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check passed 16 of 16 items for each. The final DEFs of 1.0, 1.1, 2.0 and 2.1 hash as released (28e3b043..., 689011c8..., 5253c755..., 04d271aa...), and 3.0's equals that of the recorded run (38ac8706...). Lanes 1 and 2 passed their own checks. Lane 3 failed one, lp140-handoff-models, on the antenna diode above: the clone was of the commit before the check's fix. In the same clone, pulled to commit f0867b2, ``make lp140-handoff-models`` passes without rebuilding anything, its fault still fails as it must, and the model checks of 1.0, 1.1 and 2.1 pass with the fix too.
+
 Not run or not met
 ------------------
 
