@@ -40,7 +40,7 @@ Closed:
 - The hand-off views are what chip integration reads: resolved SDC per mode and corner that a plain timer reads ([runs/handoff_views.rst](runs/handoff_views.rst)), an abstract with the keep-out open, a footprint and antenna figures ([runs/abstract.rst](runs/abstract.rst)), and a filled GDS ([runs/fill.rst](runs/fill.rst)). [doc/timing_summary.rst](doc/timing_summary.rst) gives the block's timing, clocks, power and grid.
 - Release 2.0, the 140 MHz grade, is built and signed off on its own layout at 7.14 ns (the section below): SIGNOFF PASS in its recorded run with the locked 140 MHz limits, then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit 9015772, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1 and 2.0 in 43 minutes with every own check passing. CI, which now places 2.0 and checks it too, passes in a fresh clone of commit 77e5be3 with an empty HOME, 16 steps in 9 minutes.
 - Release 2.1, the READY interrupt made in metal on 2.0's spares, is signed off (the section below): SIGNOFF PASS in its recorded run of commit 90e6830, with the frozen check on the 2.0 database and its own goals (no cell added, removed, moved or resized, base layers unchanged), then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit cf56bb3, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1, 2.0 and 2.1 in 73 minutes with every own check passing and the final DEFs of 1.0, 1.1 and 2.0 unchanged. CI, which now also runs the 2.1 testbench and makes the change on the placed 2.0 spares, passes in fresh clones of commits 068b620 and 100695a with an empty HOME, 18 steps in about 16 minutes.
-- Release 3.0, the 2.1 function with finer clock gating on a new layout, is signed off (the section below): SIGNOFF PASS in its recorded run of commit 1820387 with the locked 140 MHz limits and its power goal, 34.324 mW against 43.4 mW, then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit 3924c2f, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1, 2.0, 2.1 and 3.0 in three lanes in 46 minutes, with the final DEFs of 1.0 to 2.1 unchanged. One own check of that run, the hand-off model check, failed on an antenna diode that it did not count; the fix (commit 89744fd) passes on the same build ([runs/release_3_0.rst](runs/release_3_0.rst)). CI, which now also places 3.0 and proves its synthesis against the 2.1 RTL, passes in a fresh clone of commit 1820387 with an empty HOME, 22 steps in about 20 minutes.
+- Release 3.0, the 2.1 function with finer clock gating on a new layout, is signed off (the section below): SIGNOFF PASS in its recorded run of commit 1820387 with the locked 140 MHz limits and its power goal, 34.324 mW against 43.4 mW, then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit 3924c2f, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1, 2.0, 2.1 and 3.0 in three lanes in 46 minutes, with the final DEFs of 1.0 to 2.1 unchanged. One own check of that run, the hand-off model check, failed on an antenna diode that it did not count; the fix (commit 89744fd) passes on the same build ([runs/release_3_0.rst](runs/release_3_0.rst)). CI, which now also places 3.0 and proves its synthesis against the 2.1 RTL, passes in fresh clones of commits 1820387 and e96ab41 with an empty HOME, 22 steps in about 20 minutes.
 - All twelve testbench runs pass against the model, on RTL and at gate level (three random starts and all ones). Coverage is 99.8% of lines and 99.8% of branches, and all 30 drawn mutants and all 20 control mutants are caught.
 
 Open or unchecked:
