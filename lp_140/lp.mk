@@ -59,7 +59,8 @@ LP140_CHECKS  := eco140-model-test lp140-score-unit lp140-sameword-counts lp140-
                  lp140-flow-check lp140-power-sources lp140-scan-sim lp140-xcheck lp140-placed-equivalence \
                  lp140-rtl-equivalence lp140-rtl-equivalence-fault lp140-em-check lp140-correlation \
                  lp140-gate-activity lp140-gate-activity-fault lp140-rtl-equivalence-gate-fault lp140-register-compare \
-                 lp140-register-compare-fault lp140-spare-report lp140-mutant-answers
+                 lp140-register-compare-fault lp140-spare-report lp140-mutant-answers lp140-nms-unit \
+                 lp140-nms-unit-fault lp140-nms-mutant-answer
 
 .PHONY: lp140-own-checks lp140-signoff-run lp140-compare-lef lp140-score-unit lp140-sameword-counts lp140-fill-density
 
@@ -78,6 +79,31 @@ lp140-score-unit: lp140-src
 	$(MAKE) --no-print-directory score-unit SCORE_UNIT_DIR=$(LP140_BUILD)/tb/score_unit \
 	  SCORE_UNIT_FILES="+define+FUNCTIONAL $(addprefix $(LP140_SRC)/,rtl/rsd_pkg.sv rtl/clock_gate.sv rtl/record_fifo.sv rtl/score_path.sv tests/unit/score_path_tb.sv) $(LP140_GATE_MODELS)" \
 	  SCORE_UNIT_CASES=$(LP140_SRC)/tests/unit/score_cases.hex
+
+# The cases of the copy are checked against the 3.0 model before the bench runs.
+LP140_NMS_FILES = rtl/rsd_pkg.sv rtl/clock_gate.sv rtl/sram_2p.sv rtl/record_fifo.sv rtl/nms.sv tests/unit/nms_gate_tb.sv
+
+.PHONY: lp140-nms-unit lp140-nms-unit-fault
+
+lp140-nms-unit: lp140-src
+	$(MAKE) --no-print-directory nms-cases-check nms-unit NMS_UNIT_DIR=$(LP140_BUILD)/tb/nms_unit \
+	  NMS_UNIT_FILES="+define+FUNCTIONAL $(addprefix $(LP140_SRC)/,$(LP140_NMS_FILES)) $(NMS_UNIT_MODELS)" \
+	  NMS_UNIT_CASES=$(LP140_SRC)/tests/unit NMS_CASES_GENERATOR=$(LP140_SRC)/tests/unit/make_nms_cases.py
+
+# The bad input is the expected file with the first survivor's score one too high, which must fail that record alone.
+LP140_NMS_FAULT := $(LP140_BUILD)/tb/nms_fault
+
+lp140-nms-unit-fault: lp140-src
+	rm -rf $(LP140_NMS_FAULT) && mkdir -p $(LP140_NMS_FAULT)/cases
+	$(PYTHON) $(LP140_SRC)/tests/unit/make_nms_cases.py --wrong-score --out $(LP140_NMS_FAULT)/cases
+	if $(MAKE) --no-print-directory nms-unit NMS_UNIT_DIR=$(LP140_NMS_FAULT) \
+	  NMS_UNIT_FILES="+define+FUNCTIONAL $(addprefix $(LP140_SRC)/,$(LP140_NMS_FILES)) $(NMS_UNIT_MODELS)" \
+	  NMS_UNIT_CASES=$(LP140_NMS_FAULT)/cases > $(LP140_NMS_FAULT)/make.log 2>&1; then \
+	  echo "lp140-nms-unit-fault: the NMS unit test passed with a wrong expected score"; exit 1; fi
+	@grep -q "^record 0: expected" $(LP140_NMS_FAULT)/run.log && grep -q " 1 failed$$" $(LP140_NMS_FAULT)/run.log \
+	  || { echo "lp140-nms-unit-fault: the NMS unit test did not fail on the wrong score alone"; tail -5 $(LP140_NMS_FAULT)/run.log; exit 1; }
+	@grep "^record 0: expected" $(LP140_NMS_FAULT)/run.log
+	@echo "lp140-nms-unit-fault: the NMS unit test failed on the wrong expected score, as it must"
 
 lp140-sameword-counts: lp140-src
 	$(MAKE) --no-print-directory sameword-counts RTL_FILES="$(LP140_RTL_FILES)" SAMEWORD_CASE=$(LP140_SRC)/tests/cases/sameword \
@@ -123,3 +149,27 @@ lp140-mutant-answers: lp140-src
 	@grep -q "expected score" $(LP140_MUTANT_BUILD)/score_unit/run.log \
 	  || { echo "lp140-mutant-answers: the score unit test failed on the mutant for another reason"; tail -5 $(LP140_MUTANT_BUILD)/score_unit/run.log; exit 1; }
 	@echo "lp140-mutant-answers: the score unit test caught the mutant of the word information's last flag"
+
+# The survivor of the 3.0 draw, the clock pin of the NMS vertical gate inverted, must fail the NMS unit test on its
+# records. The testbench cannot see it, because the registers behind that gate take the same values at the falling
+# edge as at the next rising edge. The unit test holds the test enable high across every falling edge, which opens
+# only a gate clocked from the inverted clock.
+LP140_NMS_MUTANT       := tests/faults/mutants/nms_vertical_clock.patch
+LP140_NMS_MUTANT_BUILD := $(LP140_BUILD)/nms_mutant
+
+.PHONY: lp140-nms-mutant-answer
+
+lp140-nms-mutant-answer: lp140-src
+	rm -rf $(LP140_NMS_MUTANT_BUILD) && mkdir -p $(LP140_NMS_MUTANT_BUILD)
+	cp -r $(LP140_SRC) $(LP140_NMS_MUTANT_BUILD)/src
+	patch -d $(LP140_NMS_MUTANT_BUILD)/src -p1 --no-backup-if-mismatch --forward -s < $(LP140_NMS_MUTANT)
+	if $(MAKE) --no-print-directory nms-unit NMS_UNIT_DIR=$(LP140_NMS_MUTANT_BUILD)/nms_unit \
+	  NMS_UNIT_FILES="+define+FUNCTIONAL $(addprefix $(LP140_NMS_MUTANT_BUILD)/src/,$(LP140_NMS_FILES)) $(NMS_UNIT_MODELS)" \
+	  NMS_UNIT_CASES=$(LP140_NMS_MUTANT_BUILD)/src/tests/unit > $(LP140_NMS_MUTANT_BUILD)/nms_unit.log 2>&1; then \
+	  echo "lp140-nms-mutant-answer: the NMS unit test passed on the mutant"; exit 1; fi
+	@grep -q "^record [0-9]*: expected" $(LP140_NMS_MUTANT_BUILD)/nms_unit/run.log \
+	  && ! grep -q "^timed out" $(LP140_NMS_MUTANT_BUILD)/nms_unit/run.log \
+	  || { echo "lp140-nms-mutant-answer: the NMS unit test failed on the mutant for another reason"; tail -5 $(LP140_NMS_MUTANT_BUILD)/nms_unit/run.log; exit 1; }
+	@grep -m 3 "^record [0-9]*: expected" $(LP140_NMS_MUTANT_BUILD)/nms_unit/run.log
+	@grep "records passed" $(LP140_NMS_MUTANT_BUILD)/nms_unit/run.log
+	@echo "lp140-nms-mutant-answer: the NMS unit test caught the clock inverted at the vertical gate"

@@ -97,3 +97,38 @@ sameword-fault-case-check:
 	@mkdir -p $(SAMEWORD_DIR)/fault_case
 	$(PYTHON) tests/faults/sameword/make_fault_case.py --out $(SAMEWORD_DIR)/fault_case
 	diff -r -q $(SAMEWORD_FAULT) $(SAMEWORD_DIR)/fault_case/full_width_bars
+
+# NMS UNIT TEST
+# make_nms_cases.py writes the cells and both thresholds in nms_cells.hex and the survivors and frame ends that
+# the model's smooth and suppress give in nms_survivors.hex. Both files are committed, and nms-cases-check
+# shows that they are current for the model beside the generator.
+NMS_UNIT_DIR        := $(BUILD)/tb/nms_unit
+NMS_UNIT_CASES      := tests/unit
+NMS_CASES_GENERATOR := tests/unit/make_nms_cases.py
+NMS_UNIT_MODELS      = $(SAMEWORD_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                       $(SAMEWORD_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                       $(SAMEWORD_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                       $(SAMEWORD_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                       $(SAMEWORD_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+NMS_UNIT_FILES       = +define+FUNCTIONAL rtl/rsd_pkg.sv rtl/clock_gate.sv rtl/sram_2p.sv rtl/record_fifo.sv \
+                       rtl/nms.sv tests/unit/nms_gate_tb.sv $(NMS_UNIT_MODELS)
+NMS_UNIT_ARGS        = +cells=$(NMS_UNIT_CASES)/nms_cells.hex +survivors=$(NMS_UNIT_CASES)/nms_survivors.hex
+
+.PHONY: nms-unit nms-cases nms-cases-check
+
+nms-cases:
+	$(PYTHON) $(NMS_CASES_GENERATOR) --out $(NMS_UNIT_CASES)
+
+nms-cases-check:
+	rm -rf $(NMS_UNIT_DIR)/cases && mkdir -p $(NMS_UNIT_DIR)/cases
+	$(PYTHON) $(NMS_CASES_GENERATOR) --out $(NMS_UNIT_DIR)/cases
+	diff -q $(NMS_UNIT_CASES)/nms_cells.hex $(NMS_UNIT_DIR)/cases/nms_cells.hex
+	diff -q $(NMS_UNIT_CASES)/nms_survivors.hex $(NMS_UNIT_DIR)/cases/nms_survivors.hex
+
+ifdef run-simulation
+nms-unit:
+	$(call run-simulation,nms_gate_tb,$(NMS_UNIT_FILES),$(NMS_UNIT_DIR),$(NMS_UNIT_ARGS))
+else
+nms-unit:
+	@echo "nms-unit: no simulator, tools/tools.mk gives no run-simulation"; exit 1
+endif
