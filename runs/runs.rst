@@ -38,6 +38,7 @@ release 2.1            release_2_1         sign-off         +0.384 ns  0        
 3.0 layout A           release_3_0         sign-off         +0.392 ns  0         +0.219 / +0.067    0         0            1.854 mm2   FAIL: rtl (RTL not read), record (no row); 34.784 mW
 3.0 layout B           release_3_0         sign-off         +0.423 ns  0         +0.194 / +0.067    0         0            1.857 mm2   PASS, 29 checks, recorded; equivalence checker finds no relation
 3.0 layout C           release_3_0         sign-off         +0.418 ns  0         +0.207 / +0.089    0         0            1.856 mm2   PASS, 29 checks, recorded on 1820387; 34.324 mW; own checks pass
+3.0 C, rtl only        rtl_pairing_3_0     sign-off, rtl                                                                                       rtl PASS without [[retimed]], 7198 of 7199 registers
 =====================  ==================  ===============  =========  ========  =================  ========  ===========  ==========  ===========================================
 
 Areas are of cells and SRAMs together, fill left out. The first placement and the clock tree trial came from
