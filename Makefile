@@ -25,6 +25,7 @@ all: views
 -include lp_140/power.mk
 -include lp_140/activity.mk
 -include lp_140/equivalence.mk
+-include compact_140/compact.mk
 
 # TESTBENCH
 bench:
@@ -44,10 +45,12 @@ early: place
 
 # IR FEED POINTS
 # The committed feed points must match the straps of the current layout.
+POWER_SOURCES ?= signoff/power_sources.toml
+
 power-sources: views
 	mkdir -p $(FLOW_BUILD)/reports
 	python3 scripts/power_sources.py --def $(FINAL_DEF) --out $(FLOW_BUILD)/reports/power_sources.toml
-	diff -q signoff/power_sources.toml $(FLOW_BUILD)/reports/power_sources.toml
+	diff -q $(POWER_SOURCES) $(FLOW_BUILD)/reports/power_sources.toml
 
 # FULL SIGN-OFF
 # The layout is rebuilt to the hand-off views (through the ECO stage), then the sign-off command and the

@@ -32,29 +32,47 @@ proc find_macro {block pattern} {
   return [lindex $found 0]
 }
 
+# A layout may give its own columns as MACRO_COLUMNS: each side lists its macro queries from the top, with
+# their orientations.
 set columns {
-  west {*bank_r3_even* *bank_r5_even* *bank_r7_even* *luma_lines*}
-  east {*bank_r3_odd* *bank_r5_odd* *bank_r7_odd* *score_lines*}
+  west {*bank_r3_even* R0 *bank_r5_even* MX *bank_r7_even* R0 *luma_lines* MX}
+  east {*bank_r3_odd* R0 *bank_r5_odd* MX *bank_r7_odd* R0 *score_lines* MX}
+}
+if {[info exists ::env(MACRO_COLUMNS)] && $::env(MACRO_COLUMNS) ne ""} {
+  set columns $::env(MACRO_COLUMNS)
 }
 
 # COLUMNS
-# From the top: r3 (R0) and r5 (MX) face channel A, r7 (R0) sits back to back with r5 and faces channel B
-# with the line macro (MX) at the bottom. The east column starts below the keep-out.
+# Pins are on the lower edge in R0 and the upper edge in MX. An R0 macro above an MX macro faces it across a
+# channel, and the free height is shared among the channels; other neighbours stand back to back. In the
+# default columns, r3 (R0) and r5 (MX) face channel A, and r7 (R0) sits back to back with r5 and faces
+# channel B with the line macro (MX) at the bottom. The east column starts below the keep-out.
 set all_macros {}
-foreach {side patterns} $columns {
+foreach {side column} $columns {
+  set patterns [dict keys $column]
+  set orients [dict values $column]
   set macros [lmap pattern $patterns { find_macro $block $pattern }]
   lappend all_macros {*}$macros
   set heights [lmap inst $macros { expr {double([[$inst getMaster] getHeight]) / $dbu} }]
   set top [expr {$side eq "west" ? $core_top : $die_top - $keepout - $halo_y}]
-  set free [expr {$top - $core_bottom - [tcl::mathop::+ {*}$heights] - 2 * $halo_y}]
-  set channel [expr {$free / 2}]
+  set facing {}
+  set back_to_back 0
+  foreach upper [lrange $orients 0 end-1] lower [lrange $orients 1 end] {
+    set faces [expr {!($upper eq "MX" && $lower eq "R0")}]
+    lappend facing $faces
+    if {!$faces} { incr back_to_back }
+  }
+  set free [expr {$top - $core_bottom - [tcl::mathop::+ {*}$heights] - $back_to_back * 2 * $halo_y}]
+  set channel [expr {$free / ([llength $facing] - $back_to_back)}]
 
-  set y_r3 [expr {$top - [lindex $heights 0]}]
-  set y_r5 [expr {$y_r3 - $channel - [lindex $heights 1]}]
-  set y_r7 [expr {$y_r5 - 2 * $halo_y - [lindex $heights 2]}]
-  set y_lines $core_bottom
+  set places [list [expr {$top - [lindex $heights 0]}]]
+  foreach faces [lrange $facing 0 end-1] height [lrange $heights 1 end-1] {
+    set gap [expr {$faces ? $channel : 2 * $halo_y}]
+    lappend places [expr {[lindex $places end] - $gap - $height}]
+  }
+  lappend places $core_bottom
 
-  foreach inst $macros y [list $y_r3 $y_r5 $y_r7 $y_lines] orient {R0 MX R0 MX} {
+  foreach inst $macros y $places orient $orients {
     set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
     set x [expr {$side eq "west" ? $core_left : $core_right - $width}]
     set x [expr {$core_left + floor(($x - $core_left) / $site_width + 1e-6) * $site_width}]

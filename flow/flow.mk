@@ -188,7 +188,7 @@ VIEWS_DIR  := build/views
 VIEWS_RUN   = VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(abspath constraints/func.sdc) $(ORFS) FLOW_VARIANT=eco
 
 views: eco fill
-	$(call when-changed,$(FLOW_BUILD)/stamps/views,$(FLOW_BUILD)/stamps/eco build/fill/stamps/fill flow/views.tcl flow/abstract.tcl scripts/lef_abstract.py flow/final_timing.tcl \
+	$(call when-changed,$(FLOW_BUILD)/stamps/views,$(FLOW_BUILD)/stamps/eco $(FILL_BUILD)/stamps/fill flow/views.tcl flow/abstract.tcl scripts/lef_abstract.py flow/final_timing.tcl \
 	  flow/handoff_sdc.tcl scripts/handoff_check.py \
 	  constraints/func.sdc constraints/shift.sdc,$(VIEWS_DIR)/sittella_rsd_fast.lib,views-run)
 
@@ -307,3 +307,10 @@ final-timing-run:
 
 correlation:
 	$(PYTHON) scripts/correlation.py --reports $(FINAL_TIMING_DIR) --signoff $(SIGNOFF_REPORT)
+
+# Worst setup at slow and hold at fast of the path groups that a floorplan decides, at global route.
+group-slack: grt
+	@mkdir -p $(FLOW_BUILD)/reports
+	STAGE=5_1_grt STAGE_PARASITICS=global_routing $(ORFS) run RUN_SCRIPT=$(abspath flow/group_slack.tcl) \
+	  RUN_LOG_NAME_STEM=group_slack > $(FLOW_BUILD)/reports/group_slack.txt 2>&1 || { tail -20 $(FLOW_BUILD)/reports/group_slack.txt; exit 1; }
+	@grep -E "^(GROUP|CLOCK)" $(FLOW_BUILD)/reports/group_slack.txt

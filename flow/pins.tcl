@@ -40,13 +40,18 @@ proc box_of {macros pattern} {
   utl::error FLW 902 "No macro matches $pattern."
 }
 set dbu_to_um [expr {1.0 / $dbu}]
-set luma [box_of $macros *luma_lines*]
-set west_r7 [box_of $macros *bank_r7_even*]
-set score [box_of $macros *score_lines*]
-set east_r7 [box_of $macros *bank_r7_odd*]
-set west_channel_b [expr {([$luma yMax] + [$west_r7 yMin]) / 2.0 * $dbu_to_um}]
-set east_channel_b [expr {([$score yMax] + [$east_r7 yMin]) / 2.0 * $dbu_to_um}]
-set spine_middle [expr {([$luma xMax] + [$score xMin]) / 2.0 * $dbu_to_um}]
+
+# A layout may name its own macros for the stream channels and the spine as PIN_CHANNELS: the lower and
+# the upper macro of the pixel channel on the west edge and of the candidate channel on the east edge,
+# then the macros whose inner edges bound the spine.
+set channels {*luma_lines* *bank_r7_even* *score_lines* *bank_r7_odd* *luma_lines* *score_lines*}
+if {[info exists ::env(PIN_CHANNELS)] && $::env(PIN_CHANNELS) ne ""} {
+  set channels $::env(PIN_CHANNELS)
+}
+lassign [lmap pattern $channels { box_of $macros $pattern }] west_lower west_upper east_lower east_upper spine_west spine_east
+set west_channel_b [expr {([$west_lower yMax] + [$west_upper yMin]) / 2.0 * $dbu_to_um}]
+set east_channel_b [expr {([$east_lower yMax] + [$east_upper yMin]) / 2.0 * $dbu_to_um}]
+set spine_middle [expr {([$spine_west xMax] + [$spine_east xMin]) / 2.0 * $dbu_to_um}]
 
 # PIXEL STREAM, west edge at channel B
 set pixel [concat [bus s_axis_pix_tdata 24] s_axis_pix_tuser s_axis_pix_tlast s_axis_pix_tvalid s_axis_pix_tready]

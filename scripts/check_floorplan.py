@@ -300,6 +300,21 @@ def check_fixed_outline(report, design, outline):
     report.item("outline", problems, "die %.2f x %.2f um (%.3f mm2) as fixed" % (x1 - x0, y1 - y0, (x1 - x0) * (y1 - y0) / 1e6))
 
 
+def check_outline_limits(report, design, limits):
+    area_max, aspect_min, aspect_max = (float(value) for value in limits.split(","))
+    x0, y0, x1, y1 = design["die"]
+    width, height = x1 - x0, y1 - y0
+    problems = []
+    if (x0, y0) != (0, 0):
+        problems.append("die starts at (%.3f, %.3f)" % (x0, y0))
+    if width * height > area_max:
+        problems.append("die is %.0f um2, over %.0f" % (width * height, area_max))
+    if not aspect_min <= width / height <= aspect_max:
+        problems.append("die is %.3f:1, outside %g to %g" % (width / height, aspect_min, aspect_max))
+    report.item("outline", problems, "die %.2f x %.2f um (%.0f um2, %.3f:1) within %.0f um2 and %g to %g:1"
+                % (width, height, width * height, width / height, area_max, aspect_min, aspect_max))
+
+
 def check_keepout(report, design, sizes, routing_layers):
     x0, y0, x1, y1 = design["die"]
     box = (x1 - KEEPOUT_UM, y1 - KEEPOUT_UM, x1, y1)
@@ -339,7 +354,7 @@ def find_macros(report, design, sizes):
     return found, problems
 
 
-def check_macros(report, design, sizes, settings):
+def check_macros(report, design, sizes, settings, spine_um=SPINE_UM):
     found, problems = find_macros(report, design, sizes)
     x0, y0, x1, y1 = design["die"]
     halo_y = float(settings.get("MACRO_PLACE_HALO", "0 0").split()[1])
@@ -373,7 +388,7 @@ def check_macros(report, design, sizes, settings):
     spine = None
     if len(columns) == 2:
         spine = min(box[0] for box in columns["east"]) - max(box[2] for box in columns["west"])
-        if abs(spine - SPINE_UM) > 0.25 * SPINE_UM:
+        if abs(spine - spine_um) > 0.25 * spine_um:
             problems.append("the spine is %.0f um wide" % spine)
     report.item("macros", problems, "two columns of R0 and MX macros facing channels A and B, spine %.0f um"
                 % (spine or 0))
@@ -673,6 +688,9 @@ def main():
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--config", action="append", default=[], help="flow settings; a later file overrides")
     parser.add_argument("--outline", help="WIDTHxHEIGHT in um of an outline fixed beforehand, checked in place of the utilization")
+    parser.add_argument("--outline-limits", help="AREA,ASPECT_MIN,ASPECT_MAX: die area at most AREA um2 and width over height "
+                        "within the range, checked in place of the utilization")
+    parser.add_argument("--spine", type=float, default=SPINE_UM, help="planned spine width in um")
     parser.add_argument("--floorplan-log")
     parser.add_argument("--abstract", help="the block's LEF abstract")
     parser.add_argument("--abstract-facts", help="cell pins behind each signal pin, from flow/abstract.tcl")
@@ -702,10 +720,12 @@ def main():
             check_settings(report, settings)
             if arguments.outline:
                 check_fixed_outline(report, design, arguments.outline)
+            elif arguments.outline_limits:
+                check_outline_limits(report, design, arguments.outline_limits)
             else:
                 check_outline(report, design, arguments.floorplan_log)
             check_keepout(report, design, sizes, routing_layers)
-            found, columns = check_macros(report, design, sizes, settings)
+            found, columns = check_macros(report, design, sizes, settings, arguments.spine)
             check_pins(report, design, columns)
             check_layers(report, design)
             check_scan(report, design, directions, settings)

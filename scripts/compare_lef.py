@@ -440,10 +440,30 @@ def check_shapes(report, reference, candidate):
                 "pins moved")
 
 
+# A release on a new outline keeps the pins' names, edges and order, and its outline and places are reported.
+def report_new_outline(reference, candidate, places):
+    for label, macro in (("reference", reference), ("candidate", candidate)):
+        width, height = macro["SIZE"]
+        print(f"OUTLINE {label}: {number(width)} x {number(height)} um, "
+              f"{float(width * height):,.0f} um2, {float(width / height):.3f}:1")
+    for side in SIDES:
+        for label, place in zip(("reference", "candidate"), places):
+            names = sorted((name for name in place if place[name]["side"] == side),
+                           key=lambda name: (place[name]["along"], name))
+            if not names:
+                continue
+            first, last = place[names[0]]["along"][0], place[names[-1]]["along"][0]
+            print(f"PLACES {side} {label}: {len(names)} pins from {names[0]} at {float(first):.2f} um "
+                  f"to {names[-1]} at {float(last):.2f} um")
+
+
 def main():
     parser = argparse.ArgumentParser(description=f"Compare two LEF abstracts of {MACRO} for a drop-in replacement")
     parser.add_argument("--reference", required=True, help="abstract of the release in the chip")
     parser.add_argument("--candidate", required=True, help="abstract of the new release")
+    parser.add_argument("--new-outline", action="store_true",
+                        help="the candidate has an outline of its own: check pin names, directions, edges and order, "
+                        "and report the outline and the pin places")
     arguments = parser.parse_args()
 
     macros = []
@@ -460,15 +480,19 @@ def main():
     reference, candidate = macros
 
     report = Report()
-    check_outline(report, reference, candidate)
-    check_obstructions(report, reference, candidate)
-    check_footprint(report, reference, candidate)
+    if not arguments.new_outline:
+        check_outline(report, reference, candidate)
+        check_obstructions(report, reference, candidate)
+        check_footprint(report, reference, candidate)
     check_names(report, reference, candidate)
     check_directions(report, reference, candidate)
     places = [pin_places(macro) for macro in macros]
     check_sides(report, *places)
     check_order(report, *places)
-    check_shapes(report, *places)
+    if arguments.new_outline:
+        report_new_outline(reference, candidate, places)
+    else:
+        check_shapes(report, *places)
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 
