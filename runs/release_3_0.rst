@@ -118,7 +118,7 @@ Worst slack per group, functional mode, from sign-off's timing of each layout (`
     reset                 +2.776   +2.623      +0.338   +0.326
     other logic           +1.019   +0.844      +0.109   +0.095
 
-Hold into the SRAMs at slow is +0.207 ns, as in 2.0. The shift mode keeps more than 28 ns of setup. The worst gate enable at slow is a candidate list entry gate of 2.1, fed by another entry's valid flag (+1.226 ns); the worst of the new gates is an NMS output FIFO entry gate, whose enable comes from the candidate list's input FIFO (+1.660 ns). The worst fast hold of the block, +0.089 ns, is a scan path, above the build's 0.05 ns target. Static IR drop is 0.948 mV (0.079%, 1.02 mV in 2.0), and the grid's current density is in the own checks' run (``make lp140-em-check``).
+Hold into the SRAMs at slow is +0.207 ns, as in 2.0. The shift mode's worst setup at slow is +7.600 ns, on the path delay from cfg_rst_n to the first stage of its synchronizer, and its clocked paths keep at least +26.703 ns (the 3.0 part of the timing and power-grid summary). The worst gate enable at slow is a candidate list entry gate of 2.1, fed by another entry's valid flag (+1.226 ns); the worst of the new gates is an NMS output FIFO entry gate, whose enable comes from the candidate list's input FIFO (+1.660 ns). The worst fast hold of the block, +0.089 ns, is a scan path, above the build's 0.05 ns target. Static IR drop is 0.948 mV (0.079%, 1.02 mV in 2.0), and the grid's current density is in the own checks' run (``make lp140-em-check``).
 
 Cells and area
 --------------

@@ -55,8 +55,8 @@ entry gates, whose enables are decoded from the write pointers, and the finished
 Result
 ------
 
-No change of the RTL form is needed for these registers, and a later configuration can leave the entry out.
-The 3.0 configuration and README keep it as released.
+No change of the RTL form is needed for these registers. The entry is taken out of the 3.0 configuration,
+which changes no part of the released layout, and the 4.0 configuration has none.
 
 Not settled: the run that left the registers unpaired is not kept, so its cause is unknown. It did not come
 back with the released layout and sources, with the 3.0 synthesis, or with layout B's RTL against layout C.

@@ -32,11 +32,3 @@ reason = "unchanged from release 2.1; its mutants are drawn in the configuration
 [[mutants.keep]]
 module = "axil_regs"
 reason = "unchanged from release 2.1; its mutants are drawn in the configuration of release 2.1"
-
-# RTL CHECK
-# The check pairs no register of the RTL with the score path's read pointer bits, and none of the netlist with
-# its slot counter, although synthesis keeps both under their names. The equivalence checker proves the 3.0
-# synthesis equal to the 2.1 RTL and the placed netlist equal to the 3.0 RTL.
-[[retimed]]
-registers = ["u_score_path.read_pointer*", "u_score_path.slot*"]
-reason = "the RTL reader leaves the score path's read pointer bits and slot counter without a partner, though synthesis keeps both; the equivalence checker proves the netlist"

@@ -175,7 +175,7 @@ The figures below come from the recorded sign-off run of commit 1820387 (`make l
 | idle and blanking power | recorded, no target | 14.31 mW idle and 13.76 mW in blanking (32.84 and 32.42 mW in 2.0) | recorded |
 | function | 2.1's, cycle for cycle | 2.1 testbench with both patches, unchanged: 16 of 16 runs, 24 of 24 at gate level; every variable of the 2.1 RTL equal in 3.0 on the workload (`make lp140-register-compare`) | met |
 | 3.0 synthesis against the 2.1 RTL | register by register, gates as enables | proved at the outputs with registers free (`make lp140-rtl-equivalence`); the register-by-register job ends without an answer | open |
-| core clock, slow, 5% OCV | 7.14 ns (cfg_clk 14.28 ns) | setup slack +0.418 ns (func); clock gate enables +1.226 ns | met |
+| core clock, slow, 5% OCV | 7.14 ns (cfg_clk 14.28 ns) | setup slack +0.418 ns (func), +7.600 ns (shift); clock gate enables +1.226 ns | met |
 | hold, every mode and corner | at fast at or above the build's 0.05 ns target | +0.089 ns (fast), +0.207 ns (slow) | met |
 | flow against sign-off | within 10 ps | within 1 ps on 8 figures (`make lp140-correlation`) | met |
 | outline, keep-out, pins (locked goal) | 2.0's | 3,301,649.16 um2; LEF outline, keep-out, pin names, edges, order and places equal to 2.0's (`make lp140-compare-lef`) | met |
