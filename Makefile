@@ -69,12 +69,13 @@ signoff-run: views
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
 
 # Every release in one call, each with its own configuration: 1.0 and the 1.1 ECO on it, the 140 MHz 2.0 and
-# the metal-only 2.1 on it, and the low-power 3.0. The three lanes build and sign off side by side, each
-# flow at its pinned thread count and each sign-off run on LANE_JOBS cores. The own checks share unit-test
-# folders across lanes, so they take turns under a lock, and the 3.0 checks that read 2.0's views run after
-# lane 2 has built them. Every step runs even when an earlier one fails, and the target fails if any did.
+# the metal-only 2.1 on it, the low-power 3.0 and the compact 4.0. The four lanes build and sign off side by
+# side, each flow at its pinned thread count and each sign-off run on LANE_JOBS cores (the two lanes of two
+# releases) or LANE_JOBS_SHORT (the two of one). The own checks share unit-test folders across lanes, so they
+# take turns under a lock, and the checks that read another lane's views wait for them.
 LANE_LOGS := $(BUILD)/lanes
-LANE_JOBS ?= 5
+LANE_JOBS ?= 4
+LANE_JOBS_SHORT ?= 3
 
 signoff-lane-1:
 	status=0; \
@@ -98,22 +99,32 @@ signoff-lane-2:
 signoff-lane-3:
 	status=0; \
 	$(MAKE) --no-print-directory lp140-views || status=1; \
+	touch $(LANE_LOGS)/views_3_0.done; \
 	$(MAKE) --no-print-directory lp140-signoff-run || status=1; \
 	while [ ! -f $(LANE_LOGS)/views_2_0.done ]; do sleep 10; done; \
 	flock $(LANE_LOGS)/own-checks.lock $(MAKE) --no-print-directory lp140-own-checks || status=1; \
 	exit $$status
 
-.PHONY: signoff-lane-1 signoff-lane-2 signoff-lane-3
+signoff-lane-4:
+	status=0; \
+	$(MAKE) --no-print-directory compact-views || status=1; \
+	$(MAKE) --no-print-directory compact-signoff-run || status=1; \
+	while [ ! -f $(LANE_LOGS)/views_2_0.done -o ! -f $(LANE_LOGS)/views_3_0.done ]; do sleep 10; done; \
+	flock $(LANE_LOGS)/own-checks.lock $(MAKE) --no-print-directory compact-own-checks || status=1; \
+	exit $$status
+
+.PHONY: signoff-lane-1 signoff-lane-2 signoff-lane-3 signoff-lane-4
 
 signoff:
-	mkdir -p $(LANE_LOGS) && rm -f $(LANE_LOGS)/views_2_0.done
-	$(MAKE) --no-print-directory eco-src eco140-src lp140-src
+	mkdir -p $(LANE_LOGS) && rm -f $(LANE_LOGS)/views_2_0.done $(LANE_LOGS)/views_3_0.done
+	$(MAKE) --no-print-directory eco-src eco140-src lp140-src compact-src
 	status=0; \
-	for lane in 1 2 3; do \
-	  $(MAKE) --no-print-directory signoff-lane-$$lane JOBS=$(LANE_JOBS) > $(LANE_LOGS)/lane_$$lane.log 2>&1 & \
+	for lane in 1 2 3 4; do \
+	  jobs=$(LANE_JOBS); [ $$lane -gt 2 ] && jobs=$(LANE_JOBS_SHORT); \
+	  $(MAKE) --no-print-directory signoff-lane-$$lane JOBS=$$jobs > $(LANE_LOGS)/lane_$$lane.log 2>&1 & \
 	  eval pid_$$lane=$$!; \
 	done; \
-	for lane in 1 2 3; do \
+	for lane in 1 2 3 4; do \
 	  eval pid=\$$pid_$$lane; \
 	  if wait $$pid; then echo "lane $$lane passed"; else echo "lane $$lane FAILED"; status=1; fi; \
 	  grep -E "^SIGNOFF|own check .* FAILED" $(LANE_LOGS)/lane_$$lane.log; \

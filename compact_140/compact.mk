@@ -42,7 +42,7 @@ c140-as-build = $(LP140_AS_BUILD) RTL_FILES="$(C140_RTL_FILES)" FLOW_BUILD=$(1) 
   CONFIG=$(C140_CONFIG) FILL_CONFIG=signoff/$(TOP)_140_compact_filled.toml EARLY_OUT=$(C140_BUILD)/signoff/early \
   SIGNOFF_DIR=build/signoff/$(TOP)_140_compact SIGNOFF_REPORT=build/signoff/$(TOP)_140_compact/report.json \
   EM_SIGNOFF_DIR=build/signoff/$(TOP)_140_compact POWER_SOURCES=signoff/power_sources_140_compact.toml \
-  FLOORPLAN_CHECK_ARGS="--outline-limits 2641300,1.0,1.6 --spine 475"
+  FLOORPLAN_CHECK_ARGS="--outline-limits 2641300,1.0,1.6 --spine 475" ABSTRACT_CHECK_ARGS="--outline-limits 2641300,1.0,1.6"
 
 C140_ARRANGEMENT := columns
 C140_AS_BUILD     = $(call c140-as-build,$(C140_BUILD)/flow,$(C140_ARRANGEMENT))
@@ -50,7 +50,7 @@ C140_AS_BUILD     = $(call c140-as-build,$(C140_BUILD)/flow,$(C140_ARRANGEMENT))
 # ARRANGEMENT TRIALS
 # Each arrangement is built to global route with the same settings, in a folder of its own, and judged by
 # its overflow, congestion picture, slack per group, crossing nets and clock insertion.
-C140_ARRANGEMENTS := columns flow wide
+C140_ARRANGEMENTS := columns flow ratio wide
 C140_LEFS = $(SYNTH_TECH_LEF) $(SYNTH_LEF_FILES)
 
 
@@ -74,3 +74,89 @@ compact-signoff-run: compact-views
 
 compact-fill-density: compact-views
 	signoff run signoff/$(TOP)_140_compact_filled.toml --only drc -j 4 --out $(C140_BUILD)/fill/signoff-drc
+
+# OWN CHECKS ON 4.0
+# The 4.0 sources are the 3.0 sources, which compact-src-check shows file by file, so the RTL unit tests and
+# their mutant answers are those of 3.0. The layout checks run on the 4.0 layout with its folders.
+C140_VIEWS  := $(C140_BUILD)/views
+C140_CHECKS := compact-src-check eco140-model-test lp140-score-unit lp140-sameword-counts lp140-nms-unit \
+               lp140-nms-mutant-answer lp140-mutant-answers compact-clock-report compact-check-floorplan \
+               compact-check-floorplan-fault compact-check-abstract compact-check-abstract-fault compact-abstract-trial compact-compare-lef \
+               compact-compare-lef-fault compact-handoff-sta compact-handoff-models compact-flow-check \
+               compact-power-sources compact-scan-sim compact-xcheck compact-placed-equivalence compact-em-check \
+               compact-correlation compact-spare-report
+
+.PHONY: compact-own-checks compact-src-check compact-compare-lef compact-compare-lef-fault compact-check-floorplan-fault
+
+compact-own-checks: compact-views
+	status=0; \
+	for target in $(C140_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "own check $$target FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+compact-src-check: compact-src
+	diff -r -q $(LP140_SRC) $(C140_SRC) && echo "compact-src-check: the 4.0 sources are the 3.0 sources"
+
+# The abstract keeps 2.0's pin names, edges and order on its own outline, which the comparison reports.
+compact-compare-lef: compact-views grade-views
+	$(PYTHON) scripts/compare_lef.py --new-outline --reference $(GRADE_VIEWS)/sittella_rsd.lef --candidate $(C140_VIEWS)/sittella_rsd.lef
+
+# The comparison must fail on a copy of the 4.0 abstract with one pin moved by a track and two pins swapped.
+compact-compare-lef-fault: compact-views grade-views
+	mkdir -p $(C140_BUILD)/abstract/fault
+	$(PYTHON) tests/faults/lef/move_pin.py --lef $(C140_VIEWS)/sittella_rsd.lef --out $(C140_BUILD)/abstract/fault/sittella_rsd.lef
+	@if $(PYTHON) scripts/compare_lef.py --new-outline --reference $(GRADE_VIEWS)/sittella_rsd.lef \
+	    --candidate $(C140_BUILD)/abstract/fault/sittella_rsd.lef; then \
+	  echo "compact-compare-lef-fault: the comparison passed a damaged abstract"; exit 1; \
+	else \
+	  echo "compact-compare-lef-fault: the comparison failed on the damaged abstract, as it must"; \
+	fi
+
+# The floorplan check must fail the placed 3.0 design against the 4.0 outline limit and spine.
+compact-check-floorplan-fault: lp140-place
+	@mkdir -p $(C140_BUILD)
+	@if $(PYTHON) scripts/check_floorplan.py --def $(LP140_BUILD)/flow/sittella_rsd.placed.def \
+	    $(addprefix --config ,flow/config.mk grade_140/config.mk lp_140/config.mk) --outline-limits 2641300,1.0,1.6 --spine 475 \
+	    --floorplan-log $(LP140_BUILD)/flow/orfs/logs/ihp-sg13g2/sittella_rsd/base/2_1_floorplan.log \
+	    > $(C140_BUILD)/floorplan_fault.log 2>&1; then \
+	  echo "compact-check-floorplan-fault: the check passed the 3.0 outline"; exit 1; \
+	elif grep -q "^FAIL outline: .*over 2641300" $(C140_BUILD)/floorplan_fault.log; then \
+	  grep "^FAIL" $(C140_BUILD)/floorplan_fault.log; \
+	  echo "compact-check-floorplan-fault: the check failed the 3.0 outline, as it must"; \
+	else \
+	  tail -5 $(C140_BUILD)/floorplan_fault.log; echo "compact-check-floorplan-fault: the check stopped for another reason"; exit 1; \
+	fi
+
+# Spares of 4.0 against 3.0.
+.PHONY: compact-spare-report
+
+compact-spare-report:
+	@test -f $(C140_BUILD)/flow/sittella_rsd.final.def -a -f $(LP140_BUILD)/flow/sittella_rsd.final.def || \
+	  { echo "compact-spare-report: make lp140-views and compact-views first"; exit 1; }
+	mkdir -p $(C140_BUILD)/reports
+	$(PYTHON) scripts/spare_report.py $(C140_BUILD)/flow/sittella_rsd.final.def \
+	  --reference $(LP140_BUILD)/flow/sittella_rsd.final.def --names 3.0 4.0 | tee $(C140_BUILD)/reports/spares.txt
+
+# POWER AGAINST 3.0
+# The tables of the 4.0 sign-off power run and of 3.0's, side by side. The RTL is the same, so every group keeps its name.
+C140_POWER_SIGNOFF ?= build/signoff/$(TOP)_140_compact/power
+
+.PHONY: compact-power-table compact-power-compare compact-idle-power compact-regions
+
+compact-power-table: $(POWER_LOAD_SHARE)
+	$(call power-table,$(C140_POWER_SIGNOFF),$(C140_BUILD)/views/sittella_rsd.v,$(C140_BUILD)/reports/power,release 4.0)
+
+compact-power-compare:
+	$(PYTHON) scripts/power_compare.py $(LP140_BUILD)/reports/power $(C140_BUILD)/reports/power --names 3.0 4.0 \
+	  --out $(C140_BUILD)/reports/power/compare_3_0.rst
+
+compact-idle-power:
+	$(call idle-power,$(C140_BUILD),$(POWER_RUNS)/compact_140,$(C140_BUILD)/reports/power)
+
+# Where the final 4.0 layout and 3.0's put their units, how dense their regions are and how long their crossing nets run.
+compact-regions:
+	mkdir -p $(C140_BUILD)/reports
+	for layout in $(LP140_BUILD) $(C140_BUILD); do \
+	  $(PYTHON) scripts/placement_regions.py $$layout/flow/sittella_rsd.final.def --lef $(C140_LEFS) --name $$layout || exit 1; \
+	done | tee $(C140_BUILD)/reports/regions.txt

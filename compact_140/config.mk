@@ -11,7 +11,8 @@ export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/$(FLOW_BUILD)/synth/sittella_rsd.v
 
 # FLOORPLAN
 # Each arrangement keeps the two macro columns and 3.0's margins of 21 sites and 3 rows. The die of
-# columns and flow is 3918 sites by 361 rows of core (1.370:1), that of wide 4229 sites by 333 rows (1.600:1).
+# columns and flow is 3918 sites by 361 rows of core (1.370:1), that of ratio 3968 sites by 357 rows at the
+# 1.4:1 of the earlier releases, and that of wide 4229 sites by 333 rows (1.600:1).
 COMPACT_ARRANGEMENT ?= columns
 
 ifeq ($(COMPACT_ARRANGEMENT),columns)
@@ -29,6 +30,13 @@ export CORE_AREA     = 10.080 11.340 1890.720 1375.920
 export MACRO_COLUMNS = west {*bank_r3_even* R0 *bank_r5_even* MX *bank_r7_even* R0 *luma_lines* MX} \
                        east {*score_lines* R0 *bank_r3_odd* MX *bank_r5_odd* R0 *bank_r7_odd* MX}
 export PIN_CHANNELS  = *luma_lines* *bank_r7_even* *bank_r3_odd* *score_lines* *luma_lines* *score_lines*
+endif
+
+ifeq ($(COMPACT_ARRANGEMENT),ratio)
+export DIE_AREA      = 0 0 1924.800 1372.140
+export CORE_AREA     = 10.080 11.340 1914.720 1360.800
+export MACRO_COLUMNS =
+export PIN_CHANNELS  =
 endif
 
 ifeq ($(COMPACT_ARRANGEMENT),wide)

@@ -6,8 +6,9 @@ ABSTRACT_DB    ?= $(ECO_RESULTS)/6_final.odb
 ABSTRACT_WORK   = $(ABSTRACT_BUILD)/work/$(subst /,_,$(basename $(ABSTRACT_LEF)))
 ABSTRACT_RAW    = $(ABSTRACT_WORK)/raw.lef
 ABSTRACT_FACTS  = $(ABSTRACT_WORK)/facts.txt
+ABSTRACT_CHECK_ARGS ?=
 ABSTRACT_CHECK  = $(PYTHON) scripts/check_floorplan.py $(addprefix --lef ,$(SYNTH_TECH_LEF) $(SYNTH_LEF_FILES)) \
-                 --abstract-facts $(ABSTRACT_FACTS) --abstract
+                 $(ABSTRACT_CHECK_ARGS) --abstract-facts $(ABSTRACT_FACTS) --abstract
 
 .PHONY: views-abstract views-abstract-run check-abstract check-abstract-fault
 

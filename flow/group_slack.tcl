@@ -39,8 +39,8 @@ proc group_slack {arguments delay corner} {
 }
 
 foreach {name arguments} $groups {
-  puts [format "GROUP %-24s setup slow %8s   hold fast %8s" $name \
-      [group_slack $arguments max slow] [group_slack $arguments min fast]]
+  puts [format "GROUP %-24s setup slow %8s   hold slow %8s   hold fast %8s" $name \
+      [group_slack $arguments max slow] [group_slack $arguments min slow] [group_slack $arguments min fast]]
 }
 
 # CLOCK INSERTION

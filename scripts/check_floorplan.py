@@ -575,7 +575,7 @@ def shape_box(points):
     return (min(xs), min(ys), max(xs), max(ys))
 
 
-def check_abstract(report, macro, facts, routing_layers, antennas):
+def check_abstract(report, macro, facts, routing_layers, antennas, outline_limits=None):
     width, height = macro["size"]
     die = (0.0, 0.0, width, height)
     keepout = (round(width - KEEPOUT_UM, 4), round(height - KEEPOUT_UM, 4), width, height)
@@ -586,7 +586,11 @@ def check_abstract(report, macro, facts, routing_layers, antennas):
     problems = []
     if macro["class"] != "BLOCK":
         problems.append("class %s" % macro["class"])
-    if abs(width / height - ASPECT_RATIO) > 0.01 * ASPECT_RATIO:
+    if outline_limits:
+        area_max, aspect_min, aspect_max = (float(value) for value in outline_limits.split(","))
+        if width * height > area_max or not aspect_min <= width / height <= aspect_max:
+            problems.append("size %.2f x %.2f um, %.0f um2, %.3f:1" % (width, height, width * height, width / height))
+    elif abs(width / height - ASPECT_RATIO) > 0.01 * ASPECT_RATIO:
         problems.append("size %.2f x %.2f um, %.3f:1" % (width, height, width / height))
     report.item("abstract outline", problems, "block of %.2f x %.2f um (%.3f:1)" % (width, height, width / height))
 
@@ -732,7 +736,7 @@ def main():
         if arguments.abstract:
             macro = read_abstract(arguments.abstract)
             facts = read_facts(arguments.abstract_facts) if arguments.abstract_facts else None
-            check_abstract(report, macro, facts, routing_layers, antennas)
+            check_abstract(report, macro, facts, routing_layers, antennas, arguments.outline_limits)
     except (OSError, KeyError, ValueError, AttributeError, IndexError) as error:
         print("FAIL floorplan check could not run: %s: %s" % (type(error).__name__, error))
         return 2
