@@ -32,6 +32,9 @@ compact-ci-bench: compact-src
 
 # FLOW SETTINGS
 # c140-as-build FOLDER, ARRANGEMENT: the 3.0 flow's settings with the 4.0 sources, outline and folders.
+# The 4.0 fill takes Metal2 fill down to 1 um squares at 0.45 um, near the kit's 0.42 um fill spacing. With
+# the earlier rules the smaller die, whose SRAMs cover more of it and whose channels are fuller, kept 32.2%
+# of Metal2 against the kit's 35% global minimum (M2.j).
 c140-as-build = $(LP140_AS_BUILD) RTL_FILES="$(C140_RTL_FILES)" FLOW_BUILD=$(1) FLOW_WORK=$(abspath $(1)/orfs) \
   FLOW_CONFIG=$(abspath compact_140/config.mk) COMPACT_ARRANGEMENT=$(2) \
   FLOW_SETTINGS="flow/config.mk grade_140/config.mk lp_140/config.mk compact_140/config.mk" \
@@ -42,7 +45,8 @@ c140-as-build = $(LP140_AS_BUILD) RTL_FILES="$(C140_RTL_FILES)" FLOW_BUILD=$(1) 
   CONFIG=$(C140_CONFIG) FILL_CONFIG=signoff/$(TOP)_140_compact_filled.toml EARLY_OUT=$(C140_BUILD)/signoff/early \
   SIGNOFF_DIR=build/signoff/$(TOP)_140_compact SIGNOFF_REPORT=build/signoff/$(TOP)_140_compact/report.json \
   EM_SIGNOFF_DIR=build/signoff/$(TOP)_140_compact POWER_SOURCES=signoff/power_sources_140_compact.toml \
-  FLOORPLAN_CHECK_ARGS="--outline-limits 2641300,1.0,1.6 --spine 475" ABSTRACT_CHECK_ARGS="--outline-limits 2641300,1.0,1.6"
+  FLOORPLAN_CHECK_ARGS="--outline-limits 2641300,1.0,1.6 --spine 475" ABSTRACT_CHECK_ARGS="--outline-limits 2641300,1.0,1.6" \
+  FILL_RULES_FILE=compact_140/fill.json
 
 C140_ARRANGEMENT := columns
 C140_AS_BUILD     = $(call c140-as-build,$(C140_BUILD)/flow,$(C140_ARRANGEMENT))

@@ -8,11 +8,12 @@ FILLED_DEF  := $(FILL_BUILD)/sittella_rsd.filled.def
 FILLED_GDS  := $(FILL_BUILD)/sittella_rsd_filled.gds
 FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FILL_CONFIG := signoff/sittella_rsd_filled.toml
+FILL_RULES_FILE ?= flow/fill.json
 
 .PHONY: fill fill-run fill-timing fill-density fill-faults fill-check-fault fill-timing-fault
 
 fill: eco
-	$(call when-changed,$(FILL_BUILD)/stamps/fill,$(FILL_ODB) $(FINAL_DEF) $(FINAL_GDS) flow/fill.tcl flow/fill.json \
+	$(call when-changed,$(FILL_BUILD)/stamps/fill,$(FILL_ODB) $(FINAL_DEF) $(FINAL_GDS) flow/fill.tcl $(FILL_RULES_FILE) \
 	  scripts/fill/add_fill.py scripts/fill/check_fill.py scripts/fill/density.py,$(FILLED_GDS),fill-run)
 
 # fill-gds RULES, DEF, GDS, LOG: fills the final database by RULES, then adds that fill and Activ fill to a
@@ -29,7 +30,7 @@ endef
 fill-run:
 	rm -f $(FILLED_GDS) $(FILL_BUILD)/density_*.tsv
 	cp $(FINAL_DEF) $(FILL_DEF)
-	$(call fill-gds,flow/fill.json,$(FILLED_DEF),$(FILLED_GDS:.gds=.new.gds),$(FILL_BUILD)/logs/fill.log)
+	$(call fill-gds,$(FILL_RULES_FILE),$(FILLED_DEF),$(FILLED_GDS:.gds=.new.gds),$(FILL_BUILD)/logs/fill.log)
 	$(FILL_PYTHON) scripts/fill/check_fill.py --unfilled $(FINAL_GDS) --filled $(FILLED_GDS:.gds=.new.gds) --def $(FILL_DEF)
 	mv $(FILLED_GDS:.gds=.new.gds) $(FILLED_GDS)
 	$(FILL_PYTHON) scripts/fill/density.py $(FINAL_GDS) -o $(FILL_BUILD)/density_unfilled.tsv

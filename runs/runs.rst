@@ -39,6 +39,11 @@ release 2.1            release_2_1         sign-off         +0.384 ns  0        
 3.0 layout B           release_3_0         sign-off         +0.423 ns  0         +0.194 / +0.067    0         0            1.857 mm2   PASS, 29 checks, recorded; equivalence checker finds no relation
 3.0 layout C           release_3_0         sign-off         +0.418 ns  0         +0.207 / +0.089    0         0            1.856 mm2   PASS, 29 checks, recorded on 1820387; 34.324 mW; own checks pass
 3.0 C, rtl only        rtl_pairing_3_0     sign-off, rtl                                                                                       rtl PASS without [[retimed]], 7198 of 7199 registers
+4.0 trial columns      release_4_0         global route     +0.411 ns  0         +0.219 / +0.101    0                      1.855 mm2   kept: no overflow, most slack
+4.0 trial flow         release_4_0         global route     +0.197 ns  0         +0.118 / +0.100    50                     1.860 mm2   not kept: overflow under the keep-out
+4.0 trial ratio        release_4_0         global route     +0.383 ns  0         +0.203 / +0.100    0                      1.860 mm2   not kept: less slack on read and loop
+4.0 trial wide         release_4_0         global route     +0.370 ns  0         +0.181 / +0.100    9                      1.862 mm2   not kept: overflow at the channel mouths
+4.0 columns, first     release_4_0         sign-off         +0.458 ns  0         +0.244 / +0.081    0         0            1.855 mm2   FAIL: record (no row); every other check passes; 34.105 mW
 =====================  ==================  ===============  =========  ========  =================  ========  ===========  ==========  ===========================================
 
 Areas are of cells and SRAMs together, fill left out. The first placement and the clock tree trial came from

@@ -27,6 +27,21 @@ sittella_rsd_140,setup_slack_ns,0.383512
 sittella_rsd_140,synth_cells,32420
 sittella_rsd_140,timed_endpoints,30847
 sittella_rsd_140,wire_length_um,1.9627e+06
+sittella_rsd_140_compact,bench_pixels_per_cycle,0.9947
+sittella_rsd_140_compact,cell_area_um2,759043
+sittella_rsd_140_compact,core_area_um2,2.56628e+06
+sittella_rsd_140_compact,die_area_um2,2.6369e+06
+sittella_rsd_140_compact,die_aspect,1.37018
+sittella_rsd_140_compact,excepted_endpoints,12
+sittella_rsd_140_compact,exceptions,8
+sittella_rsd_140_compact,hold_slack_ns,0.080704
+sittella_rsd_140_compact,max_delays_ns,17.14
+sittella_rsd_140_compact,period_ns,7.14
+sittella_rsd_140_compact,power_mw,34.1053
+sittella_rsd_140_compact,setup_slack_ns,0.458418
+sittella_rsd_140_compact,synth_cells,32537
+sittella_rsd_140_compact,timed_endpoints,31133
+sittella_rsd_140_compact,wire_length_um,2.15717e+06
 sittella_rsd_140_eco,bench_pixels_per_cycle,0.9947
 sittella_rsd_140_eco,cell_area_um2,754752
 sittella_rsd_140_eco,core_area_um2,3.22237e+06

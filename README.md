@@ -1,6 +1,6 @@
 # Sittella-RSD
 
-Sittella-RSD is the traffic-sign shape detector of an ADAS camera SoC, built as one flat hard macro on IHP SG13G2 at 117.5 MHz. It takes one RGB888 pixel per cycle over AXI4-Stream, keeps red and blue Sobel edges, votes along each edge's gradient at radii of 3, 5 and 7 pixels into six SRAM vote banks, scores every 2x2-pixel cell as its row retires, smooths the scores, suppresses non-maxima and sends up to 32 candidates per frame over a second AXI4-Stream. Settings and status are on AXI4-Lite. The design has about 30,000 logic cells, eight SRAM macros, full scan and clock gating. Release 2.0 is the same block, with the release 1.1 function, laid out anew for 140 MHz on the same outline and pins, release 2.1 adds a READY interrupt to 2.0 in metal alone, and release 3.0 is a new layout of the 2.1 function with finer clock gating that draws a third less power.
+Sittella-RSD is the traffic-sign shape detector of an ADAS camera SoC, built as one flat hard macro on IHP SG13G2 at 117.5 MHz. It takes one RGB888 pixel per cycle over AXI4-Stream, keeps red and blue Sobel edges, votes along each edge's gradient at radii of 3, 5 and 7 pixels into six SRAM vote banks, scores every 2x2-pixel cell as its row retires, smooths the scores, suppresses non-maxima and sends up to 32 candidates per frame over a second AXI4-Stream. Settings and status are on AXI4-Lite. The design has about 30,000 logic cells, eight SRAM macros, full scan and clock gating. Release 2.0 is the same block, with the release 1.1 function, laid out anew for 140 MHz on the same outline and pins, release 2.1 adds a READY interrupt to 2.0 in metal alone, release 3.0 is a new layout of the 2.1 function with finer clock gating that draws a third less power, and release 4.0 is the 3.0 block on a die a fifth smaller.
 
 ![Routed layout: the two SRAM columns, the logic spine between them and the northeast keep-out](runs/routed_layout.png)
 
@@ -195,10 +195,47 @@ The figures below come from the recorded sign-off run of commit 1820387 (`make l
 Open in release 3.0:
 
 - The 3.0 synthesis is proved equal to the 2.1 RTL at every output with the registers free, not register by register with the gates read as enables as the release asks: that job (`make lp140-rtl-equivalence-paired`, a listed miss) ends without an answer, because the 2.1 RTL holds x values that the checker takes as don't care only with free registers, and 83 register bits of the reference find no partner. The claim that every register holds 2.1's value rests on that proof at the outputs and on the workload comparison of every variable, which covers the workload alone.
-- The rtl check lists the score path's read pointer and slot counter under [[retimed]], because its reader leaves them without a partner; the equivalence checker proves the netlist.
-- One mutant survives sign-off's draw in the changed modules, a clock inverted at the clock pin of the NMS vertical gate, which a zero-delay simulation cannot tell; it is listed, not answered.
+- The rtl check listed the score path's read pointer and slot counter under [[retimed]] in the recorded run. Run again without the entry, on the released layout and on the 3.0 synthesis, it pairs and proves both, so the entry was taken out of the configuration; the run that had left them unpaired is not kept and its cause is unknown ([runs/rtl_pairing_3_0.rst](runs/rtl_pairing_3_0.rst)).
+- One mutant survives sign-off's draw in the changed modules, a clock inverted at the clock pin of the NMS vertical gate, which the testbench cannot tell, because the registers behind that gate take at the falling edge the values that they would take at the next rising edge. The NMS unit test (`make lp140-nms-unit`) kills it (`make lp140-nms-mutant-answer`) by holding scan_mode, the gates' test enable, high across every falling edge and low at every rising edge, so it shows when a gate takes its enables rather than a functional-mode difference.
 - The enable pins of the 129 new gates add untestable stuck-at faults with scan_mode as the test enable, as the specification's gating rule has it (review L6). The gate activity check covers the workload alone and cannot see a wrong enable below its allowance.
-- No trial metal-only change has been mapped onto the 3.0 spares, and the kit's density rules have not been run on the 3.0 filled GDS (`make lp140-fill-density`; TM2.c fails on every earlier release, because TopMetal2 is the chip's). Liberty and SPEF carry no fill, dynamic IR drop and signal-wire current limits are not analysed, and sign-off's rtl check rests u_pix_front.s2_gate on random cycles, as in 2.0.
+- No trial metal-only change has been mapped onto the 3.0 spares. The kit's density rules pass on the 3.0 filled GDS but TM2.c, the global TopMetal2 minimum, as on every earlier release, because TopMetal2 is the chip's (`make lp140-fill-density`, a listed miss, run on the released layout, final DEF 38ac8706..., in 28 minutes). Liberty and SPEF carry no fill, dynamic IR drop and signal-wire current limits are not analysed, and sign-off's rtl check rests u_pix_front.s2_gate on random cycles, as in 2.0.
+
+## Release 4.0
+
+Release 4.0 is the release 3.0 RTL, unchanged, on a new layout of all layers with a smaller die, for a SoC slot of at most 80% of 3.0's outline. The die is 1900.80 x 1387.26 um (2,636,904 um2, 1.370:1), with 3.0's two macro columns on a spine of 475 um, the pins on the same edges in the same order, the northeast keep-out, and a grid fed where the chip's TopMetal2 straps land. Four macro arrangements were built to global route with the same settings, and the one with no overflow and the most setup slack was routed. `make compact-views` builds it into build/compact_140/ and its views into build/compact_140/views/. The plan and its review are in [doc/release_4_0.rst](doc/release_4_0.rst) and [doc/design_review.rst](doc/design_review.rst), the arrangement runs and the 4.0 figures in [runs/release_4_0.rst](runs/release_4_0.rst), and the layout picture is [runs/routed_layout_4_0.png](runs/routed_layout_4_0.png).
+
+The figures below come from the recorded sign-off run of the 4.0 layout built from commit d33f6f8 (`make compact-signoff-run SIGNOFF_FLAGS=--record`, SIGNOFF PASS, 29 checks, with the locked compact limits) and the own checks on the same layout (`make compact-own-checks`).
+
+| target | specification | release 4.0 | status |
+|---|---|---|---|
+| die area (locked goal) | at most 2,641,300 um2 (80% of 3.0's 3,301,649 um2) | 2,636,904 um2, 1900.80 x 1387.26 um | met |
+| die aspect (locked goal) | width over height 1.0 to 1.6 | 1.370 | met |
+| workload power, typical, 7.14 ns (goal) | at most 43.4 mW | 34.105 mW: clock network 7.66, registers 14.69, SRAMs 9.32, logic 2.44 (3.0: 34.324 mW) | met |
+| function | 3.0's (2.1's, cycle for cycle) | the 3.0 sources, file for file (`make compact-src-check`); 2.1 testbench unchanged, 16 of 16 runs, 24 of 24 at gate level; placed netlist proved equal to the RTL | met |
+| core clock, slow, 5% OCV | 7.14 ns (cfg_clk 14.28 ns) | setup slack +0.458 ns (func), +7.688 ns (shift) | met |
+| hold, every mode and corner | at fast at or above the build's 0.05 ns target | +0.081 ns (fast), +0.244 ns (slow) | met |
+| flow against sign-off | within 10 ps | within 2.7 ps on 8 figures (`make compact-correlation`) | met |
+| pins | 2.0's names, edges and order | equal; outline and places reported (`make compact-compare-lef`) | met |
+| keep-out, layers | 150 x 150 um at the northeast corner; Metal1 to TopMetal1 | empty on every layer (`make compact-check-floorplan compact-check-abstract`) | met |
+| static IR drop | 3% per rail | 0.084% (1.01 mV); grid current density at most 16.1% of a limit (`make compact-em-check`) | met |
+| throughput (locked goal) | 0.9 pixels per cycle, 3.0's 0.9947 | 0.9947 on the routed netlist | met |
+| same-word votes, score arithmetic | bit for bit | the 3.0 unit tests on the same sources: at least 221 pairs per bank, 66,688 cells | met |
+| DRC, LVS | clean | 0 markers, clean, on the filled GDS | met |
+| coverage, mutants | coverage at 3.0's level or better | 99.798% lines, 99.766% branches (3.0 the same); 29 of 30 and 20 of 20; the survivor is killed by the NMS unit test | met |
+| scan | eight chains, scan_mode as every gate's test enable | shift simulation through chains 0 to 7 (`make compact-scan-sim`) | met |
+| core_clk and cfg_clk mean latency, routed | within 0.15 ns | +0.021 ns at slow, +0.052 ns at fast (`make compact-clock-report`) | met |
+| SRAM clock lead | 0.69 to 1.05 ns at slow | 0.871 to 0.936 ns at slow, 0.341 to 0.395 ns at fast | met |
+| spares | 3.0's set, a quarter at the register block, cfg_clk flops beside it | 328 cells, 87 within 200 um of the register block; 12 cfg_clk flops 11 to 41 um from it (`make compact-spare-report`) | met |
+| area | recorded | core 2,566,284 um2, 72.3% filled by cells and SRAMs (3.0: 57.6%); standard cells 759,043 um2 (3.0: 759,753) | recorded |
+
+[doc/integration.rst](doc/integration.rst) says what a chip moving from 3.0 changes: the footprint, keep-out and pin places, with power and clock insertion as before. [doc/timing_summary.rst](doc/timing_summary.rst) gives the 4.0 timing and power.
+
+Open in release 4.0:
+
+- The kit's density rules on the 4.0 filled GDS failed M2.j (global Metal2 at 32.17% against 35%) and TM2.c with the earlier releases' fill rules. The 4.0 fill rules put 37.64% on Metal2 (the project's density script); the kit's deck on that fill is recorded in [runs/release_4_0.rst](runs/release_4_0.rst). TM2.c fails as on every release, because TopMetal2 is the chip's.
+- The rtl check rests u_pix_front.s2_gate on random cycles, as in every release since 1.0; the equivalence checker proves the netlist. Liberty and SPEF carry no fill, and dynamic IR drop and signal-wire current limits are not analysed.
+- The NMS unit test kills the mutant survivor only by a test-enable pulse within a cycle, which the block never sees in functional mode.
+- No trial metal-only change has been mapped onto the 4.0 spares.
 
 ## RTL freeze
 
@@ -217,6 +254,7 @@ The RTL is frozen at commit b679495, the last commit that changed rtl/ (it set t
 | scripts/ | the project's own checks, reports and generators |
 | grade_140/ | the release 2.0 flow settings, clock schedule and spare-cell hooks, and its make targets |
 | lp_140/ | the release 3.0 RTL patch, its flow settings, spare set and cfg_clk balance step, the gates' allowed open shares, and the make targets of its layout, power reports, equivalence and gate activity |
+| compact_140/ | the release 4.0 flow settings, with its macro arrangements and outlines, and the make targets of its layout, trials, own checks and power reports |
 | eco_140/ | the release 2.1 patches to the RTL, model and testbench, the patch onto the spares, the layout and repair scripts of the metal-only change, and its make targets |
 | eco/ | the release 1.1 patches to the RTL, model and testbench, and the ECO's netlist patch, layout and check scripts |
 | signoff/ | sign-off configurations, locked limits |
@@ -229,11 +267,11 @@ Needed on the machine: the `signoff` command (the project's sign-off), the synth
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-checks, case check, score unit test, same-word probe, testbench with coverage and mutants, flow through placement with its checks, equivalence of the placed netlist with a broken copy, early sign-off, for release 1.1 the patched testbench with coverage and mutants and the ECO layout's equivalence with the patched RTL (and its difference from the 1.0 RTL), for release 2.0 the flow through placement with its flow, floorplan and scan checks, the placed netlist's equivalence with the 1.1 RTL and early sign-off, for release 2.1 its testbench with coverage and mutants, the change on the placed 2.0 spares with its equivalence to the 2.1 RTL, and the refusal of a change that needs new flops, and for release 3.0 the flow through placement with its flow, floorplan and scan checks, the 3.0 synthesis against the 2.1 RTL, the placed netlist against the 3.0 RTL and early sign-off |
+| `bash .ci/run` | the test command: model self-checks, case check, score unit test, same-word probe, testbench with coverage and mutants, flow through placement with its checks, equivalence of the placed netlist with a broken copy, early sign-off, for release 1.1 the patched testbench with coverage and mutants and the ECO layout's equivalence with the patched RTL (and its difference from the 1.0 RTL), for release 2.0 the flow through placement with its flow, floorplan and scan checks, the placed netlist's equivalence with the 1.1 RTL and early sign-off, for release 2.1 its testbench with coverage and mutants, the change on the placed 2.0 spares with its equivalence to the 2.1 RTL, and the refusal of a change that needs new flops, for release 3.0 the flow through placement with its flow, floorplan and scan checks, the 3.0 synthesis against the 2.1 RTL, the placed netlist against the 3.0 RTL, early sign-off and the NMS unit test with its mutant answer, and for release 4.0 the flow through placement with its flow, floorplan and scan checks, the placed netlist against the RTL and early sign-off |
 | `make bench` | the testbench alone |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make views` | the whole layout to GDS, fill and the hand-off views in build/views/ |
-| `make signoff` | every release: the 1.0 layout, the 1.1 ECO on it, the 2.0 layout, the 2.1 change on it and the 3.0 layout, in three lanes side by side (logs in build/lanes/), the full sign-off run of each configuration and the project's own checks on each layout (`SIGNOFF_FLAGS=--record` or `--release` for a kept run) |
+| `make signoff` | every release: the 1.0 layout, the 1.1 ECO on it, the 2.0 layout, the 2.1 change on it, the 3.0 layout and the 4.0 layout, in four lanes side by side (logs in build/lanes/), the full sign-off run of each configuration and the project's own checks on each layout (`SIGNOFF_FLAGS=--record` or `--release` for a kept run) |
 | `make grade-views` | release 2.0: its own layout at 7.14 ns, fill and views in build/grade_140/views/; any 1.0 target runs for 2.0 as `grade-TARGET` |
 | `make grade-own-checks` | the project's own checks on the 2.0 layout |
 | `make eco140-views` | release 2.1: the change on the routed 2.0 layout's spares, its fill and views in build/eco_140/views/ |
@@ -243,6 +281,10 @@ Needed on the machine: the `signoff` command (the project's sign-off), the synth
 | `make lp140-own-checks` | the project's own checks on the 3.0 layout and sources, the gate activity, register comparison and equivalence with 2.1 among them |
 | `make grade-power-table lp140-power-table lp140-power-compare` | power by unit, register group and clock tree level of 2.0 and 3.0 from their sign-off runs, and the two side by side |
 | `make grade-idle-power lp140-idle-power` | idle and blanking power of the routed 2.0 and 3.0 netlists |
+| `make compact-views` | release 4.0: the 3.0 RTL on its compact outline, fill and views in build/compact_140/views/; any 1.0 target runs for 4.0 as `compact-TARGET` |
+| `make compact-own-checks` | the project's own checks on the 4.0 layout, with the 3.0 unit tests on the same sources |
+| `make compact-trials` | the four macro arrangements of 4.0 to global route, each with its slack per path group, clock insertion, densities and crossing nets |
+| `make compact-power-table compact-power-compare` | power by unit, register group and clock tree level of 4.0 from its sign-off run, and 3.0 against 4.0 |
 | `make eco-views` | the release 1.1 ECO on the routed 1.0 layout, its fill and its views in build/eco/views/ |
 | `make eco-bench` | the release 1.1 testbench on the patched copy of the sources |
 | `make eco-own-checks` | the project's own checks on the ECO layout and the patched sources |
