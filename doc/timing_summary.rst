@@ -516,3 +516,89 @@ leakage        0.01
 =============  =====
 
 clock skew 0.194 ns, port register skew 0.083 ns, IR drop 0.95 mV (0.079%)
+
+Release 4.0
+-----------
+
+Release 4.0 is the 3.0 RTL on a layout of its own on a die of 1900.80 x 1387.26 um, with the pins on the same edges in the same order (the release 4.0 plan and the run record "Release 4.0, compact outline"). Its grid is 3.0's on the smaller die: 25 TopMetal1 straps per net, fed at 273 points per net where a chip TopMetal2 grid of 120 um pitch per net lands. The tables below come from its recorded sign-off run (``make compact-signoff-run SIGNOFF_FLAGS=--record``), with the clock arrivals and port slacks from the flow's final timing of the same layout (``make compact-correlation`` puts the two within 3 ps), printed by ``scripts/timing_summary.py``. Against 3.0 the workload power falls by 0.22 mW to 34.11 mW, 0.31 mW of it in the clock tree's shorter trunk, and every other group stays within 0.07 mW. The worst setup is still an SRAM read into a bank (+0.458 ns against +0.418 ns) and the worst fast hold is +0.081 ns (+0.089 ns in 3.0). On the routed tree the SRAM pins lead the registers behind their read data by 0.871 to 0.936 ns at slow and 0.341 to 0.395 ns at fast, and the mean register latencies of core_clk and cfg_clk are 0.021 ns apart at slow and 0.052 ns at fast (``make compact-clock-report``). The grid's DC current density is at most 16.1% of a limit, at a Via4 cut of VDD, with 1.01 mV of static IR drop (``make compact-em-check``).
+
+=====  ======  =========  =========  ========  ========  ==========  =========
+mode   corner  setup WNS  setup TNS  hold WNS  hold TNS  setup ends  hold ends
+=====  ======  =========  =========  ========  ========  ==========  =========
+func   slow    +0.458     0.000      +0.244    0.000     16056       16053
+func   fast    +2.353     0.000      +0.081    0.000     16056       16053
+shift  slow    +7.688     0.000      +0.244    0.000     15077       15074
+shift  fast    +8.996     0.000      +0.081    0.000     15077       15074
+=====  ======  =========  =========  ========  ========  ==========  =========
+
+=====  ======  =====  ============  =======  ==================================================================================
+mode   corner  check  path group    slack    worst path
+=====  ======  =====  ============  =======  ==================================================================================
+func   slow    setup  asynchronous  +2.810   u_core_reset.stage2$_DFF_P_ to u_score_path.write_pointer[5][2]$_DFFE_PP0P_
+func   slow    setup  cfg_clk       +1.975   s_axil_araddr[6] to u_axil_regs.rdata[16]$_DFFE_PP_
+func   slow    setup  core_clk      +0.458   u_bank_r5_even.u_sram.g_512.u_sram to u_bank_r5_even.captured_data[7]$_DFF_P_
+func   slow    setup  path delay    +4.828   core_rst_n to u_core_reset.stage1$_DFF_P_
+func   slow    hold   asynchronous  +0.987   u_cfg_reset.stage2$_DFF_P_ to u_axil_regs.staging[28]$_DFFE_PP0P_
+func   slow    hold   cfg_clk       +0.341   s_axil_bready to u_axil_regs.bvalid$_DFFE_PP_
+func   slow    hold   core_clk      +0.244   u_nms.write_data[26]$_DFF_P_ to u_nms.u_score_lines.g_256.u_sram
+func   fast    setup  asynchronous  +5.301   u_core_reset.stage2$_DFF_P_ to u_score_path.write_pointer[5][2]$_DFFE_PP0P_
+func   fast    setup  cfg_clk       +4.181   s_axil_araddr[6] to u_axil_regs.rdata[16]$_DFFE_PP_
+func   fast    setup  core_clk      +2.353   m_axis_cand_tready to u_cand_list.u_output.cand_last[1]$_DFFE_PP_
+func   fast    setup  path delay    +6.136   core_rst_n to u_core_reset.stage1$_DFF_P_
+func   fast    hold   asynchronous  +0.363   u_cfg_reset.stage2$_DFF_P_ to u_axil_regs.staging[27]$_DFFE_PP0P_
+func   fast    hold   cfg_clk       +0.096   s_axil_wdata[17] to u_axil_regs.staging[13]$_DFFE_PP1P_
+func   fast    hold   core_clk      +0.081   u_bank_r7_even.read_op[10]$_DFF_P_ to u_bank_r7_even.u_queue.entries[22]$_DFFE_PP_
+shift  slow    setup  cfg_clk       +26.195  s_axil_araddr[6] to u_axil_regs.rdata[16]$_DFFE_PP_
+shift  slow    setup  core_clk      +27.948  m_axis_cand_tready to u_cand_list.u_output.skid_data[3]$_DFFE_PP_
+shift  slow    setup  path delay    +7.688   core_rst_n to u_core_reset.stage1$_DFF_P_
+shift  slow    hold   cfg_clk       +0.341   s_axil_bready to u_axil_regs.bvalid$_DFFE_PP_
+shift  slow    hold   core_clk      +0.244   u_nms.write_data[26]$_DFF_P_ to u_nms.u_score_lines.g_256.u_sram
+shift  fast    setup  cfg_clk       +28.401  s_axil_araddr[6] to u_axil_regs.rdata[16]$_DFFE_PP_
+shift  fast    setup  core_clk      +29.012  m_axis_cand_tready to u_cand_list.u_output.cand_last[1]$_DFFE_PP_
+shift  fast    setup  path delay    +8.996   core_rst_n to u_core_reset.stage1$_DFF_P_
+shift  fast    hold   cfg_clk       +0.096   s_axil_wdata[17] to u_axil_regs.staging[13]$_DFFE_PP1P_
+shift  fast    hold   core_clk      +0.081   u_bank_r7_even.read_op[10]$_DFF_P_ to u_bank_r7_even.u_queue.entries[22]$_DFFE_PP_
+=====  ======  =====  ============  =======  ==================================================================================
+
+========  ======  =========  ===========  ======  ======  ======
+clock     corner  registers  latency min  mean    max     spread
+========  ======  =========  ===========  ======  ======  ======
+core_clk  slow    7040       0.8023       1.8180  1.9093  1.1070
+cfg_clk   slow    211        1.7895       1.7983  1.8081  0.0186
+core_clk  fast    7040       0.3771       0.8082  0.8350  0.4579
+cfg_clk   fast    211        0.7497       0.7547  0.7606  0.0109
+========  ======  =========  ===========  ======  ======  ======
+
+=========  =========  ======  ===========  ==========
+interface  direction  corner  setup slack  hold slack
+=========  =========  ======  ===========  ==========
+pixel      input      slow    1.8485       0.3727
+pixel      output     slow    2.5366       0.4908
+candidate  input      slow    1.2901       0.4923
+candidate  output     slow    2.1643       0.5439
+registers  input      slow    1.9742       0.3409
+registers  output     slow    4.4856       0.5093
+scan       input      slow    9.4527       0.4463
+scan       output     slow    none         none
+pixel      input      fast    2.8302       0.1146
+pixel      output     fast    3.1131       0.1462
+candidate  input      fast    2.3533       0.1570
+candidate  output     fast    2.7100       0.1849
+registers  input      fast    4.1805       0.0963
+registers  output     fast    5.1302       0.1813
+scan       input      fast    10.0432      0.1546
+scan       output     fast    none         none
+=========  =========  ======  ===========  ==========
+
+=============  =====
+power          mW
+=============  =====
+total          34.11
+clock network  7.66
+SRAMs          9.32
+registers      14.69
+logic          2.44
+leakage        0.01
+=============  =====
+
+clock skew 0.165 ns, port register skew 0.065 ns, IR drop 1.01 mV (0.084%)

@@ -27,7 +27,7 @@ Layout B declared the seven as packed arrays. Its recorded sign-off run passed, 
 
     Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, ...
 
-With both resets named, the search used up its share at 842 s. Layout C keeps the arrays unpacked and makes each gated entry a register of its own in its generate block, which drives its place in the array by a continuous assignment. The reader sees no memory, and the checker proves the 3.0 synthesis equal to the 2.1 RTL in 57 s. The rtl check then left the score path's read pointer bits and slot counter without a partner, though synthesis keeps both under their names, and 2,448 registers behind them differed in its comparison. The configuration lists the two under [[retimed]] with that reason, and the check passes with one compare point (u_pix_front.s2_gate) on random cycles, as in 2.0. Every figure below is layout C's.
+With both resets named, the search used up its share at 842 s. Layout C keeps the arrays unpacked and makes each gated entry a register of its own in its generate block, which drives its place in the array by a continuous assignment. The reader sees no memory, and the checker proves the 3.0 synthesis equal to the 2.1 RTL in 57 s. The rtl check then left the score path's read pointer bits and slot counter without a partner, though synthesis keeps both under their names, and 2,448 registers behind them differed in its comparison. The configuration listed the two under [[retimed]] with that reason, and the check passed with one compare point (u_pix_front.s2_gate) on random cycles, as in 2.0. Run again later without the entry, the check paired and proved both, and the entry left the configuration (run record "RTL check of 3.0 without the retimed entry"). Every figure below is layout C's.
 
 Power, 2.0 against 3.0
 ----------------------
@@ -173,7 +173,7 @@ Function and checks
 -------------------
 
 - The 2.1 testbench with both patches, unchanged, passes on the 3.0 RTL and at gate level in sign-off (bench 16 of 16, gatesim 24 of 24), with 0.9947 pixels per cycle on the routed netlist. Coverage is 99.798% of lines and 99.766% of branches, against 99.797% and 99.765% in 2.1.
-- Mutants drawn in the changed modules: 29 of 30 and 20 of 20 control mutants caught. The survivor, the clock inverted at the clock pin of the NMS vertical gate, moves the registers behind that gate to the falling edge, which a zero-delay RTL simulation cannot tell when their inputs hold over the half cycle; it is listed, not answered by a test. The draw of layout B left a second survivor, the last flag of the r3 even bank's word information in retire buffer entry 3 inverted where it is written, which the testbench does not reach; the score unit test catches it on the layout C sources (``make lp140-mutant-answers``).
+- Mutants drawn in the changed modules: 29 of 30 and 20 of 20 control mutants caught. The survivor, the clock inverted at the clock pin of the NMS vertical gate, moves the registers behind that gate to the falling edge, which a zero-delay RTL simulation cannot tell when their inputs hold over the half cycle. It was listed at release. The NMS unit test added later kills it (``make lp140-nms-mutant-answer``): the test enable is held high across every falling edge and low at every rising edge, which a gate clocked from the inverted clock takes and a correct one ignores, and all 95 records compared then fail. With the test enable held low the mutant passes, because the registers' data comes only from registers clocked on the rising edge. The draw of layout B left a second survivor, the last flag of the r3 even bank's word information in retire buffer entry 3 inverted where it is written, which the testbench does not reach; the score unit test catches it on the layout C sources (``make lp140-mutant-answers``).
 - The score unit test passes 66,688 cells on the 3.0 sources and the same-word counts pass.
 - The 3.0 synthesis is proved equal to the 2.1 RTL at every output with the registers free, and the proof fails on the 2.0 RTL and on a copy with the register block's gate tied closed. The register-by-register form ends without an answer and stays a listed miss (tools/README.rst gives the checker's lines).
 - The workload runs of the 2.1 and 3.0 RTL agree in every variable of 2.1 at every time step (all 6,657 by name, the arrays of gated entries now driven by the entry registers), and the comparison finds the registers behind a retire buffer gate held closed (``make lp140-register-compare lp140-register-compare-fault``).

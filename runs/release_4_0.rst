@@ -47,3 +47,116 @@ Congestion at global route, columns, flow and wide:
 - Wide gives the spine 624 um on the widest allowed die and shortens the vote generator's fan-out by a quarter, but it ended with 9 tracks of overflow at the macro mouths of the shorter channels, and the SRAM read, which binds, lost 0.04 ns against columns. Not kept.
 
 The vote generator's fan-out grew from 520 to 893 um against 3.0 in columns, because the banks' queue registers follow their macros into the narrower channels, and still keeps +1.8 ns. Every arrangement meets the 2,641,300 um2 goal, so no arrangement was needed for area alone.
+
+Routed layout
+-------------
+
+Columns was routed with the 3.0 flow unchanged: the clock tree with the 0.9 ns SRAM lead, global and detailed routing, and the ECO stage with the cfg_clk balance step, which took one delay buffer out of the chain. The router left no DRC marker and no antenna violation, and the ECO stage found no setup, hold, slew or load miss to repair::
+
+    ECO before: setup 0.413 / 0.953 ns, TNS 0.000 / 0.000 ns, hold 0.244 / 0.081 ns (slow / fast), 0 slew, load or fanout misses
+    ECO balance: 9 delay buffers, core_clk - cfg_clk -0.102 ns at slow, -0.000 ns at fast, step 0.131 / 0.054 ns
+    ECO balance: change of -1 buffers, expected worst gap 0.054 ns (aim 0.15 ns)
+
+The first sign-off run (``make compact-signoff-run``) passed every check but the record, which had no row for the new configuration yet::
+
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL sittella_rsd_140_compact (not signed off): 29 passed; failed: record
+
+The recorded run of the same layout, built from commit d33f6f8 (final DEF e7dd5948...), gave::
+
+    PASS  drc          3 of 3 items passed, 1546 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS sittella_rsd_140_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Area
+----
+
+====================================  ===============  ===============
+figure                                3.0              4.0
+====================================  ===============  ===============
+die                                   3,301,649 um2    2,636,904 um2 (-20.1%)
+core                                  3,222,374 um2    2,566,284 um2
+cells and SRAMs over the core         57.6%            72.3%
+standard cells (placed, with repair)  759,753 um2      759,043 um2
+SRAMs                                 1,096,434 um2    1,096,434 um2
+cell density, west columns            27.9%            53.7%
+cell density, spine                   46.0%            57.5%
+cell density, east columns            27.0%            52.5%
+placed cells                          40,629           40,521
+routed wire                           2,094,122 um     2,157,166 um
+====================================  ===============  ===============
+
+Densities are the standard cells' share of the row area in each region (``make compact-regions``). The vote generator's push to the bank queues runs up to 893 um (3.0: 520 um), the score line store's read data up to 681 um (704 um) and the candidate outputs up to 65 um from their registers (542 um), because the candidate list now sits in the east channel B at the pins.
+
+Power against 3.0
+-----------------
+
+Both figures are sign-off's power check on the workload at the typical corner with the routed parasitics (``make compact-power-table compact-power-compare``). The RTL and the activity are the same, so the difference is the layout's wires and clock tree.
+
+=====================  ======  ======  ======
+figure, mW             3.0     4.0     change
+=====================  ======  ======  ======
+workload power         34.324  34.105  -0.218
+clock network          7.970   7.658   -0.312
+registers              14.659  14.688  +0.029
+SRAMs                  9.317   9.315   -0.002
+logic                  2.377   2.444   +0.067
+=====================  ======  ======  ======
+
+By unit, the clock tree buffers fall by 0.31 mW (7.49 to 7.18 mW), top-level logic rises by 0.07 mW, and every unit stays within 0.03 mW. By clock level, the core_clk trunk from the root to the gates and ungated flops has 227 buffers against 262 (3.91 mW against 4.21), the 173 gates draw 0.475 mW in both, and the buffers behind them 2.92 mW against 2.96. The register groups stay within 0.012 mW of 3.0's (u_vote_gen.push_entry 1.267 against 1.257 mW). Idle and blanking power were not measured on 4.0.
+
+Slack per group
+---------------
+
+Worst slack per group from the two recorded sign-off runs (``scripts/worst_paths.py``), functional mode:
+
+==================  ===============  ===============  ===============  ===============
+group               setup slow 3.0   setup slow 4.0   hold fast 3.0    hold fast 4.0
+==================  ===============  ===============  ===============  ===============
+SRAM read           +0.418           +0.458           +1.419           +1.400
+SRAM inputs         +4.101           +3.923           +0.091           +0.088
+vote bank loop      +1.180           +1.016           +0.135           +0.145
+clock gate enables  +1.226           +1.585           +0.200           +0.228
+between clocks      +3.571           +3.448           +0.130           +0.084
+ports               +1.030           +1.288           +0.101           +0.096
+scan                +3.505           +3.999           +0.089           +0.081
+other logic         +0.844           +0.872           +0.095           +0.128
+==================  ===============  ===============  ===============  ===============
+
+Hold at slow is +0.244 ns (3.0: +0.207 ns), into the score line store's data inputs. The loop lost 0.16 ns to the longer wires of the smaller channels and keeps more than 1 ns.
+
+Clock insertion, SRAM leads and grid
+------------------------------------
+
+The routed clock report (``make compact-clock-report``)::
+
+    clock     corner  flops     min    mean     max    skew   SRAM pins
+    core_clk  slow     7024   1.653   1.733   1.818   0.165   0.764 to 0.872
+    core_clk  fast     7024   0.736   0.771   0.795   0.060   0.359 to 0.409
+    cfg_clk   slow      211   1.704   1.713   1.722   0.018   -
+    cfg_clk   fast      211   0.714   0.719   0.724   0.010   -
+    Mean latency at slow: core_clk - cfg_clk = 0.021 ns
+    Mean latency at fast: core_clk - cfg_clk = 0.052 ns
+
+Every SRAM leads the registers behind its read data by 0.871 to 0.936 ns at slow (r3 west 0.882 ns) and 0.341 to 0.395 ns at fast, within the 0.69 to 1.05 ns band. core_clk's mean register latency is 1.733 ns at slow against 1.727 ns in 3.0. Static IR drop is 1.01 mV (0.084%) on VDD and 0.69 mV on VSS, fed at 273 points per net, and the grid's DC current density is at most 16.1% of a limit, at a Via4 cut of VDD next to an SRAM (``make compact-em-check``).
+
+Spares
+------
+
+The 328 spare cells of 3.0 (``make compact-spare-report``): 87 lie within 200 um of the register block's centre and 140 within 400 um (3.0: 87 and 122), and the 12 cfg_clk spare flops stand 11 to 41 um from it.
+
+Density
+-------
+
+The kit's density rules on the filled GDS (``make compact-fill-density``, and ``make lp140-fill-density`` for 3.0):
+
+- 3.0, released layout: every rule but TM2.c, the global TopMetal2 minimum, which belongs to the chip, as on every release.
+- 4.0 with the earlier releases' fill rules: M2.j failed as well, with Metal2 at 32.17% against the 35% global minimum (windows 27.81 to 36.10%). The SRAMs cover 41.6% of the smaller die against 33.2%, and the fuller channels leave less room for fill, so the fill added 10.8 points of Metal2 against 21 in 3.0.
+- 4.0 with its own fill rules (compact_140/fill.json, Metal2 fill down to 1 um squares at 0.45 um): Metal2 at 37.64% (windows 35.46 to 39.60%) by the project's density script. The kit's deck on that fill had not run at the commit of this paragraph.
+
+Checks
+------
+
+The own checks on the recorded layout (``make compact-own-checks``) passed: the 4.0 sources equal the 3.0 sources file for file, so the 3.0 unit tests stand for them (score unit test, same-word counts, the NMS unit test and both mutant answers), the floorplan and scan checks against the outline limit and their fault on the 3.0 outline, the abstract and its fault, the abstract trial, the LEF comparison with 2.0 (names, edges and order equal, outline and places reported) and its fault, the hand-off SDC and timing sessions, the hand-off models, the flow checks, the feed points, the shift simulation through all eight chains, the X check, the placed netlist's equivalence with the RTL, the grid's current density and the flow against sign-off (within 2.7 ps on all eight figures).
+
+Not done: no trial metal-only change on the 4.0 spares, and no idle or blanking power run.
