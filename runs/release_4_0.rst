@@ -68,6 +68,24 @@ The recorded run of the same layout, built from commit d33f6f8 (final DEF e7dd59
     PASS  goals        5 of 5 items passed, 0 s
     SIGNOFF PASS sittella_rsd_140_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+Release run
+-----------
+
+In a fresh clone of commit 0df96a8 beside the locked limits, with an empty build folder, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt and signed off all six releases in four lanes in 59 minutes (lanes of 1.0 and 1.1, 2.0 and 2.1, 3.0, and 4.0, sign-off on 4, 4, 3 and 3 cores), with every own check passing. The final DEFs of 1.0 to 3.0 hashed as released (28e3b043..., 689011c8..., 5253c755..., 04d271aa..., 38ac8706...) and 4.0's as recorded (e7dd5948...). The 4.0 layout carried its own fill there, and sign-off's DRC and LVS passed on it::
+
+    lane 1 passed
+    SIGNOFF PASS sittella_rsd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sittella_rsd_eco: 31 passed; not applicable: rebuilt, levels, faults
+    lane 2 passed
+    SIGNOFF PASS sittella_rsd_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sittella_rsd_140_eco: 31 passed; not applicable: rebuilt, levels, faults
+    lane 3 passed
+    SIGNOFF PASS sittella_rsd_140_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    lane 4 passed
+    SIGNOFF PASS sittella_rsd_140_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The 3.0 configuration ran there without its retimed entry, and its rtl check passed.
+
 Area
 ----
 
@@ -152,7 +170,12 @@ The kit's density rules on the filled GDS (``make compact-fill-density``, and ``
 
 - 3.0, released layout: every rule but TM2.c, the global TopMetal2 minimum, which belongs to the chip, as on every release.
 - 4.0 with the earlier releases' fill rules: M2.j failed as well, with Metal2 at 32.17% against the 35% global minimum (windows 27.81 to 36.10%). The SRAMs cover 41.6% of the smaller die against 33.2%, and the fuller channels leave less room for fill, so the fill added 10.8 points of Metal2 against 21 in 3.0.
-- 4.0 with its own fill rules (compact_140/fill.json, Metal2 fill down to 1 um squares at 0.45 um): Metal2 at 37.64% (windows 35.46 to 39.60%) by the project's density script. The kit's deck on that fill had not run at the commit of this paragraph.
+- 4.0 with its own fill rules (compact_140/fill.json, Metal2 fill down to 1 um squares at 0.45 um): Metal2 at 37.64% (windows 35.46 to 39.60%) by the project's density script. The kit's deck on that fill passes every rule but TM2.c, in 22 minutes::
+
+    FAIL  drc          3 of 4 items passed, 1313 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (950.40, 693.63) in sittella_rsd
+
+  The release run's sign-off DRC and LVS passed on the same fill.
 
 Checks
 ------

@@ -44,6 +44,8 @@ release 2.1            release_2_1         sign-off         +0.384 ns  0        
 4.0 trial ratio        release_4_0         global route     +0.383 ns  0         +0.203 / +0.100    0                      1.860 mm2   not kept: less slack on read and loop
 4.0 trial wide         release_4_0         global route     +0.370 ns  0         +0.181 / +0.100    9                      1.862 mm2   not kept: overflow at the channel mouths
 4.0 columns, first     release_4_0         sign-off         +0.458 ns  0         +0.244 / +0.081    0         0            1.855 mm2   FAIL: record (no row); every other check passes; 34.105 mW
+4.0 columns, recorded  release_4_0         sign-off         +0.458 ns  0         +0.244 / +0.081    0         0            1.855 mm2   PASS, 29 checks, recorded (d33f6f8); own checks pass
+4.0 release run        release_4_0         sign-off         +0.458 ns  0         +0.244 / +0.081    0         0            1.855 mm2   PASS under --release (0df96a8), with its own fill; all six releases pass
 =====================  ==================  ===============  =========  ========  =================  ========  ===========  ==========  ===========================================
 
 Areas are of cells and SRAMs together, fill left out. The first placement and the clock tree trial came from

@@ -41,6 +41,7 @@ Closed:
 - Release 2.0, the 140 MHz grade, is built and signed off on its own layout at 7.14 ns (the section below): SIGNOFF PASS in its recorded run with the locked 140 MHz limits, then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit 9015772, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1 and 2.0 in 43 minutes with every own check passing. CI, which now places 2.0 and checks it too, passes in a fresh clone of commit 77e5be3 with an empty HOME, 16 steps in 9 minutes.
 - Release 2.1, the READY interrupt made in metal on 2.0's spares, is signed off (the section below): SIGNOFF PASS in its recorded run of commit 90e6830, with the frozen check on the 2.0 database and its own goals (no cell added, removed, moved or resized, base layers unchanged), then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit cf56bb3, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1, 2.0 and 2.1 in 73 minutes with every own check passing and the final DEFs of 1.0, 1.1 and 2.0 unchanged. CI, which now also runs the 2.1 testbench and makes the change on the placed 2.0 spares, passes in fresh clones of commits 068b620 and 100695a with an empty HOME, 18 steps in about 16 minutes.
 - Release 3.0, the 2.1 function with finer clock gating on a new layout, is signed off (the section below): SIGNOFF PASS in its recorded run of commit 1820387 with the locked 140 MHz limits and its power goal, 34.324 mW against 43.4 mW, then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit 3924c2f, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1, 2.0, 2.1 and 3.0 in three lanes in 46 minutes, with the final DEFs of 1.0 to 2.1 unchanged. One own check of that run, the hand-off model check, failed on an antenna diode that it did not count; the fix (commit 89744fd) passes on the same build ([runs/release_3_0.rst](runs/release_3_0.rst)). CI, which now also places 3.0 and proves its synthesis against the 2.1 RTL, passes in fresh clones of commits 1820387 and e96ab41 with an empty HOME, 22 steps in about 20 minutes.
+- Release 4.0, the 3.0 block on a die of 2,636,904 um2 (79.9% of 3.0's), is signed off (the section below): SIGNOFF PASS in its recorded run with the locked compact limits, then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit 0df96a8, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0 in four lanes in 59 minutes with every own check passing and the final DEFs of 1.0 to 3.0 unchanged. CI, which now also places 4.0 and checks its floorplan, scan and placed netlist and runs its early sign-off, and runs the NMS unit test with its mutant answer, passes in a fresh clone of commit ae90bfe with an empty HOME, 27 steps in about 23 minutes.
 - All twelve testbench runs pass against the model, on RTL and at gate level (three random starts and all ones). Coverage is 99.8% of lines and 99.8% of branches, and all 30 drawn mutants and all 20 control mutants are caught.
 
 Open or unchecked:
@@ -204,7 +205,7 @@ Open in release 3.0:
 
 Release 4.0 is the release 3.0 RTL, unchanged, on a new layout of all layers with a smaller die, for a SoC slot of at most 80% of 3.0's outline. The die is 1900.80 x 1387.26 um (2,636,904 um2, 1.370:1), with 3.0's two macro columns on a spine of 475 um, the pins on the same edges in the same order, the northeast keep-out, and a grid fed where the chip's TopMetal2 straps land. Four macro arrangements were built to global route with the same settings, and the one with no overflow and the most setup slack was routed. `make compact-views` builds it into build/compact_140/ and its views into build/compact_140/views/. The plan and its review are in [doc/release_4_0.rst](doc/release_4_0.rst) and [doc/design_review.rst](doc/design_review.rst), the arrangement runs and the 4.0 figures in [runs/release_4_0.rst](runs/release_4_0.rst), and the layout picture is [runs/routed_layout_4_0.png](runs/routed_layout_4_0.png).
 
-The figures below come from the recorded sign-off run of the 4.0 layout built from commit d33f6f8 (`make compact-signoff-run SIGNOFF_FLAGS=--record`, SIGNOFF PASS, 29 checks, with the locked compact limits) and the own checks on the same layout (`make compact-own-checks`).
+The figures below come from the recorded sign-off run of the 4.0 layout built from commit d33f6f8 (`make compact-signoff-run SIGNOFF_FLAGS=--record`, SIGNOFF PASS, 29 checks, with the locked compact limits) and the own checks on the same layout (`make compact-own-checks`). The release run of commit 0df96a8 rebuilt the same layout (final DEF e7dd5948...) with the 4.0 fill and gave SIGNOFF PASS under the release bars, its figures within the record.
 
 | target | specification | release 4.0 | status |
 |---|---|---|---|
@@ -232,7 +233,7 @@ The figures below come from the recorded sign-off run of the 4.0 layout built fr
 
 Open in release 4.0:
 
-- The kit's density rules on the 4.0 filled GDS failed M2.j (global Metal2 at 32.17% against 35%) and TM2.c with the earlier releases' fill rules. The 4.0 fill rules put 37.64% on Metal2 (the project's density script); the kit's deck on that fill is recorded in [runs/release_4_0.rst](runs/release_4_0.rst). TM2.c fails as on every release, because TopMetal2 is the chip's.
+- The kit's density rules pass on the 4.0 filled GDS but TM2.c, the global TopMetal2 minimum, as on every release, because TopMetal2 is the chip's (`make compact-fill-density`, a listed miss). With the earlier releases' fill rules M2.j failed too (global Metal2 at 32.17% against 35%), so 4.0 has fill rules of its own, which put 37.64% on Metal2.
 - The rtl check rests u_pix_front.s2_gate on random cycles, as in every release since 1.0; the equivalence checker proves the netlist. Liberty and SPEF carry no fill, and dynamic IR drop and signal-wire current limits are not analysed.
 - The NMS unit test kills the mutant survivor only by a test-enable pulse within a cycle, which the block never sees in functional mode.
 - No trial metal-only change has been mapped onto the 4.0 spares.
