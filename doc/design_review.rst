@@ -372,7 +372,7 @@ The power plan (the release 3.0 plan) was read by a reviewer who had no part in 
 Release 4.0 plan
 ----------------
 
-The compact floorplan (the release 4.0 plan) was read by a reviewer who had no part in it and had the requirements, the specification, the 4.0 limits and the plan alone, with the kit's SRAM and cell data for figures. The reviewer worked a same-word vote pair on the longest push from the vote generator, the SRAM read and its lead on r3 west, the ports and the south pin row, the keep-out corner against east r3, the feed points and IR drop, the spare box and the congestion at the channel mouths, and recomputed the plan's areas, ratios, channels and densities. No finding was serious. The vote pair (893 um of push against +1.8 ns), the read (+0.4 to +0.5 ns), the port budgets, the 5.6 um between east r3's halo and the keep-out, the grid (273 feed points, about 0.13 mA each) and the plan's arithmetic were found sound. The fixes are in the plan, and no layout change followed.
+The compact floorplan (the release 4.0 plan) was read by a reviewer who had no part in it and had the requirements, the specification, the 4.0 limits and the plan alone, with the kit's SRAM and cell data for figures. The reviewer worked a same-word vote pair on the longest push from the vote generator, the SRAM read and its lead on r3 west, the ports and the south pin row, the keep-out corner against east r3, the feed points and IR drop, the spare box and the congestion at the channel mouths, and recomputed the plan's areas, ratios, channels and densities. No finding was serious. The vote pair (893 um of push against +1.8 ns), the read (+0.4 to +0.5 ns), the port budgets, the 5.6 um between east r3's halo and the keep-out, the grid (273 feed points, about 0.13 mA each) and the plan's arithmetic were found sound. The fixes are in the plan, and no layout change followed. One more fault of the plan (C7) was found later by reading the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -383,33 +383,38 @@ The compact floorplan (the release 4.0 plan) was read by a reviewer who had no p
      - severity
      - fix
      - covered by
-   * - R1
+   * - C1
      - The plan kept 3.0's 0.9 ns SRAM clock lead but gave no pass figure for it, while its own table shows SRAMs 0.87 ns ahead of the register mean at global route. Within the tree's 0.15 ns skew bound, r3 west, 1.76 mm of trunk from the root, could lead by as little as 0.72 ns, and the read slack follows the lead one for one.
      - minor
      - The plan states the pass band of the routed clock report: every SRAM leads the registers behind its read data by 0.69 to 1.05 ns at slow, and leads at fast.
      - ``make compact-clock-report`` on the routed layout; sign-off slack of the SRAM read
-   * - R2
+   * - C2
      - The requirements fix a 1.4:1 outline at 52% starting utilization, which columns (1.370:1, cells and SRAMs at 65% of the core before repair) does not keep, and the plan neither said so nor tried a 1.4:1 outline, which fits at 1924.80 x 1372.14 um.
      - minor
      - The plan says that the 4.0 limits replace release 1.0's outline rule and that 52% cannot be met below 3.23 mm2 of core. The 1.4:1 outline was built as a fourth arrangement (ratio): no overflow, 0.03 ns less on the SRAM read and 0.27 ns less on the loop than columns.
      - trial ratio in the run record; ``make compact-check-floorplan`` against the 4.0 limits and its fault on the 3.0 outline
-   * - R3
+   * - C3
      - The trials reported hold at fast alone, but the SRAM input hold binds at slow, and with a 0.87 ns lead the slow DIN hold leaves about 0.14 ns before OCV.
      - minor
      - The trials report hold at slow per group too (SRAM inputs +0.219 ns at slow in columns), and the flow repairs hold at both corners as before.
      - ``flow/group_slack.tcl`` in every trial; sign-off hold at slow, +0.244 ns
-   * - R4
+   * - C4
      - The plan gave no Metal5 pitch or anchor over the SRAMs, whose VDD! pins are Metal4 bands of 47 um at the pin edge, and the macros moved by up to 147 um against 3.0. A grid anchored to the core with more than 47 um between straps of one net could miss a band.
      - minor
      - No fault in the layout: the macro grid is built per macro with straps of both nets at 20 um pitch, so every band is crossed by at least two straps of its net. The plan says so.
      - sign-off grid check (every supply pin on its net); static IR drop
-   * - R5
+   * - C5
      - The 3.0 table said the banks sit at their macro's pin edge, while up to 93% of a bank's flops are in the spine, so at least one bank's result register sat away from its macro and the loop crossed the channel twice (0.3 to 0.45 ns at slow, within the +1.27 ns of loop slack).
      - minor
      - The table's wording is corrected: the read data flops sit at the macro and the rest of a bank's registers spread into the spine. No region was added, because the loop keeps more than 1 ns.
      - worst per group "vote bank loop" in every trial; sign-off slack
-   * - R6
+   * - C6
      - The plan gave the SRAM inputs a full cycle, but they get the period less the 0.9 ns lead.
      - minor
      - The plan gives 7.14 - 0.9 - 0.26 = 5.98 ns before the SRAM's setup.
      - worst per group "SRAM inputs" (+4.18 ns at slow in columns)
+   * - C7
+     - Found after the review by reading the routed layout, not by the reviewer: the plan said the 121 south pins fit within the spine, but the pin script puts the AXI4-Lite and irq pins west of the clocks, so the row starts 68 um west of the 475 um spine and 24 pins stand below the luma line store.
+     - minor
+     - The plan states where the row lies and why it was left there. Those pins are reached along the margin below the store, the router left no marker there, and the AXI4-Lite inputs keep +1.975 ns of setup at slow.
+     - sign-off routing, DRC and port slack; ``make compact-compare-lef`` (row from 645.02 to 1022.30 um)

@@ -71,7 +71,7 @@ wide            2050.08 x 1281.42    2,627,014         624 um       226 / 154 um
                                                                                          channels
 ==============  ===================  ================  ===========  ===================  ==================================
 
-In all four, cells and SRAMs fill about 72% of the core (3.0: 57.6%), and the standard cells fill 52 to 59% of the rows in each region. The requirement of a 1.4:1 outline at 52% starting utilization was the rule of release 1.0's outline, fixed at its RTL freeze. The 4.0 limits replace it with at most 2,641,300 um2 and 1.0 to 1.6:1, and 52% cannot be met below 3.23 mm2 of core, so the 4.0 floorplan check holds the outline to those limits instead (ratio keeps 1.4:1 for comparison). The pixel pins stay at the middle of the west channel B and the candidate pins at the east channel B (for flow, the channel between the score line store and r3), and the south pins are centred on the spine. With the same pitches the south row shrinks by nothing, and all 121 south pins fit within the 475 um spine.
+In all four, cells and SRAMs fill about 72% of the core (3.0: 57.6%), and the standard cells fill 52 to 59% of the rows in each region. The requirement of a 1.4:1 outline at 52% starting utilization was the rule of release 1.0's outline, fixed at its RTL freeze. The 4.0 limits replace it with at most 2,641,300 um2 and 1.0 to 1.6:1, and 52% cannot be met below 3.23 mm2 of core, so the 4.0 floorplan check holds the outline to those limits instead (ratio keeps 1.4:1 for comparison). The pixel pins stay at the middle of the west channel B and the candidate pins at the east channel B (for flow, the channel between the score line store and r3), and the south row keeps 2.0's order with the clocks and resets at the middle of the spine. With the same pitches the row is 377 um long, but it is not centred: the 99 AXI4-Lite and irq pins run west of the clocks, so the row starts at 645 um, 68 um west of the spine, and its first 24 pins stand below the luma line store. They are reached along the 11 um margin below the store, and their budget is the AXI4-Lite half of the 14.28 ns cfg_clk period. Moving the row east by 68 um would centre it on the spine; it was left as the pin script places it, since the routed layout has no DRC marker there and the AXI4-Lite ports keep more than 1 ns (the run record).
 
 Judging
 -------
