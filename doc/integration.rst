@@ -95,7 +95,7 @@ Release 4.0 is the 3.0 RTL on a layout of its own, all layers, on a smaller die:
 - The pins keep 2.0's names, edges, order, layers and pitches (``make compact-compare-lef``), at new places. The pixel pins run from 253.58 to 321.62 um up the west edge (2.0 and 3.0: 289.70 to 357.74 um), the candidate pins from 209.06 to 294.74 um up the east edge (244.76 to 330.44 um), and the south row from 645.02 to 1022.30 um (770.30 to 1147.58 um), with the clocks and resets in its middle. A chip moving from 3.0 reroutes every port net to the new places.
 - The keep-out is again the 150 x 150 um square at the northeast corner, now at x 1750.80 to 1900.80 um and y 1237.26 to 1387.26 um. The OVERLAP footprint is the die less that square (2.614 mm2).
 - The supply pins are TopMetal1 straps as before, 25 for each net. The chip's TopMetal2 grid of 120 um pitch per net lands on them at 273 points per net.
-- Power on the workload is 34.1 mW, the same as 3.0's within 0.3 mW. The grid's current density stays at or below 16.1% of a limit.
+- Power on the workload is 34.1 mW, the same as 3.0's within 0.3 mW, and 14.0 mW with no pixels (13.4 mW in blanking). The grid's current density stays at or below 16.1% of a limit.
 - The clock insertion is 3.0's within 0.01 ns: the mean register arrival of core_clk is 1.733 ns at slow and 0.771 ns at fast (3.0: 1.727 and 0.769 ns), and cfg_clk's mean is within 0.06 ns of core_clk's at both corners. The chip's tree must be balanced to the 4.0 Liberty views.
 - Worst setup +0.458 ns at slow and worst hold +0.081 ns at fast, every port within its budget (the timing summary gives them).
 - The base carries 3.0's 328 spare cells, a quarter of them in a 200 um box at the register block, with 12 cfg_clk flops beside it.

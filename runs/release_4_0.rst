@@ -121,7 +121,7 @@ SRAMs                  9.317   9.315   -0.002
 logic                  2.377   2.444   +0.067
 =====================  ======  ======  ======
 
-By unit, the clock tree buffers fall by 0.31 mW (7.49 to 7.18 mW), top-level logic rises by 0.07 mW, and every unit stays within 0.03 mW. By clock level, the core_clk trunk from the root to the gates and ungated flops has 227 buffers against 262 (3.91 mW against 4.21), the 173 gates draw 0.475 mW in both, and the buffers behind them 2.92 mW against 2.96. The register groups stay within 0.012 mW of 3.0's (u_vote_gen.push_entry 1.267 against 1.257 mW). Idle and blanking power were not measured on 4.0.
+By unit, the clock tree buffers fall by 0.31 mW (7.49 to 7.18 mW), top-level logic rises by 0.07 mW, and every unit stays within 0.03 mW. By clock level, the core_clk trunk from the root to the gates and ungated flops has 227 buffers against 262 (3.91 mW against 4.21), the 173 gates draw 0.475 mW in both, and the buffers behind them 2.92 mW against 2.96. The register groups stay within 0.012 mW of 3.0's (u_vote_gen.push_entry 1.267 against 1.257 mW). Out of reset with both clocks running and no pixels the block draws 13.97 mW, and 13.41 mW in the blanking between frames (3.0: 14.31 and 13.76 mW), from 4,000-cycle windows on the routed netlist (``make compact-idle-power``).
 
 Slack per group
 ---------------
@@ -182,4 +182,4 @@ Checks
 
 The own checks on the recorded layout (``make compact-own-checks``) passed: the 4.0 sources equal the 3.0 sources file for file, so the 3.0 unit tests stand for them (score unit test, same-word counts, the NMS unit test and both mutant answers), the floorplan and scan checks against the outline limit and their fault on the 3.0 outline, the abstract and its fault, the abstract trial, the LEF comparison with 2.0 (names, edges and order equal, outline and places reported) and its fault, the hand-off SDC and timing sessions, the hand-off models, the flow checks, the feed points, the shift simulation through all eight chains, the X check, the placed netlist's equivalence with the RTL, the grid's current density and the flow against sign-off (within 2.7 ps on all eight figures).
 
-Not done: no trial metal-only change on the 4.0 spares, and no idle or blanking power run.
+Not done: no trial metal-only change on the 4.0 spares.

@@ -212,6 +212,7 @@ The figures below come from the recorded sign-off run of the 4.0 layout built fr
 | die area (locked goal) | at most 2,641,300 um2 (80% of 3.0's 3,301,649 um2) | 2,636,904 um2, 1900.80 x 1387.26 um | met |
 | die aspect (locked goal) | width over height 1.0 to 1.6 | 1.370 | met |
 | workload power, typical, 7.14 ns (goal) | at most 43.4 mW | 34.105 mW: clock network 7.66, registers 14.69, SRAMs 9.32, logic 2.44 (3.0: 34.324 mW) | met |
+| idle and blanking power | recorded, no target | 13.97 mW idle and 13.41 mW in blanking (3.0: 14.31 and 13.76 mW; `make compact-idle-power`) | recorded |
 | function | 3.0's (2.1's, cycle for cycle) | the 3.0 sources, file for file (`make compact-src-check`); 2.1 testbench unchanged, 16 of 16 runs, 24 of 24 at gate level; placed netlist proved equal to the RTL | met |
 | core clock, slow, 5% OCV | 7.14 ns (cfg_clk 14.28 ns) | setup slack +0.458 ns (func), +7.688 ns (shift) | met |
 | hold, every mode and corner | at fast at or above the build's 0.05 ns target | +0.081 ns (fast), +0.244 ns (slow) | met |
