@@ -171,3 +171,20 @@ Reset values and lengths
 ------------------------
 
 core_rst_n must stay low for at least 4 core_clk cycles and cfg_rst_n for at least 3 cfg_clk cycles, with both clocks running. After core_rst_n rises, s_axis_pix_tready rises within 520 core_clk cycles, once the clearing is done. After cfg_rst_n rises the slave accepts requests from the third cfg_clk edge.
+
+512-pixel derivative
+--------------------
+
+The derivative (release 5.0) has the same ports, widths, register map, handshakes and reset lengths as release 2.1. What changes with its 512-pixel lines:
+
+=============================  ========================================================================
+item                           derivative
+=============================  ========================================================================
+ID                             0x5253_0200 (bits 15:8 = 2 mark the 512-pixel derivative, revision 0)
+LINE_LENGTH                    set when TLAST disagrees with the end of a 512-pixel line
+clearing after core_rst_n      1024 core_clk cycles; s_axis_pix_tready rises within 1032 core_clk cycles after core_rst_n rises
+dump frame                     768 records per cell row
+candidate and empty records    the derivative's layout (specification, Records of the derivative); the empty record is 0x0001_8000
+=============================  ========================================================================
+
+Wherever the cases above name the 512-cycle clearing, the derivative's clearing takes 1024 cycles. Every other row of Requests that meet holds as written.

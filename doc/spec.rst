@@ -360,3 +360,54 @@ The model (model/) implements this specification at the level of frames, votes a
 From release 2.1 the model also steps the register domain once per cfg_clk edge, with both reset synchronizers at core_clk resolution, for the READY flag. Its folder ``registers`` holds ``registers.txt`` (the ID value and the STATUS bit masks) and ``ready.txt``, a list of reset and register scenarios. Each scenario places resets, writes and reads at edge offsets from anchors that the testbench measures (the start, each core reset's release and the first cfg_clk edge that sees CORE_READY high after it), and gives the data that every read must return and the irq level after every cfg_clk edge. The generator refuses a scenario whose outcome depends on the exact length of the clearing.
 
 Each frame's settings must be committed after the previous frame's first pixel has been accepted and before its own first pixel is offered.
+
+512-pixel derivative
+--------------------
+
+The derivative (release 5.0) serves a scaler whose pyramid levels are 512 pixels wide. Its function is that of release 2.1 with the clock gating of release 3.0, at W = 512 columns, on the 117.5 MHz grade of release 1.0 (core_clk 8.51 ns, cfg_clk 17.02 ns, with the same uncertainties, port budgets, modes and corners). Every rule above holds with W = 512. The rules that follow from the width are these.
+
+- Pixel columns x run from 0 to 511 and cell columns c from 0 to 255. H stays 1 to 256, so cell rows R stay 0 to 127 and the row field stays 7 bits wide.
+- A line ends at x = 511. LINE_LENGTH is set by a beat whose TLAST differs from (x == 511), a cell row closes when line y ends at x = 511, and a frame ends after pixel (511, H - 1). Sobel centers with xs = 511 never pass, and a vote whose target lies outside 0 <= vx <= 511 is dropped.
+- Word pair p = c >> 1 runs from 0 to 127. The bank of radius index ri and parity p[0] is still bank 2*ri + p[0], and its word address is ``{ring[3:0], p[6:1]}``, so each 1024-word bank covers the same 16-row ring with 64 words a row. For a vote target p = vx >> 2, the half is vx[1] and the bank parity vx[2], as before.
+- Retiring a row reads each of its 64 words in every bank and writes zero. The score path still takes one word per radius every eight cycles, so a retired row takes 1024 cycles, as long as two input lines at one pixel per cycle.
+- The smoother grid has 256 columns. A row takes 258 two-cycle steps, and the bottom border flush after a frame's last row takes two rows of steps (1032 cycles).
+- After core_rst_n is released the core writes zero to all 1024 words of every bank and all 512 words of the score lines, in 1024 cycles, before s_axis_pix_tready rises.
+- A dump frame sends 768 records per cell row: for each c from 0 to 255, one record for ri = 0, 1, 2 in that order.
+- ID reads 0x5253_0200. Bits 15:8 tell the 512-pixel derivative (2) from the 256-pixel block (1), and bits 7:0 are the revision (0).
+- The queue depth stays Q = 9.
+
+Records of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell column takes 8 bits, so the derivative's records have a layout of their own. The 256-pixel releases keep theirs (Output records).
+
+===============  ===========  ===========================================
+record           bits         field
+===============  ===========  ===========================================
+candidate        31:25        cell row R
+\                24:17        cell column c
+\                16:15        radius index ri of cell (c, R)
+\                14:12        zero
+\                11:0         smoothed score S
+empty frame      31:0         0x0001_8000 (radius index 3 marks it)
+dump             31:25        cell row R
+\                24:17        cell column c
+\                16           zero
+\                15:10        count (two's complement)
+\                9:0          magnitude
+===============  ===========  ===========================================
+
+A dump record has no room for the radius index (7 + 8 + 2 + 16 bits would be 33). The three records of a cell always come together in the order ri = 0, 1, 2, so the index follows from the record's place in its row: record k of a row (from 0) holds cell column k / 3 and radius index k mod 3.
+
+Memories of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =================================  =====  ================================
+use             macro                              count  use of the ports
+==============  =================================  =====  ================================
+vote banks      RM_IHPSG13_2P_1024x32_c2_bm_bist   6      A reads, B writes
+score lines     RM_IHPSG13_2P_512x32_c2_bm_bist    1      A reads, B writes, two words a cell column (2c and 2c + 1)
+luma lines      RM_IHPSG13_2P_512x32_c2_bm_bist    1      A reads, B writes, one word a pixel column
+==============  =================================  =====  ================================
+
+Every macro stays behind the sram_2p wrapper, with the pin ties of the 256-pixel block. Word layouts are unchanged.
