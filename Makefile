@@ -26,6 +26,10 @@ all: views
 -include lp_140/activity.mk
 -include lp_140/equivalence.mk
 -include compact_140/compact.mk
+-include wide/wide.mk
+-include wide/model.mk
+-include wide/bench.mk
+-include wide/flow.mk
 
 # TESTBENCH
 bench:
