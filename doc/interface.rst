@@ -185,6 +185,7 @@ LINE_LENGTH                    set when TLAST disagrees with the end of a 512-pi
 clearing after core_rst_n      1024 core_clk cycles; s_axis_pix_tready rises within 1032 core_clk cycles after core_rst_n rises
 dump frame                     768 records per cell row
 candidate and empty records    the derivative's layout (specification, Records of the derivative); the empty record is 0x0001_8000
+dump records                   the derivative's layout: row in 31:25, column in 24:17, bit 16 zero, count in 15:10, magnitude in 9:0, with no radius index; record k of a row (from 0) is cell column k / 3 at radius index k mod 3
 =============================  ========================================================================
 
 Wherever the cases above name the 512-cycle clearing, the derivative's clearing takes 1024 cycles. Every other row of Requests that meet holds as written.

@@ -254,7 +254,7 @@ Flow control is valid and ready with registered ready signals, or credits. No st
 Vote bank
 ~~~~~~~~~
 
-The bank queue holds Q = 9 entries, chosen from the trial synthesis within the accepted 8 to 16 (see Queue depth and throughput). It takes two pushes and one pop a cycle. Retire operations for closed rows are issued by a sequencer beside the queue, one word at a time, whenever the score path has room. A marker only hands its row to the sequencer, so votes behind it flow on. Those votes can't touch the retiring row, because every vote for it was issued before its marker.
+The bank queue holds Q = 9 entries, chosen from the trial synthesis within the accepted 4 to 16, at 8 or more for throughput (see Queue depth and throughput). It takes two pushes and one pop a cycle. Retire operations for closed rows are issued by a sequencer beside the queue, one word at a time, whenever the score path has room. A marker only hands its row to the sequencer, so votes behind it flow on. Those votes can't touch the retiring row, because every vote for it was issued before its marker.
 
 The accumulate pipeline has five stages and each bank takes one operation, vote or retire, per cycle:
 
@@ -299,7 +299,9 @@ Hold binds at the slow corner too: the macros need up to 1.2 ns of hold on DIN a
 Queue depth and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A passing pixel sends on average one vote to each bank, and retirement takes 32 of every 512 bank slots at one pixel per cycle (6.25%). Along a horizontal edge both votes of a radius land in one bank for four pixels and in the other bank for the next four, so a queue fills by four and drains in the gap. The credit loop adds the hop to the bank and back, so about eight credits are in use before the first returns. Q = 8 covers that, and Q = 4 would run such an edge at 0.44 to 0.73 pixels per cycle. Within the accepted 8 to 16, Q = 9 brings the design nearest 30,000 logic cells (buffers and ties aside), as the trial synthesis record in runs/ shows. The end-of-frame drain (four or five cell rows at 512 cycles each) overlaps the next frame, whose first row closes about ten lines after its start. The testbench's workload measures the sustained rate, which must be at least 0.9 pixels per cycle.
+A passing pixel sends on average one vote to each bank, and retirement takes 32 of every 512 bank slots at one pixel per cycle (6.25%). Along a horizontal edge both votes of a radius land in one bank for four pixels and in the other bank for the next four, so a queue fills by four and drains in the gap. The credit loop adds the hop to the bank and back, so about eight credits are in use before the first returns. Q = 8 covers that, and Q = 4 would run such an edge at 0.44 to 0.73 pixels per cycle. Of the accepted 4 to 16, throughput therefore needs 8 or more, and Q = 9 brings the design nearest 30,000 logic cells (buffers and ties aside), as the trial synthesis record in runs/ shows. The end-of-frame drain (four or five cell rows at 512 cycles each) overlaps the next frame, whose first row closes about ten lines after its start. The testbench's workload measures the sustained rate, which must be at least 0.9 pixels per cycle.
+
+The rate also depends on the frame height, because the score path waits during each frame's bottom flush. A frame of H lines keeps the score path busy for NR * 512 + 520 cycles and arrives in H * 256 cycles at one pixel per cycle, so its rate is at most H * 256 / (NR * 512 + 520). That is 0.9 or more for even H of 20 and above and odd H of 29 and above. The reference scenes use frames of 32 lines or more.
 
 Outline
 ~~~~~~~
@@ -374,7 +376,32 @@ The derivative (release 5.0) serves a scaler whose pyramid levels are 512 pixels
 - After core_rst_n is released the core writes zero to all 1024 words of every bank and all 512 words of the score lines, in 1024 cycles, before s_axis_pix_tready rises.
 - A dump frame sends 768 records per cell row: for each c from 0 to 255, one record for ri = 0, 1, 2 in that order.
 - ID reads 0x5253_0200. Bits 15:8 tell the 512-pixel derivative (2) from the 256-pixel block (1), and bits 7:0 are the revision (0).
-- The queue depth stays Q = 9.
+- The queue depth stays Q = 9. The throughput argument (Queue depth and throughput) does not depend on the width, and the derivative was given no depth trial of its own, so its size follows from the 256-pixel choice.
+- A frame of H lines keeps the score path busy for NR * 1024 + 1032 cycles and arrives in H * 512 cycles at one pixel per cycle, so the bound on its rate is the same as in the 256-pixel block: 0.9 or more for even H of 20 and above and odd H of 29 and above.
+
+Clocks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1024x32 read takes about 7.48 ns from the clock at slow (0.11 ns clock slew, 10 fF), 7.85 ns with the 5% late derate, against 6.62 ns for the 512x32. With the SRAM clock pins balanced with the flops, as in release 1.0, the read would keep about +0.02 ns of the 8.51 ns period and less than nothing at the table's worst slew and load. The derivative therefore schedules its SRAM clock pins 0.9 ns ahead of the registers at slow, as releases 2.0 to 4.0 do (the clock report accepts 0.69 to 1.05 ns), and the rule above that balances them with the flops does not apply to it. The read then keeps about +0.8 ns. The lead costs about 0.95 ns of the SRAM inputs' setup, which keep more than 5 ns, and it adds to their hold margin. The largest hold shortfall is then that of ADDR, about 0.2 ns at fast and slow, which the hold repair fills along the pin edges. The cfg_clk tree is balanced to the mean latency of the core_clk registers, as before. The derivation is in the release 5.0 plan (SRAM timing).
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's outline follows the rule of Outline (1.4:1, 52% starting utilization of its own synthesized netlist, 1.0's margins), and its macros stand in rows rather than columns. The Outline and Floorplan sections above describe the 256-pixel block and do not apply to it.
+
+=====================================  ===========  ====================================
+place, north to south                  orientation  pins face
+=====================================  ===========  ====================================
+north row: banks r3, r5, r7 even,      R0           the logic band
+from the west, ending west of the
+keep-out
+logic band: luma lines at its west     R0           the south row
+end, score lines at its east end
+south row: banks r3 and r5 odd in the  MX           the logic band
+west, a gap, bank r7 odd in the east
+=====================================  ===========  ====================================
+
+Every bank's queue and pipeline sit in the band along its pin edge, and the vote generator and the score path take the middle of the band. Pixel pins are on the west edge in the channel below the luma lines, candidate pins on the east edge in the channel below the score lines, and the AXI4-Lite, irq, clock, reset and scan pins on the south edge in the gap of the south row, in the order of release 2.0 with the clocks and resets at the middle of the gap. The keep-out, layers and grid are those of the 256-pixel block. Sizes, channels and the choice between arrangements are in the release 5.0 plan (Outline, Floorplan).
 
 Records of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
