@@ -53,7 +53,7 @@
       "build/wide/src/tb"
     ],
     "data": [
-      "build/wide/src/tests/cases"
+      "tests/cases/wide"
     ],
     "seconds": 12,
     "timescale": "1ns/1ps",
