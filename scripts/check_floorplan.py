@@ -395,6 +395,64 @@ def check_macros(report, design, sizes, settings, spine_um=SPINE_UM):
     return found, columns
 
 
+# Rows: three banks along the north edge (R0) and three along the south edge (MX), all facing the band between
+# them, with the luma lines at its west end and the score lines at its east end (R0, facing the south row). The
+# south row leaves a gap for the south pins between r5 odd and r7 odd.
+ROWS = {
+    "north": ("*bank_r3_even*", "*bank_r5_even*", "*bank_r7_even*"),
+    "south": ("*bank_r3_odd*", "*bank_r5_odd*", "*bank_r7_odd*"),
+    "west": ("*luma_lines*",),
+    "east": ("*score_lines*",),
+}
+ROW_ORIENTS = {"north": "N", "south": "FS", "west": "N", "east": "N"}
+
+
+def check_macros_rows(report, design, sizes, gap_um):
+    problems, found = [], {}
+    for side, patterns in ROWS.items():
+        for pattern in patterns:
+            names = [name for name, (master, location) in design["components"].items()
+                     if master.startswith("RM_IHPSG13_2P_") and glob_match(pattern, name)]
+            if len(names) != 1:
+                problems.append("%s matches %d SRAMs" % (pattern, len(names)))
+            else:
+                found[pattern] = names[0]
+    if problems:
+        report.item("macros", problems, "")
+        return {}, None
+    x0, y0, x1, y1 = design["die"]
+    boxes = {pattern: component_box(design, sizes, name) for pattern, name in found.items()}
+    for side, patterns in ROWS.items():
+        for pattern in patterns:
+            actual = design["components"][found[pattern]][1][2]
+            if actual != ROW_ORIENTS[side]:
+                problems.append("%s is %s, not %s" % (found[pattern], actual, ROW_ORIENTS[side]))
+        row = [boxes[pattern] for pattern in patterns]
+        if [box[0] for box in row] != sorted(box[0] for box in row):
+            problems.append("the %s row is not in its order from the west" % side)
+    north = [boxes[pattern] for pattern in ROWS["north"]]
+    south = [boxes[pattern] for pattern in ROWS["south"]]
+    if min(box[1] for box in north) < y1 - 400.0 or max(box[3] for box in south) > y0 + 400.0:
+        problems.append("the bank rows do not stand along the north and south edges")
+    if max(box[2] for box in north) > x1 - KEEPOUT_UM:
+        problems.append("the north row reaches into the keep-out's columns")
+    band = (max(box[3] for box in south), min(box[1] for box in north))
+    channels = {}
+    for side, lower in (("west", south[0]), ("east", south[2])):
+        store = boxes[ROWS[side][0]]
+        if not (lower[0] < (store[0] + store[2]) / 2 < lower[2]):
+            problems.append("the %s line store does not stand over its south bank" % side)
+        if min(store[1] - band[0], band[1] - store[3]) < 100.0:
+            problems.append("the %s line store leaves channels of %.0f and %.0f um" % (side, store[1] - band[0], band[1] - store[3]))
+        channels[side] = (lower[3], store[1])
+    gap = (south[1][2], south[2][0])
+    if abs(gap[1] - gap[0] - gap_um) > 0.25 * gap_um:
+        problems.append("the south row leaves a gap of %.0f um" % (gap[1] - gap[0]))
+    report.item("macros", problems, "north and south bank rows facing a band of %.0f um, line stores at its ends, "
+                "south gap %.0f um" % (band[1] - band[0], gap[1] - gap[0]))
+    return channels, gap
+
+
 def pin_side(design, pin):
     x0, y0, x1, y1 = design["die"]
     px, py = pin["places"][0]
@@ -402,7 +460,7 @@ def pin_side(design, pin):
     return min(distances, key=distances.get), px, py
 
 
-def check_pins(report, design, columns):
+def check_pins(report, design, columns, channels=None, gap=None):
     problems = []
     x0, y0, x1, y1 = design["die"]
     signals = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
@@ -417,16 +475,25 @@ def check_pins(report, design, columns):
             problems.append("%s is on the %s edge" % (name, side))
             continue
         column = {"west": "west", "east": "east"}.get(side)
-        if column in columns:
+        if channels is not None:
+            if side in channels and not channels[side][0] < py < channels[side][1]:
+                problems.append("%s is not at the height of its line store's channel" % name)
+        elif column in columns:
             boxes = columns[column]
             if not boxes[3][3] < py < boxes[2][1]:
                 problems.append("%s is not at the height of channel B" % name)
-        if base in CLOCKS_AND_RESETS and "west" in columns and "east" in columns:
+        if base in CLOCKS_AND_RESETS and gap is not None:
+            if not gap[0] < px < gap[1]:
+                problems.append("%s is not in the gap of the south row" % name)
+        elif base in CLOCKS_AND_RESETS and "west" in columns and "east" in columns:
             if not max(b[2] for b in columns["west"]) < px < min(b[0] for b in columns["east"]) \
                     or abs(px - (x0 + x1) / 2) > 0.1 * (x1 - x0):
                 problems.append("%s is not near the middle of the south edge" % name)
-    report.item("pins", problems, "%d signal pins: pixel west and candidates east at channel B, the rest south"
-                % len(signals))
+    if channels is not None:
+        summary = "%d signal pins: pixel west and candidates east at their line stores' channels, the rest south" % len(signals)
+    else:
+        summary = "%d signal pins: pixel west and candidates east at channel B, the rest south" % len(signals)
+    report.item("pins", problems, summary)
 
 
 def check_layers(report, design):
@@ -694,7 +761,8 @@ def main():
     parser.add_argument("--outline", help="WIDTHxHEIGHT in um of an outline fixed beforehand, checked in place of the utilization")
     parser.add_argument("--outline-limits", help="AREA,ASPECT_MIN,ASPECT_MAX: die area at most AREA um2 and width over height "
                         "within the range, checked in place of the utilization")
-    parser.add_argument("--spine", type=float, default=SPINE_UM, help="planned spine width in um")
+    parser.add_argument("--spine", type=float, default=SPINE_UM, help="planned spine width in um, or for rows the south gap")
+    parser.add_argument("--arrangement", choices=("columns", "rows"), default="columns", help="the macro arrangement")
     parser.add_argument("--floorplan-log")
     parser.add_argument("--abstract", help="the block's LEF abstract")
     parser.add_argument("--abstract-facts", help="cell pins behind each signal pin, from flow/abstract.tcl")
@@ -729,8 +797,12 @@ def main():
             else:
                 check_outline(report, design, arguments.floorplan_log)
             check_keepout(report, design, sizes, routing_layers)
-            found, columns = check_macros(report, design, sizes, settings, arguments.spine)
-            check_pins(report, design, columns)
+            if arguments.arrangement == "rows":
+                channels, gap = check_macros_rows(report, design, sizes, arguments.spine)
+                check_pins(report, design, {}, channels, gap)
+            else:
+                found, columns = check_macros(report, design, sizes, settings, arguments.spine)
+                check_pins(report, design, columns)
             check_layers(report, design)
             check_scan(report, design, directions, settings)
         if arguments.abstract:

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef CLEARING_CYCLES
+`define CLEARING_CYCLES 512
+`endif
+
 module xcheck_tb;
 
   localparam realtime CORE_PERIOD = 8.51;
@@ -7,8 +11,8 @@ module xcheck_tb;
   localparam int CORE_RESET_CYCLES = 4;    // the specification's minimum low times
   localparam int CFG_RESET_CYCLES = 3;
   localparam int KNOWN_AFTER = 4;          // own clock edges after a release
-  localparam int CLEARING = 512;
-  localparam int READY_LIMIT = 600;
+  localparam int CLEARING = `CLEARING_CYCLES;  // bank words walked after a core reset
+  localparam int READY_LIMIT = CLEARING + 88;
   localparam int PHASES = 3;
   localparam int OUTPUTS = 10;
 
