@@ -418,3 +418,58 @@ The compact floorplan (the release 4.0 plan) was read by a reviewer who had no p
      - minor
      - The plan states where the row lies and why it was left there. Those pins are reached along the margin below the store, the router left no marker there, and the AXI4-Lite inputs keep +1.975 ns of setup at slow.
      - sign-off routing, DRC and port slack; ``make compact-compare-lef`` (row from 645.02 to 1022.30 um)
+
+Release 5.0 plan
+----------------
+
+The plan of the 512-pixel derivative (the release 5.0 plan) was read by a reviewer who had no part in it and had the requirements, the specification, the interface description and the plan alone, with the kit's SRAM Liberty and LEF files for figures. The reviewer worked back-to-back same-word votes on address 1023 and then address 0, the ring's wrap within and across frames, votes at pixel columns 0, 255, 256 and 511, lines of 511 and 513 pixels and a cut frame, the dump frame, core_rst_n mid-frame and during the clearing, the candidate record at cell column 255 and the empty record, the SRAM read and its lead at slow and hold at fast, and the outline and channel arithmetic. Those cases were found to hold. Two findings were serious gaps of the specification, which still described the 256-pixel clocking and floorplan. No RTL change followed from the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The specification put the derivative on release 1.0's clocking, with the SRAM clock pins balanced with the flops. The 1024x32 read then keeps +0.02 ns at slow (7.85 ns derated) and -0.23 ns at the table's worst slew and load, while the plan builds the SRAM clocks 0.9 ns early.
+     - serious
+     - The specification's derivative section gives the 0.9 ns lead (0.69 to 1.05 ns accepted), why it is needed, and that the 1.0 rule of balanced SRAM clocks does not apply to the derivative.
+     - the clock report's lead bounds (``make wide-clock-report``); sign-off setup at slow on the SRAM reads
+   * - D2
+     - Under "every rule above holds", the 256-pixel outline, columns floorplan and pin places applied to the derivative, which the rows arrangement on a 2614.08 x 1867.32 um die contradicts.
+     - serious
+     - The specification has a floorplan subsection of its own for the derivative (rows, orientations, pin edges and places) and says that the 256-pixel Outline and Floorplan do not apply to it.
+     - ``make wide-check-floorplan`` and its fault on a wrong outline
+   * - D3
+     - Several SRAM figures were off the Liberty tables: the read is 7.48 ns at 0.11 ns slew and 10 fF (not 7.44), the clock item 0.04 ns, WEN hold at fast 0.48 ns (the 0.94 ns figure was REN at slow), and MEN/WEN setup 0.97 ns. With the lead, ADDR rather than WEN has the largest hold shortfall.
+     - minor
+     - The plan's figures are corrected, and the hold band is sized on ADDR. No conclusion changes: the read keeps about +0.78 ns with the lead.
+     - sign-off setup and hold at slow and fast on the SRAM pins
+   * - D4
+     - The interface description switched only the candidate and empty records to the derivative's layout, so a dump record of c = 255, ri = 2 (0x01FE_1464) decodes as c = 127 with the 256-pixel layout.
+     - minor
+     - The interface description gives the derivative's dump layout and how the radius index follows from the record's place in its row.
+     - ``+test=radius_k`` and the dump frames of the derivative's cases, compared bit for bit
+   * - D5
+     - The specification quoted the accepted queue depths as 8 to 16, the requirements 4 to 16, and the derivative keeps Q = 9 with no depth trial of its own.
+     - minor
+     - The specification quotes 4 to 16, with 8 or more needed for throughput, and says that the derivative keeps the 256-pixel choice by decision.
+     - ``+test=workload`` (throughput at Q = 9)
+   * - D6
+     - The plan's fan-out wire figures could not be checked against its geometry: about 950 um from the vote generator to each bank in columns against a farthest wire of 329 um in the table.
+     - minor
+     - The plan defines the figures (half-perimeter of each net and the farthest load from its driver, from the placed trial) and gives the vote generator's push to each bank queue.
+     - ``scripts/placement_regions.py`` in each trial; sign-off setup on the fan-out group
+   * - D7
+     - The score path waits during each frame's bottom flush, so frames of 18 lines or fewer cannot reach 0.9 pixels per cycle, and no document said so.
+     - minor
+     - The specification gives the bound on a frame's rate and the heights that reach 0.9, and the reference scenes use frames of 32 lines or more.
+     - ``+test=workload`` (four frames of 32 lines)
+   * - D8
+     - The requirements name 256-pixel lines, 512x32 banks and about 30,000 cells, and the plan departs from them with no cited source, and keeps targets for both arrangement trials.
+     - not changed
+     - The derivative is the chip team's request for its next SoC, stated in the plan's first paragraph, and the 256-pixel block stays as released. The trials are part of designing the floorplan, as in release 4.0, and their targets rebuild the runs that the record cites.
+     - the release 5.0 run records

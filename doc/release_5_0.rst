@@ -48,7 +48,7 @@ The memories are not reset. After the core's reset synchronizer releases, each b
 SRAM timing
 -----------
 
-The 1024x32 macro reads more slowly than the 512x32 of the 256-pixel block. The kit's slow Liberty (1.08 V, 125 C) gives 7.30 to 7.71 ns from A_CLK to A_DOUT over its table of clock slews and loads, and 7.44 ns at a clock slew of 0.11 ns into 10 fF, where the 512x32 takes 6.59 ns. The input constraints are the same in both macros, except the hold of WEN at fast, which reaches 0.94 ns on the 1024x32 against 0.48 ns. At fast the read takes at least 2.68 ns (2.35 ns on the 512x32).
+The 1024x32 macro reads more slowly than the 512x32 of the 256-pixel block. The kit's slow Liberty (1.08 V, 125 C) gives 7.30 to 7.71 ns from A_CLK to A_DOUT over its table of clock slews and loads, and 7.48 ns at a clock slew of 0.11 ns into 10 fF (7.44 ns at the table's smallest slew), where the 512x32 takes 6.62 ns. The input constraints of the two macros are the same at both corners. At fast the read takes at least 2.68 ns (2.35 ns on the 512x32).
 
 Read at slow
 ~~~~~~~~~~~~
@@ -60,33 +60,33 @@ item                                        ns
 ==========================================  ========
 period                                      8.51
 setup uncertainty                           -0.26
-read, 7.44 ns with the 5% late derate       -7.81
+read, 7.48 ns with the 5% late derate       -7.85
 setup of the capture scan flop              -0.32
 read data wire, flop beside the pin         -0.02
-clocks, OCV less reconvergence credit       -0.05
-slack                                       +0.05
+clocks, OCV less reconvergence credit       -0.04
+slack                                       +0.02
 ==========================================  ========
 
-That is within the error of the estimate, and the table alone spreads the read over 0.4 ns. Release 2.0 leaves at least 0.2 ns on the read for routing and fill, so the derivative needs the SRAM clock lead of the 140 MHz releases. With the 16 SRAM clock pins built A ns ahead of the registers, the read gains about 0.95 A (the 5% OCV on the branches that the SRAM and its capture flop no longer share) and loses the reconvergence credit, so it keeps 0.2 ns from A = (0.2 - 0.05 + 0.09) / 0.95 = 0.25 ns on. The bounds above it are far away:
+That is within the error of the estimate, and the table alone spreads the read over 0.4 ns. Release 2.0 leaves at least 0.2 ns on the read for routing and fill, so the derivative needs the SRAM clock lead of the 140 MHz releases. With the 16 SRAM clock pins built A ns ahead of the registers, the read gains about 0.95 A (the 5% OCV on the branches that the SRAM and its capture flop no longer share) and loses the reconvergence credit, so it keeps 0.2 ns from A = (0.2 - 0.02 + 0.09) / 0.95 = 0.28 ns on. The bounds above it are far away:
 
 - The SRAM inputs lose about 1.05 A of setup at slow, against +6.48 ns on the 1.0 layout, so A must stay below 6 ns.
 - The read data's hold at fast loses the lead at fast, about 0.4 A (4.0 built 0.34 to 0.40 ns at fast from 0.87 to 0.94 ns at slow). The read takes at least 2.68 ns there, so the capture flops keep well over 1.5 ns.
 - The tree builder builds at most a quarter of the period, 2.13 ns.
 
-We keep the lead of 3.0 and 4.0, A = 0.9 ns, which gives the read about +0.05 + 0.95 x 0.9 - 0.09 = +0.82 ns. That covers the table's spread over slew and load and the longer SRAM clock branches of a die 2.6 mm wide, and the 3.0 hooks and the own clock report's bounds (0.69 to 1.05 ns at slow) stay as they are. Both arrangement trials read +0.82 and +0.89 ns at global route, with the read at 7.81 ns derated. The lead costs about 0.9 ns of extra insertion on the registers' tree and the clock power of those buffers, about 0.95 ns of the SRAM inputs' setup, and the same on the enable of the clock gate in front of each SRAM, which now opens earlier.
+We keep the lead of 3.0 and 4.0, A = 0.9 ns, which gives the read about +0.02 + 0.95 x 0.9 - 0.09 = +0.78 ns. That covers the table's spread over slew and load and the longer SRAM clock branches of a die 2.6 mm wide, and the 3.0 hooks and the own clock report's bounds (0.69 to 1.05 ns at slow) stay as they are. Both arrangement trials read +0.82 and +0.89 ns at global route, and the routed layout +0.864 ns, with the read at 7.81 ns derated, since the SRAM clock pins see less than the 0.11 ns slew of the table above. The lead costs about 0.9 ns of extra insertion on the registers' tree and the clock power of those buffers, about 0.95 ns of the SRAM inputs' setup, and the same on the enable of the clock gate in front of each SRAM, which now opens earlier.
 
 Hold at the SRAM inputs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The lead does not cost hold at the SRAM inputs, it pays for it. An input is launched by a flop on the registers' tree and taken at the SRAM's own clock edge, which now comes the lead earlier, so each input gains that lead on its hold check: about 0.9 ns at slow and 0.35 to 0.40 ns at fast. The macros need up to 1.38 ns of hold on ADDR and 1.20 ns on DIN at slow, and 0.64 ns on ADDR, 0.46 ns on DIN and 0.94 ns on WEN at fast, against a flop clock-to-output of about 0.4 ns at slow and 0.15 ns at fast. With the lead the largest shortfall is that of WEN at fast, about 0.4 ns, which the hold repair fills with one or two delay cells in the band along each pin edge. The trials met the repair's target of 0.1 ns at fast on every SRAM input (+0.101 ns in rows, +0.100 ns in columns) and kept +0.18 to +0.22 ns at slow.
+The lead does not cost hold at the SRAM inputs, it pays for it. An input is launched by a flop on the registers' tree and taken at the SRAM's own clock edge, which now comes the lead earlier, so each input gains that lead on its hold check: about 0.9 ns at slow and 0.35 to 0.40 ns at fast. The macros need up to 1.38 ns of hold on ADDR and 1.20 ns on DIN at slow, and 0.64 ns on ADDR, 0.46 ns on DIN and 0.48 ns on WEN at fast, against a flop clock-to-output of about 0.4 ns at slow and 0.15 ns at fast. With the lead the largest shortfall is that of ADDR, about 0.2 ns at fast and at slow, and that of WEN at fast is at most 0.05 ns. The hold repair fills them with one or two delay cells per pin in the band along each pin edge, sized on ADDR. The trials met the repair's target of 0.1 ns at fast on every SRAM input (+0.101 ns in rows, +0.100 ns in columns) and kept +0.18 to +0.22 ns at slow.
 
 Outline
 -------
 
-The outline follows release 1.0's rule: a rectangle of 1.4:1 whose core holds the synthesized standard cells and the SRAMs at 52%, with margins of 21 sites (10.08 um) and 3 rows (11.34 um), rounded to whole sites and rows. ``flow/outline.tcl`` computes it from the netlist at the floorplan. The first synthesis of the derivative (``make wide-cell-count``) gives the provisional outline on which the first pass runs. It is fixed at the RTL freeze from the frozen netlist by the same rule.
+The outline follows release 1.0's rule: a rectangle of 1.4:1 whose core holds the synthesized standard cells and the SRAMs at 52%, with margins of 21 sites (10.08 um) and 3 rows (11.34 um), rounded to whole sites and rows. ``flow/outline.tcl`` computes it from the netlist at the floorplan. The first synthesis of the derivative (``make wide-cell-count``) gave the outline on which the first pass ran. The RTL was then frozen unchanged (README, RTL freeze), so the frozen netlist is that first synthesis, byte for byte, and its outline below is fixed in wide/config.mk. Its area, 4,881,323.87 um2, is to join the limits as the derivative's die_area_um2 goal.
 
 =================================  ==========================================
-figure                             first synthesis
+figure                             frozen netlist
 =================================  ==========================================
 standard cells                     33,456 cells, 601,430 um2
 SRAMs                              6 x 264,167 + 2 x 150,650 = 1,886,304 um2
@@ -157,5 +157,7 @@ cells, routed wire              41,949, 2.99 m    41,493, 2.94 m
 ==============================  ================  ================
 
 The group "ports" of the slack script is bound in both by the path from scan_mode to scan_out[7], which the flow times because it leaves the test inputs free, and which sign-off's functional mode holds by case analysis. The row above gives the stream and AXI4-Lite ports alone.
+
+The wire rows count the nets that cross between units, each as its half-perimeter, and give the largest distance from a net's driver to one of its loads. The placer and the repair cut long nets with buffers, so a net of the vote generator's fan-out ends at the first buffer, and its farthest load understates the push from the vote generator to a bank. The push itself is better read from the registers: in rows the vote generator's flops lie at a mean of (1028, 883) um, and the mean of each bank's flops lies 440 (r5 even), 425 (r5 odd), 555 (r3 odd), 740 (r3 even), 855 (r7 odd) and 970 um (r7 even) from it, Manhattan, in the trial's placement (``scripts/placement_regions.py``, unit table). The longest of these, about 1 mm with its buffers, is the path that the fan-out group's +3.10 ns at global route measures.
 
 We route rows. It routes globally without overflow, needs 456 fewer cells and 49 mm less wire, and shortens the bank inputs by a quarter and the candidate output by a fifth. The SRAM read, which binds in both, keeps +0.82 ns, 0.07 ns less than in columns and 0.62 ns above the reserve for routing and fill. The vote generator's fan-out is longer in rows, because each bank's queue stays at its macro's pin edge in the band, where columns pulled the queues into the spine, but it keeps more than 3 ns. The worst logic path in rows keeps +1.79 ns at slow (the front end's color gate into s2_gate), so no path calls for an RTL change for timing.
