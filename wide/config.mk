@@ -10,11 +10,11 @@ export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/$(FLOW_BUILD)/synth/sittella_rsd.v
 SRAM_MACROS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # FLOORPLAN
-# The outline follows the netlist by the rule of release 1.0 (1.4:1, cells and SRAMs at 52% of the core, margins
-# of 21 sites and 3 rows) until the RTL freeze fixes it.
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
-export DIE_AREA          =
-export CORE_AREA         =
+# The outline is fixed at the RTL freeze. The frozen netlist's 601,430 um2 of cells and 1,886,304 um2 of SRAMs fill
+# 52% of the core by the rule of release 1.0 (1.4:1, margins of 21 sites and 3 rows), as flow/outline.tcl computed it.
+export PRE_FLOORPLAN_TCL =
+export DIE_AREA          = 0 0 2614.080 1867.320
+export CORE_AREA         = 10.080 11.340 2604.000 1855.980
 
 # Two arrangements of the 385 um banks. Columns keeps the two macro columns of 3.0, three banks and a line
 # store each, about a 1.2 mm spine between them. Rows puts three banks along the north edge and three along

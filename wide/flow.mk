@@ -11,10 +11,10 @@ WIDE_NETCHECK_MODELS = +define+CLEARING_CYCLES=1024 $(NETCHECK_CELLS)/sg13g2_std
                        $(foreach macro,$(WIDE_SRAM_MACROS),$(NETCHECK_SRAMS)/$(macro).v) \
                        $(NETCHECK_SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-# The outline is checked against the rule until the RTL freeze fixes it. The spine of rows is the gap that the
-# south row leaves for the south pins.
-WIDE_FLOORPLAN_CHECK_columns := --spine 1220
-WIDE_FLOORPLAN_CHECK_rows    := --arrangement rows --spine 500
+# The outline fixed at the RTL freeze. The spine of rows is the gap that the south row leaves for the south pins.
+WIDE_OUTLINE                 := 2614.08x1867.32
+WIDE_FLOORPLAN_CHECK_columns := --outline $(WIDE_OUTLINE) --spine 1220
+WIDE_FLOORPLAN_CHECK_rows    := --outline $(WIDE_OUTLINE) --arrangement rows --spine 500
 
 # wide-as-build FOLDER, ARRANGEMENT: the 3.0 flow's settings with the derivative's sources, macros, period and folders.
 wide-as-build = $(LP140_AS_BUILD) RTL_FILES="$(WIDE_RTL_FILES)" FLOW_BUILD=$(1) FLOW_WORK=$(abspath $(1)/orfs) \
@@ -69,7 +69,7 @@ wide-signoff-run: wide-views
 
 # The floorplan check must fail the derivative's placement against a wrong outline, that of release 4.0.
 wide-check-floorplan-fault: wide-place
-	@if $(MAKE) --no-print-directory wide-check-floorplan WIDE_FLOORPLAN_CHECK_$(WIDE_ARRANGEMENT)="$(WIDE_FLOORPLAN_CHECK_$(WIDE_ARRANGEMENT)) --outline 1900.80x1387.26" \
+	@if $(MAKE) --no-print-directory wide-check-floorplan WIDE_OUTLINE=1900.80x1387.26 \
 	    > $(WIDE_BUILD)/floorplan_fault.log 2>&1; then \
 	  echo "wide-check-floorplan-fault: the check passed the 4.0 outline"; exit 1; \
 	elif grep -q "^FAIL outline: die is .* not 1900.800 x 1387.260 um" $(WIDE_BUILD)/floorplan_fault.log; then \
