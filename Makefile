@@ -73,12 +73,13 @@ signoff-run: views
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
 
 # Every release in one call, each with its own configuration: 1.0 and the 1.1 ECO on it, the 140 MHz 2.0 and
-# the metal-only 2.1 on it, the low-power 3.0 and the compact 4.0. The four lanes build and sign off side by
-# side, each flow at its pinned thread count and each sign-off run on LANE_JOBS cores (the two lanes of two
-# releases) or LANE_JOBS_SHORT (the two of one). The own checks share unit-test folders across lanes, so they
-# take turns under a lock, and the checks that read another lane's views wait for them.
+# the metal-only 2.1 on it, the low-power 3.0, the compact 4.0 and the 512-pixel derivative 5.0. The five lanes
+# build and sign off side by side, each flow at its pinned thread count and each sign-off run on LANE_JOBS
+# cores (the two lanes of two releases) or LANE_JOBS_SHORT (the three of one). The derivative's flow starts once
+# the 3.0 views are built, so that at most four flows run at once. The own checks share unit-test folders
+# across lanes, so they take turns under a lock, and the checks that read another lane's views wait for them.
 LANE_LOGS := $(BUILD)/lanes
-LANE_JOBS ?= 4
+LANE_JOBS ?= 3
 LANE_JOBS_SHORT ?= 3
 
 signoff-lane-1:
@@ -117,18 +118,26 @@ signoff-lane-4:
 	flock $(LANE_LOGS)/own-checks.lock $(MAKE) --no-print-directory compact-own-checks || status=1; \
 	exit $$status
 
-.PHONY: signoff-lane-1 signoff-lane-2 signoff-lane-3 signoff-lane-4
+signoff-lane-5:
+	status=0; \
+	while [ ! -f $(LANE_LOGS)/views_3_0.done ]; do sleep 10; done; \
+	$(MAKE) --no-print-directory wide-views || status=1; \
+	$(MAKE) --no-print-directory wide-signoff-run || status=1; \
+	flock $(LANE_LOGS)/own-checks.lock $(MAKE) --no-print-directory wide-own-checks || status=1; \
+	exit $$status
+
+.PHONY: signoff-lane-1 signoff-lane-2 signoff-lane-3 signoff-lane-4 signoff-lane-5
 
 signoff:
 	mkdir -p $(LANE_LOGS) && rm -f $(LANE_LOGS)/views_2_0.done $(LANE_LOGS)/views_3_0.done
-	$(MAKE) --no-print-directory eco-src eco140-src lp140-src compact-src
+	$(MAKE) --no-print-directory eco-src eco140-src lp140-src compact-src wide-src
 	status=0; \
-	for lane in 1 2 3 4; do \
+	for lane in 1 2 3 4 5; do \
 	  jobs=$(LANE_JOBS); [ $$lane -gt 2 ] && jobs=$(LANE_JOBS_SHORT); \
 	  $(MAKE) --no-print-directory signoff-lane-$$lane JOBS=$$jobs > $(LANE_LOGS)/lane_$$lane.log 2>&1 & \
 	  eval pid_$$lane=$$!; \
 	done; \
-	for lane in 1 2 3 4; do \
+	for lane in 1 2 3 4 5; do \
 	  eval pid=\$$pid_$$lane; \
 	  if wait $$pid; then echo "lane $$lane passed"; else echo "lane $$lane FAILED"; status=1; fi; \
 	  grep -E "^SIGNOFF|own check .* FAILED" $(LANE_LOGS)/lane_$$lane.log; \

@@ -81,10 +81,10 @@ wide-check-floorplan-fault: wide-place
 
 # OWN CHECKS ON 5.0
 # The unit tests run on the derivative's sources, the layout checks on its layout with its folders.
-WIDE_CHECKS := wide-model-test wide-check-cases wide-score-unit wide-sameword-counts wide-nms-unit wide-mutant-answers \
+WIDE_CHECKS := wide-model-test wide-check-cases wide-model-compat wide-score-unit wide-sameword-counts wide-nms-unit wide-mutant-answers \
                wide-clock-report wide-check-floorplan wide-check-floorplan-fault wide-check-abstract wide-abstract-trial \
                wide-handoff-sta wide-handoff-models wide-flow-check wide-flow-check-faults wide-power-sources \
-               wide-scan-sim wide-xcheck wide-placed-equivalence wide-em-check wide-correlation
+               wide-scan-sim wide-xcheck wide-placed-equivalence wide-em-check wide-correlation wide-spare-report
 
 .PHONY: wide-own-checks
 
@@ -94,6 +94,16 @@ wide-own-checks: wide-views
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status
+
+# The spare set against 3.0's, whose register block box it copies.
+.PHONY: wide-spare-report
+
+wide-spare-report:
+	@test -f $(WIDE_BUILD)/flow/sittella_rsd.final.def -a -f $(LP140_BUILD)/flow/sittella_rsd.final.def || \
+	  { echo "wide-spare-report: make lp140-views and wide-views first"; exit 1; }
+	mkdir -p $(WIDE_BUILD)/reports
+	$(PYTHON) scripts/spare_report.py $(WIDE_BUILD)/flow/sittella_rsd.final.def \
+	  --reference $(LP140_BUILD)/flow/sittella_rsd.final.def --names 3.0 5.0 | tee $(WIDE_BUILD)/reports/spares.txt
 
 # Any target of the 1.0 flow and checks runs for the derivative as wide-TARGET.
 wide-%: wide-src
