@@ -100,6 +100,17 @@ Release 4.0 is the 3.0 RTL on a layout of its own, all layers, on a smaller die:
 - Worst setup +0.458 ns at slow and worst hold +0.081 ns at fast, every port within its budget (the timing summary gives them).
 - The base carries 3.0's 328 spare cells, a quarter of them in a 200 um box at the register block, with 12 cfg_clk flops beside it.
 
+Release 5.0
+-----------
+
+Release 5.0 is a derivative for 512-pixel lines, not a replacement of the 256-pixel block: the same ports and register map, with 1024-word vote banks and 512-word line stores, at core_clk 8.51 ns and cfg_clk 17.02 ns. Its outline is fixed at its RTL freeze and its layout has a recorded SIGNOFF PASS, but it is not released yet, because its outline has not yet joined its locked limits. ``make wide-views`` writes its views, the same files as above, into build/wide/views/.
+
+- Software tells it apart by the ID, 0x5253_0200 (bits 15:8 are 2). Lines are 512 pixels, the clearing after core_rst_n takes 1024 cycles (s_axis_pix_tready within 1032 cycles), and the candidate, empty and dump records have the derivative's layout (interface description, 512-pixel derivative). Every other register and port behaves as in 2.1.
+- The die is 2614.08 x 1867.32 um (4,881,324 um2, 1.400:1), with the 150 x 150 um keep-out at its northeast corner. The pins keep 2.0's names, edges, order, layers and pitches: the pixel pins run from 574.56 to 642.60 um up the west edge, the candidate pins from 565.74 to 651.42 um up the east edge, and the south row from 1354.08 to 1731.36 um, with the clocks and resets at 1650.7 to 1668.0 um. The south row stands in the gap of the south macro row, east of the die's middle.
+- The supply pins are 35 VDD and 36 VSS TopMetal1 straps. The chip's TopMetal2 grid of 120 um pitch per net lands on them at 508 points for VDD and 523 for VSS.
+- Power on the derivative's workload is 30.3 mW at typical, and the static IR drop 0.073% (0.88 mV).
+- The mean register arrival of core_clk is 1.984 ns at slow and 0.884 ns at fast, and that of cfg_clk 2.048 and 0.864 ns. The SRAM clock pins lead the registers behind their read data by 0.79 to 0.93 ns at slow.
+
 Placement and pins
 ------------------
 

@@ -72,6 +72,20 @@ DRC, LVS, router markers        0, clean, 0           0, clean, 0
 
 The two mutant survivors are in the suppression (the clock inverted at the NMS vertical gate, and one compare stuck at 1 in later_held). Their answers belong to the testbench's record.
 
+Recorded run on the fixed outline
+---------------------------------
+
+At the RTL freeze the outline was fixed in wide/config.mk at the figures that flow/outline.tcl had computed from the same netlist, and the floorplan check now takes it with ``--outline 2614.08x1867.32``. The rebuilt layout has the same final DEF (3897496e...). With the record row taken off the pending list, its recorded run (``make wide-signoff-run SIGNOFF_FLAGS=--record JOBS=6``, commit ff87ac2) gave::
+
+    PASS  rtl          7 of 7 items passed, 828 s
+            note: not a full proof: 1 of 24707 compare points rest on 20000 random cycles (u_pix_front.s2_gate)
+    PASS  gatesim      24 of 24 items passed, 1057 s
+    PASS  mutants      9 of 9 items passed, 1669 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sittella_rsd_wide: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are those of the second run above.
+
 Worst paths
 -----------
 
@@ -127,7 +141,6 @@ Own checks run on this layout
 Not run or open
 ---------------
 
-- The outline is provisional. It is fixed from the frozen netlist at the RTL freeze, and then joins the limits as a goal on die_area_um2 and the floorplan check takes it with ``--outline``.
-- The kit's density rules on the filled GDS (``signoff/sittella_rsd_wide_filled.toml``) were not run, nor the hand-off timing models, the LEF comparison with 2.0, the abstract trial, the spare report or the idle power.
-- No recorded run exists, so the record check stays open.
+- The outline is fixed, but it is not yet a goal of the locked limits, so no run under the release bars was made.
+- The kit's density rules on the filled GDS (``signoff/sittella_rsd_wide_filled.toml``) were not run, nor the LEF comparison with 2.0 or the idle power. ``make wide-spare-report`` finds 3.0's set: 328 spares, 87 within 200 um of the register block, and 12 cfg_clk flops 6 to 40 um from its centre.
 - Liberty and SPEF carry no fill, and dynamic IR drop is not analysed, as in the earlier releases.

@@ -84,3 +84,18 @@ sittella_rsd_eco,setup_slack_ns,0.947091
 sittella_rsd_eco,synth_cells,32995
 sittella_rsd_eco,timed_endpoints,30775
 sittella_rsd_eco,wire_length_um,1.93704e+06
+sittella_rsd_wide,bench_pixels_per_cycle,0.9942
+sittella_rsd_wide,cell_area_um2,777294
+sittella_rsd_wide,core_area_um2,4.78485e+06
+sittella_rsd_wide,die_area_um2,4.88132e+06
+sittella_rsd_wide,die_aspect,1.39991
+sittella_rsd_wide,excepted_endpoints,8
+sittella_rsd_wide,exceptions,8
+sittella_rsd_wide,hold_slack_ns,0.071813
+sittella_rsd_wide,max_delays_ns,18.51
+sittella_rsd_wide,period_ns,8.51
+sittella_rsd_wide,power_mw,30.2738
+sittella_rsd_wide,setup_slack_ns,0.863612
+sittella_rsd_wide,synth_cells,33456
+sittella_rsd_wide,timed_endpoints,31881
+sittella_rsd_wide,wire_length_um,2.16793e+06
