@@ -376,6 +376,7 @@ The derivative (release 5.0) serves a scaler whose pyramid levels are 512 pixels
 - After core_rst_n is released the core writes zero to all 1024 words of every bank and all 512 words of the score lines, in 1024 cycles, before s_axis_pix_tready rises.
 - A dump frame sends 768 records per cell row: for each c from 0 to 255, one record for ri = 0, 1, 2 in that order.
 - ID reads 0x5253_0200. Bits 15:8 tell the 512-pixel derivative (2) from the 256-pixel block (1), and bits 7:0 are the revision (0).
+- The derivative's synthesized netlist has 33,456 cells (release 3.0: 32,537) by the sign-off count, against the planned 33,500, so the planned size stands.
 - The queue depth stays Q = 9. The throughput argument (Queue depth and throughput) does not depend on the width, and the derivative was given no depth trial of its own, so its size follows from the 256-pixel choice.
 - A frame of H lines keeps the score path busy for NR * 1024 + 1032 cycles and arrives in H * 512 cycles at one pixel per cycle, so the bound on its rate is the same as in the 256-pixel block: 0.9 or more for even H of 20 and above and odd H of 29 and above.
 
