@@ -76,8 +76,10 @@ signoff-run: views
 # the metal-only 2.1 on it, the low-power 3.0, the compact 4.0 and the 512-pixel derivative 5.0. The five lanes
 # build and sign off side by side, each flow at its pinned thread count and each sign-off run on LANE_JOBS
 # cores (the two lanes of two releases) or LANE_JOBS_SHORT (the three of one). The derivative's flow starts once
-# the 3.0 views are built, so that at most four flows run at once. The own checks share unit-test folders
-# across lanes, so they take turns under a lock, and the checks that read another lane's views wait for them.
+# the 3.0 views are built, so that at most four flows run at once, and its sign-off run starts once 3.0's has
+# ended, since five sign-off runs side by side need more than the machine's 47 GB. The own checks share
+# unit-test folders across lanes, so they take turns under a lock, and the checks that read another lane's
+# views wait for them.
 LANE_LOGS := $(BUILD)/lanes
 LANE_JOBS ?= 3
 LANE_JOBS_SHORT ?= 3
@@ -106,6 +108,7 @@ signoff-lane-3:
 	$(MAKE) --no-print-directory lp140-views || status=1; \
 	touch $(LANE_LOGS)/views_3_0.done; \
 	$(MAKE) --no-print-directory lp140-signoff-run || status=1; \
+	touch $(LANE_LOGS)/signoff_3_0.done; \
 	while [ ! -f $(LANE_LOGS)/views_2_0.done ]; do sleep 10; done; \
 	flock $(LANE_LOGS)/own-checks.lock $(MAKE) --no-print-directory lp140-own-checks || status=1; \
 	exit $$status
@@ -122,6 +125,7 @@ signoff-lane-5:
 	status=0; \
 	while [ ! -f $(LANE_LOGS)/views_3_0.done ]; do sleep 10; done; \
 	$(MAKE) --no-print-directory wide-views || status=1; \
+	while [ ! -f $(LANE_LOGS)/signoff_3_0.done ]; do sleep 10; done; \
 	$(MAKE) --no-print-directory wide-signoff-run || status=1; \
 	flock $(LANE_LOGS)/own-checks.lock $(MAKE) --no-print-directory wide-own-checks || status=1; \
 	exit $$status
@@ -129,7 +133,7 @@ signoff-lane-5:
 .PHONY: signoff-lane-1 signoff-lane-2 signoff-lane-3 signoff-lane-4 signoff-lane-5
 
 signoff:
-	mkdir -p $(LANE_LOGS) && rm -f $(LANE_LOGS)/views_2_0.done $(LANE_LOGS)/views_3_0.done
+	mkdir -p $(LANE_LOGS) && rm -f $(LANE_LOGS)/views_2_0.done $(LANE_LOGS)/views_3_0.done $(LANE_LOGS)/signoff_3_0.done
 	$(MAKE) --no-print-directory eco-src eco140-src lp140-src compact-src wide-src
 	status=0; \
 	for lane in 1 2 3 4 5; do \
