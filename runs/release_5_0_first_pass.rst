@@ -86,6 +86,26 @@ At the RTL freeze the outline was fixed in wide/config.mk at the figures that fl
 
 Its figures are those of the second run above.
 
+Every release in one make signoff
+---------------------------------
+
+``make signoff`` in a fresh clone of commit d508527 rebuilt all seven layouts in five lanes. The final DEFs of 1.0 to 4.0 hash as released (28e3b043, 689011c8, 5253c755, 04d271aa, 38ac8706, e7dd5948) and the derivative's as recorded (3897496e). Every sign-off run of 1.0 to 4.0 gave SIGNOFF PASS and their own checks passed.
+
+The derivative's sign-off run failed. It started while four other runs were going, the machine ran out of memory and the kernel killed its process::
+
+    Out of memory: Killed process 20260 (python3) total-vm:10651636kB, anon-rss:6254616kB
+    make[2]: *** [wide/flow.mk:68: wide-signoff-run] Killed
+    own check wide-handoff-sta FAILED
+    own check wide-em-check FAILED
+    own check wide-correlation FAILED
+
+The three own checks read that run's reports. Since commit d49791b, the derivative's lane waits for the 3.0 sign-off run to end before it starts its own, so at most four runs overlap, as in the four-lane runs of release 4.0. On the same build, the lane's two steps were repeated by hand with three other sign-off runs still going (``make wide-signoff-run JOBS=4``, then ``make wide-own-checks`` under the lanes' lock)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sittella_rsd_wide: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every own check passed. The full five-lane ``make signoff`` has not been repeated end to end with the new order.
+
 Worst paths
 -----------
 

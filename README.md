@@ -42,7 +42,7 @@ Closed:
 - Release 2.1, the READY interrupt made in metal on 2.0's spares, is signed off (the section below): SIGNOFF PASS in its recorded run of commit 90e6830, with the frozen check on the 2.0 database and its own goals (no cell added, removed, moved or resized, base layers unchanged), then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit cf56bb3, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1, 2.0 and 2.1 in 73 minutes with every own check passing and the final DEFs of 1.0, 1.1 and 2.0 unchanged. CI, which now also runs the 2.1 testbench and makes the change on the placed 2.0 spares, passes in fresh clones of commits 068b620 and 100695a with an empty HOME, 18 steps in about 16 minutes.
 - Release 3.0, the 2.1 function with finer clock gating on a new layout, is signed off (the section below): SIGNOFF PASS in its recorded run of commit 1820387 with the locked 140 MHz limits and its power goal, 34.324 mW against 43.4 mW, then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit 3924c2f, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1, 2.0, 2.1 and 3.0 in three lanes in 46 minutes, with the final DEFs of 1.0 to 2.1 unchanged. One own check of that run, the hand-off model check, failed on an antenna diode that it did not count; the fix (commit 89744fd) passes on the same build ([runs/release_3_0.rst](runs/release_3_0.rst)). CI, which now also places 3.0 and proves its synthesis against the 2.1 RTL, passes in fresh clones of commits 1820387 and e96ab41 with an empty HOME, 22 steps in about 20 minutes.
 - Release 4.0, the 3.0 block on a die of 2,636,904 um2 (79.9% of 3.0's), is signed off (the section below): SIGNOFF PASS in its recorded run with the locked compact limits, then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit 0df96a8, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0 in four lanes in 59 minutes with every own check passing and the final DEFs of 1.0 to 3.0 unchanged. CI, which now also places 4.0 and checks its floorplan, scan and placed netlist and runs its early sign-off, and runs the NMS unit test with its mutant answer, passes in a fresh clone of commit ae90bfe with an empty HOME, 27 steps in about 23 minutes.
-- Release 5.0, the 512-pixel derivative, is at its RTL freeze with its outline fixed (the section below): its first full pass gave SIGNOFF OPEN with only the record open, and the recorded run on the fixed outline SIGNOFF PASS with 29 checks. It is not released yet, because its outline is not yet in the locked limits. CI, which now also runs the derivative's model checks, testbench with coverage and mutants, unit tests, flow through placement with its checks, placed equivalence and early sign-off, passes in a fresh clone of commit ff87ac2 with an empty HOME, 34 steps in 30 minutes (with a sign-off run beside it on the same machine).
+- Release 5.0, the 512-pixel derivative, is at its RTL freeze with its outline fixed (the section below): its first full pass gave SIGNOFF OPEN with only the record open, and the recorded run on the fixed outline SIGNOFF PASS with 29 checks. It is not released yet, because its outline is not yet in the locked limits. `make signoff` in a fresh clone of commit d508527 rebuilt all seven layouts with the final DEFs of 1.0 to 4.0 unchanged and gave SIGNOFF PASS for 1.0 to 4.0 with every own check passing, but the derivative's sign-off run in its fifth lane was killed for memory, with four other runs going ([runs/release_5_0_first_pass.rst](runs/release_5_0_first_pass.rst)). Its lane now waits for the 3.0 run to end (commit d49791b). Repeated by hand on the same build, its run gave SIGNOFF PASS with the record check passing, and its own checks passed. The whole five-lane run has not been repeated with that order. CI, which now also runs the derivative's model checks, testbench with coverage and mutants, unit tests, flow through placement with its checks, placed equivalence and early sign-off, passes in a fresh clone of commit ff87ac2 with an empty HOME, 34 steps in 30 minutes (with a sign-off run beside it on the same machine).
 - All twelve testbench runs pass against the model, on RTL and at gate level (three random starts and all ones). Coverage is 99.8% of lines and 99.8% of branches, and all 30 drawn mutants and all 20 control mutants are caught.
 
 Open or unchecked:
@@ -269,6 +269,7 @@ The first full pass on the provisional outline gave SIGNOFF OPEN with only the r
 Open in release 5.0:
 
 - The outline is fixed but is not yet a goal of the locked limits, so the derivative is not released: its run under the release bars follows once the limits hold it.
+- In `make signoff` the derivative's sign-off run was killed for memory when five runs overlapped. The fix to the lane order (commit d49791b) was checked only by repeating that lane's steps by hand, not by a new full run.
 - Sign-off's rtl check rests u_pix_front.s2_gate on random cycles (1 of 24,707 compare points), as in every release.
 - The kit's density deck on the filled GDS, the hand-off timing model check against the flat block in a wrapper, the LEF comparison with 2.0, the idle power and the derivative's part of the timing summary were not run.
 - The testbench's reset run passes from an all-unknown start only because core_rst_n is applied before cfg_rst_n: with cfg_rst_n first, the four-state simulation gives an unknown FRAME_COUNT until the core is reset. The specification requires both resets before use, so this is a weakness of the test order rather than a failure, and it is listed as such.
