@@ -42,7 +42,7 @@ Closed:
 - Release 2.1, the READY interrupt made in metal on 2.0's spares, is signed off (the section below): SIGNOFF PASS in its recorded run of commit 90e6830, with the frozen check on the 2.0 database and its own goals (no cell added, removed, moved or resized, base layers unchanged), then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit cf56bb3, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1, 2.0 and 2.1 in 73 minutes with every own check passing and the final DEFs of 1.0, 1.1 and 2.0 unchanged. CI, which now also runs the 2.1 testbench and makes the change on the placed 2.0 spares, passes in fresh clones of commits 068b620 and 100695a with an empty HOME, 18 steps in about 16 minutes.
 - Release 3.0, the 2.1 function with finer clock gating on a new layout, is signed off (the section below): SIGNOFF PASS in its recorded run of commit 1820387 with the locked 140 MHz limits and its power goal, 34.324 mW against 43.4 mW, then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit 3924c2f, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1, 2.0, 2.1 and 3.0 in three lanes in 46 minutes, with the final DEFs of 1.0 to 2.1 unchanged. One own check of that run, the hand-off model check, failed on an antenna diode that it did not count; the fix (commit 89744fd) passes on the same build ([runs/release_3_0.rst](runs/release_3_0.rst)). CI, which now also places 3.0 and proves its synthesis against the 2.1 RTL, passes in fresh clones of commits 1820387 and e96ab41 with an empty HOME, 22 steps in about 20 minutes.
 - Release 4.0, the 3.0 block on a die of 2,636,904 um2 (79.9% of 3.0's), is signed off (the section below): SIGNOFF PASS in its recorded run with the locked compact limits, then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit 0df96a8, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0 in four lanes in 59 minutes with every own check passing and the final DEFs of 1.0 to 3.0 unchanged. CI, which now also places 4.0 and checks its floorplan, scan and placed netlist and runs its early sign-off, and runs the NMS unit test with its mutant answer, passes in a fresh clone of commit ae90bfe with an empty HOME, 27 steps in about 23 minutes.
-- Release 5.0, the 512-pixel derivative, is at its RTL freeze with its outline fixed (the section below): its first full pass gave SIGNOFF OPEN with only the record open, and the recorded run on the fixed outline SIGNOFF PASS with 29 checks. It is not released yet, because its outline is not yet in the locked limits. `make signoff` in a fresh clone of commit d508527 rebuilt all seven layouts with the final DEFs of 1.0 to 4.0 unchanged and gave SIGNOFF PASS for 1.0 to 4.0 with every own check passing, but the derivative's sign-off run in its fifth lane was killed for memory, with four other runs going ([runs/release_5_0_first_pass.rst](runs/release_5_0_first_pass.rst)). Its lane now waits for the 3.0 run to end (commit d49791b). Repeated by hand on the same build, its run gave SIGNOFF PASS with the record check passing, and its own checks passed. The whole five-lane run has not been repeated with that order. CI, which now also runs the derivative's model checks, testbench with coverage and mutants, unit tests, flow through placement with its checks, placed equivalence and early sign-off, passes in a fresh clone of commit ff87ac2 with an empty HOME, 34 steps in 30 minutes (with a sign-off run beside it on the same machine).
+- Release 5.0, the 512-pixel derivative, is at its RTL freeze with its outline fixed (the section below): its first full pass gave SIGNOFF OPEN with only the record open, and the recorded run on the fixed outline SIGNOFF PASS with 29 checks. It is not released yet, because its outline is not yet in the locked limits. `make signoff` in a fresh clone of commit d508527 rebuilt all seven layouts with the final DEFs of 1.0 to 4.0 unchanged and gave SIGNOFF PASS for 1.0 to 4.0 with every own check passing, but the derivative's sign-off run in its fifth lane was killed for memory, with four other runs going ([runs/release_5_0_first_pass.rst](runs/release_5_0_first_pass.rst)). Its lane now waits for the 3.0 run to end (commit d49791b). Repeated by hand on the same build, its run gave SIGNOFF PASS with the record check passing, and its own checks passed. The whole five-lane run has not been repeated with that order. CI, which now also runs the derivative's model checks, testbench with coverage and mutants, unit tests, flow through placement with its checks, placed equivalence and early sign-off, passes in fresh clones of commits ff87ac2 and 1132120 with an empty HOME, 34 steps in 30 minutes (1,783 s of steps on 1132120 with nothing else running), so no check of a released layout moved out of CI.
 - All twelve testbench runs pass against the model, on RTL and at gate level (three random starts and all ones). Coverage is 99.8% of lines and 99.8% of branches, and all 30 drawn mutants and all 20 control mutants are caught.
 
 Open or unchecked:
