@@ -6,7 +6,7 @@
 C140_BUILD   := build/compact_140
 C140_SRC     := $(C140_BUILD)/src
 C140_CONFIG  := signoff/$(TOP)_140_compact.toml
-C140_PATCHES := $(wildcard compact_140/rtl.patch)
+C140_PATCHES := $(wildcard compact_140/rtl.patch compact_140/tb.patch)
 
 C140_RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("compact_140/design.json"))["files"]))' 2>/dev/null)
 
@@ -79,18 +79,20 @@ compact-signoff-run: compact-views
 compact-fill-density: compact-views
 	signoff run signoff/$(TOP)_140_compact_filled.toml --only drc -j 4 --out $(C140_BUILD)/fill/signoff-drc
 
-# OWN CHECKS ON 4.0
-# The 4.0 sources are the 3.0 sources, which compact-src-check shows file by file, so the RTL unit tests and
-# their mutant answers are those of 3.0. The layout checks run on the 4.0 layout with its folders.
+# OWN CHECKS ON 4.1
+# The 4.1 sources are the 3.0 sources with the patches of compact_140/, which compact-src-check shows file by
+# file. The score path and NMS unit tests and their mutant answers read none of the patched files but rsd_pkg.sv,
+# whose queue depth they do not use, so they are those of 3.0. The same-word counts take the whole 4.1 RTL, and
+# the layout checks run on the 4.1 layout with its folders.
 C140_VIEWS  := $(C140_BUILD)/views
-C140_CHECKS := compact-src-check eco140-model-test lp140-score-unit lp140-sameword-counts lp140-nms-unit \
+C140_CHECKS := compact-src-check eco140-model-test lp140-score-unit compact-sameword-counts lp140-nms-unit \
                lp140-nms-mutant-answer lp140-mutant-answers compact-clock-report compact-check-floorplan \
                compact-check-floorplan-fault compact-check-abstract compact-check-abstract-fault compact-abstract-trial compact-compare-lef \
                compact-compare-lef-fault compact-handoff-sta compact-handoff-models compact-flow-check \
                compact-power-sources compact-scan-sim compact-xcheck compact-placed-equivalence compact-em-check \
                compact-correlation compact-spare-report
 
-.PHONY: compact-own-checks compact-src-check compact-compare-lef compact-compare-lef-fault compact-check-floorplan-fault
+.PHONY: compact-own-checks compact-src-check compact-sameword-counts compact-compare-lef compact-compare-lef-fault compact-check-floorplan-fault
 
 compact-own-checks: compact-views
 	status=0; \
@@ -100,7 +102,19 @@ compact-own-checks: compact-views
 	exit $$status
 
 compact-src-check: compact-src
-	diff -r -q $(LP140_SRC) $(C140_SRC) && echo "compact-src-check: the 4.0 sources are the 3.0 sources"
+	@changed=$$(diff -r -q $(LP140_SRC) $(C140_SRC) | sed -n -e 's|^Files $(LP140_SRC)/\([^ ]*\) and .*|\1|p' \
+	  -e 's|^Only in $(C140_SRC)/\(.*\): \(.*\)|\1/\2|p' | sort | tr '\n' ' '); \
+	patched=$$(sed -n 's|^+++ b/\([^\t ]*\).*|\1|p' $(C140_PATCHES) | sort -u | tr '\n' ' '); \
+	echo "compact-src-check: files that differ from 3.0: $$changed"; \
+	if [ -n "$$changed" ] && [ "$$changed" = "$$patched" ]; then \
+	  echo "compact-src-check: the 4.1 sources are the 3.0 sources with the patches of compact_140/"; \
+	else \
+	  echo "compact-src-check: the files that differ are not those that the patches name ($$patched)"; exit 1; \
+	fi
+
+compact-sameword-counts: compact-src
+	$(MAKE) --no-print-directory sameword-counts RTL_FILES="$(C140_RTL_FILES)" SAMEWORD_CASE=$(C140_SRC)/tests/cases/sameword \
+	  SAMEWORD_RUN=$(C140_BUILD)/sameword/counts
 
 # The abstract keeps 2.0's pin names, edges and order on its own outline, which the comparison reports.
 compact-compare-lef: compact-views grade-views

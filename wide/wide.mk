@@ -1,5 +1,5 @@
 # RELEASE 5.0, 512-PIXEL DERIVATIVE
-# The 3.0 sources with the patches of wide/ (model, RTL, testbench and unit tests), copied to build/wide/src.
+# The 4.1 sources with the patches of wide/ (model, RTL, testbench and unit tests), copied to build/wide/src.
 # The derivative's own cases are committed in tests/cases/wide and reach the copy with the rest of tests/.
 
 WIDE_BUILD   := build/wide
@@ -11,12 +11,12 @@ WIDE_RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(op
 
 .PHONY: wide-src wide-src-run
 
-wide-src: lp140-src
-	$(call when-changed,$(WIDE_BUILD)/stamps/src,$(LP140_BUILD)/stamps/src $(WIDE_PATCHES),$(WIDE_SRC)/rtl/sittella_rsd.sv,wide-src-run)
+wide-src: compact-src
+	$(call when-changed,$(WIDE_BUILD)/stamps/src,$(C140_BUILD)/stamps/src $(WIDE_PATCHES),$(WIDE_SRC)/rtl/sittella_rsd.sv,wide-src-run)
 
 wide-src-run:
 	rm -rf $(WIDE_SRC) && mkdir -p $(WIDE_BUILD)
-	cp -r $(LP140_SRC) $(WIDE_SRC)
+	cp -r $(C140_SRC) $(WIDE_SRC)
 	find $(WIDE_SRC) -name __pycache__ -prune -exec rm -rf {} +
 	for patch in $(WIDE_PATCHES); do \
 	  patch -d $(WIDE_SRC) -p1 --no-backup-if-mismatch --forward -s < $$patch || { echo "wide: $$patch does not apply"; exit 1; }; \
