@@ -48,8 +48,8 @@ First round
    * - R7
      - With a one-cycle hop each way the credit loop holds four more votes, so Q = 4 runs a horizontal edge at 0.44 to 0.73 pixels per cycle.
      - serious
-     - Q is chosen within 8 to 16 from the trial synthesis (Q = 9).
-     - ``workload`` (pixels_per_cycle at the chosen Q)
+     - Q = 8, the requirements' depth, covers the loop. Releases 1.0 to 4.0 and the derivative's first layout used Q = 9, chosen then from the trial synthesis for its cell count.
+     - ``workload`` (pixels_per_cycle at Q = 8)
    * - R8
      - The cell ceiling of 60,000 lets the netlist hold 90,000 cells.
      - not changed
@@ -456,8 +456,8 @@ The plan of the 512-pixel derivative (the release 5.0 plan) was read by a review
    * - D5
      - The specification quoted the accepted queue depths as 8 to 16, the requirements 4 to 16, and the derivative keeps Q = 9 with no depth trial of its own.
      - minor
-     - The specification quotes 4 to 16, with 8 or more needed for throughput, and says that the derivative keeps the 256-pixel choice by decision.
-     - ``+test=workload`` (throughput at Q = 9)
+     - The specification quotes 4 to 16, with 8 or more needed for throughput. The derivative takes Q = 8 with the 256-pixel block, and its own workload run measures the rate at that depth.
+     - ``+test=workload`` (throughput at Q = 8)
    * - D6
      - The plan's fan-out wire figures could not be checked against its geometry: about 950 um from the vote generator to each bank in columns against a farthest wire of 329 um in the table.
      - minor

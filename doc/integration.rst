@@ -126,7 +126,7 @@ Clocks and resets
 
 - core_clk (8.51 ns) and cfg_clk (17.02 ns, core_clk divided by two) must arrive edge-aligned within 0.1 ns at the block's pins. Every path between them is timed as synchronous.
 - The block balances its own two trees against each other. Its cfg_clk tree carries delay buffers near the port, so that the mean register latencies of both clocks are equal at slow.
-- core_rst_n and cfg_rst_n may be asserted and released at any time, with the clocks running, and must stay low for at least 4 core_clk and 3 cfg_clk cycles.
+- core_rst_n and cfg_rst_n may be asserted and released at any time, with the clocks running, and must stay low for at least 4 core_clk and 3 cfg_clk cycles. At power-up, core_rst_n must be low before cfg_rst_n rises.
 - In scan shift both clocks run at 40 ns, scan_mode and scan_en are high and the resets are held inactive by scan_mode. scan_out stays low while scan_mode is low.
 
 Power

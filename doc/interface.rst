@@ -1,7 +1,7 @@
 Sittella-RSD interface
 ======================
 
-This is what the block shows at its ports and registers. The function behind it is in the specification (doc/spec.rst), whose names are used here.
+This is what the block shows at its ports and registers. The function behind it is in the specification, whose names are used here.
 
 Ports
 -----
@@ -41,17 +41,17 @@ scan_in                        in      8      both      chain inputs, 6:0 on cor
 scan_out                       out     8      both      chain outputs, low unless scan_mode is high
 =============================  ======  =====  ========  ===================================================
 
-All outputs come from flops, scan_out aside. Every ready and valid output is registered, so no input reaches an output in the same cycle.
+All outputs come from flops, scan_out aside. Every ready and valid output is its flop ANDed with the output of its domain's reset synchronizer (specification, Resets), so no input reaches an output in the same cycle.
 
 Pixel stream
 ------------
 
-The block accepts a beat when s_axis_pix_tvalid and s_axis_pix_tready are both high at a core_clk edge. s_axis_pix_tready is low while the core is in reset, during the 512-cycle clearing after it, and whenever the core holds the input (a full vote queue, a ring row still in use, output back-pressure reaching the input, a first pixel waiting for a free settings set, or the cycle after a frame's first pixel, in which the frame's settings are taken). It may fall while tvalid is high and the master must then hold the beat. Framing, errors and the use of TUSER and TLAST are in the specification (Pixel input).
+The block accepts a beat when s_axis_pix_tvalid and s_axis_pix_tready are both high at a core_clk edge. s_axis_pix_tready is low from the second core_clk edge after core_rst_n falls, during the 512-cycle clearing after the reset, and whenever the core holds the input (a full vote queue, a ring row still in use, output back-pressure reaching the input, a first pixel whose settings set is still held, or the cycle after a frame's first pixel, in which the frame's settings are taken). A first pixel whose set is still held by the frame before the previous one is accepted and takes the committed set of its acceptance edge, and s_axis_pix_tready then stays low until that set is released. It may fall while tvalid is high and the master must then hold the beat. Framing, errors and the use of TUSER and TLAST are in the specification (Pixel input).
 
 Candidate stream
 ----------------
 
-A record leaves when m_axis_cand_tvalid and m_axis_cand_tready are both high at a core_clk edge. Once tvalid is high the record and tlast stay unchanged until accepted, except that core_rst_n withdraws it. Records of a frame end with tlast. Frames leave in order. A candidate frame sends its sorted list, or one empty record. A dump frame sends 384 records per cell row. The record formats are in the specification (Output records).
+A record leaves when m_axis_cand_tvalid and m_axis_cand_tready are both high at a core_clk edge. Once tvalid is high the record and tlast stay unchanged until accepted, except that core_rst_n withdraws it. tvalid is low from the second core_clk edge after core_rst_n falls, so a record not taken by that edge is lost. Records of a frame end with tlast. Frames leave in order. A candidate frame sends its sorted list, or one empty record. A dump frame sends 384 records per cell row. The record formats are in the specification (Output records).
 
 Register map
 ------------
@@ -91,11 +91,13 @@ bit  name            set when
 5    READY           CORE_READY rose (release 2.1)
 ===  ==============  ===============================================================
 
-CORE_READY is high while the core is out of reset and has finished clearing its memories. CAND_LAST and CORE_READY are core values read directly (the clocks are synchronous). CAND_LAST is 0 after core_rst_n.
+START_EARLY, START_MISSING and LINE_LENGTH are set within eight core_clk cycles of the beat that causes them, FRAME_DONE within six of the last record's acceptance, and CAND_OVERFLOW no later than eight after the frame's first record. For a first pixel that waits for a held set, its START_EARLY and LINE_LENGTH come within eight cycles after that set is released.
+
+CORE_READY is high while the core is out of reset and has finished clearing its memories. It rises one core_clk edge before s_axis_pix_tready. CAND_LAST and CORE_READY are core values read directly (the clocks are synchronous). CAND_LAST is 0 after core_rst_n.
 
 READY lets software wait for the end of the clearing on irq instead of polling CORE_READY. The register domain keeps a copy of CORE_READY, taken at every cfg_clk edge and in reset too. READY is set at a cfg_clk edge at which CORE_READY is high, the copy is low and the register domain is out of reset. CORE_READY rises once after each core reset, when the clearing ends, and falls at the first core_clk edge after the core's reset synchronizer asserts. A rise that comes while the register domain is in reset is dropped, as events are, and CORE_READY then reads 1 with READY at 0. A high level of CORE_READY that no cfg_clk edge samples sets nothing. READY is cleared by writing 1 to bit 5 of STATUS and by cfg_rst_n, and core_rst_n leaves it as it is. Up to release 2.0, bit 5 of STATUS and of IRQ_ENABLE reads 0 and ignores writes.
 
-In release 1.0 CAND_LAST bits 15:8 read 0. In release 1.1 DROPPED and bits 5:0 change together, at the core_clk edge at which the frame's last record is accepted, so a frame with N survivors reads ``min(N, 32)`` in bits 5:0 and ``min(max(N - 32, 0), 255)`` in DROPPED. Both fields hold until the next frame's last record is accepted, so software reads them on FRAME_DONE. They read 0 after core_rst_n until the next frame finishes. cfg_rst_n does not change them.
+In release 1.0 CAND_LAST bits 15:8 read 0. In release 1.1 DROPPED and bits 5:0 change together, at the core_clk edge at which the frame's last record is accepted, so a frame with N survivors reads ``min(N, 32)`` in bits 5:0 and ``min(max(N - 32, 0), 255)`` in DROPPED. Both fields hold until the next frame's last record is accepted, which can follow within a few core_clk cycles when m_axis_cand has been stalled. A FRAME_COUNT that has advanced by more than one since the last read shows that earlier frames' fields were replaced. They read 0 after core_rst_n until the next frame finishes. cfg_rst_n does not change them.
 
 AXI4-Lite behavior
 ------------------
@@ -103,7 +105,7 @@ AXI4-Lite behavior
 - A write is accepted when both s_axil_awvalid and s_axil_wvalid are high: awready and wready rise together for one cycle. The response follows in the next cycle and is held until bready. No new write is accepted while a response is waiting.
 - A read is accepted when arvalid is high and no read data is waiting. rvalid follows in the next cycle with the data and is held until rready.
 - wstrb is honored byte by byte on the RW registers. CTRL.COMMIT and the STATUS clears act only when byte 0 is enabled.
-- While cfg_rst_n holds the slave in reset, awready, wready, arready, bvalid and rvalid are low, and irq is low. They fall at the first cfg_clk edge after the register domain's synchronizer asserts, which is the third cfg_clk edge after cfg_rst_n falls.
+- awready, wready, arready, bvalid and rvalid are low from the cfg_clk edge at which the register domain's synchronizer asserts, the second after cfg_rst_n falls, until the slave leaves reset, so no request or response is handshaken from the third edge on. A request whose response has not been handshaken by the second edge gets none. irq falls at the third edge and stays low during the reset.
 
 Requests that meet
 ------------------
@@ -119,9 +121,9 @@ Requests that meet
    * - W1C of a STATUS bit in the cycle its event sets it
      - the bit stays set (the event wins)
    * - two events of one type closer than the crossing round trip
-     - one flag setting; FRAME_DONE events are always far enough apart to be counted
-   * - COMMIT in the cfg_clk cycle a frame's first pixel is taken
-     - the frame takes the older committed set, as a whole
+     - the second is held and raised once the first has crossed; further events of that type while one is held merge with it. FRAME_DONE events are always far enough apart to be counted
+   * - COMMIT close to the acceptance of a frame's first pixel
+     - a COMMIT applies to first pixels accepted from the core_clk edge after its write handshake; a first pixel accepted at that edge or earlier takes the older set, as a whole
    * - staging write during a frame
      - no effect on frames in flight; the next COMMIT carries it
    * - COMMIT during a frame
@@ -143,7 +145,7 @@ Requests that meet
    * - core_rst_n during a candidate frame (release 1.1)
      - the frame is lost and its dropped count with it; CAND_LAST reads 0 in both fields until a later frame finishes
    * - core_rst_n whose first core_clk edge is the edge at which the master accepts a frame's last record
-     - the reset wins: the master has the record, but CAND_LAST reads 0 in both fields, no FRAME_DONE is raised and FRAME_COUNT does not count the frame
+     - the reset wins: the master has the record, but no FRAME_DONE is raised and FRAME_COUNT does not count the frame. CAND_LAST shows the frame to a read handshaken one or two core_clk edges later, and reads 0 in both fields from the third
    * - core_rst_n whose first core_clk edge comes one to three edges after the acceptance of a frame's last record
      - CAND_LAST shows the frame until the reset clears it; the frame's FRAME_DONE event is then in its crossing and may be dropped by the reset, so FRAME_COUNT may not count it
    * - CORE_READY already high when cfg_rst_n releases (release 2.1)
@@ -156,7 +158,7 @@ Requests that meet
      - CORE_READY is high for one or two core_clk cycles; READY is set if a cfg_clk edge samples it high and is set again when the next clearing ends, so software can see two READY events for one reset sequence
    * - an event or a rise of CORE_READY seen at the cfg_clk edge at which the register domain's synchronizer asserts (READY from release 2.1, the event flags in every release)
      - the flag is set at that edge and cleared by the reset just after it; irq, if the flag is enabled, is high for that one cfg_clk cycle, and the flag reads 0 after the reset
-   * - both resets, in either order (release 2.1)
+   * - both resets, in either order, once the block has been reset after power-up (release 2.1)
      - READY is set when the clearing ends if the register domain is out of reset at the first cfg_clk edge that sees CORE_READY high, and is dropped otherwise; with both released together it is set, since the register domain leaves reset within three cfg_clk edges and the clearing takes 512 core_clk cycles
    * - write of 1 to STATUS bit 5 in the cfg_clk edge at which READY is set (release 2.1)
      - READY stays set (the event wins, as for bits 4:0)
@@ -165,17 +167,17 @@ Requests that meet
    * - scan mode (release 2.1)
      - READY, its copy of CORE_READY and IRQ_ENABLE bit 5 are scan flops in the cfg_clk chain like the rest of the register domain; after a test their content is what was shifted in, so cfg_rst_n and core_rst_n are applied before use, as for every register
    * - pixel beat or register access in the first cycle after a reset ends
-     - not accepted until the domain's synchronizer has released (two edges of its clock), then accepted normally; pixels also wait for the 512-cycle clearing
+     - not accepted until the domain's synchronizer has released (two edges of its clock) and the ready output has risen at the third edge, then accepted normally; pixels also wait for the 512-cycle clearing
 
 Reset values and lengths
 ------------------------
 
-core_rst_n must stay low for at least 4 core_clk cycles and cfg_rst_n for at least 3 cfg_clk cycles, with both clocks running. After core_rst_n rises, s_axis_pix_tready rises within 520 core_clk cycles, once the clearing is done. After cfg_rst_n rises the slave accepts requests from the third cfg_clk edge.
+core_rst_n must stay low for at least 4 core_clk cycles and cfg_rst_n for at least 3 cfg_clk cycles, with both clocks running. After core_rst_n rises, s_axis_pix_tready rises within 520 core_clk cycles, once the clearing is done. After cfg_rst_n rises, the ready outputs rise at the third cfg_clk edge, so a waiting request is accepted at the fourth. At power-up, core_rst_n must be low before cfg_rst_n rises.
 
 512-pixel derivative
 --------------------
 
-The derivative (release 5.0) has the same ports, widths, register map, handshakes and reset lengths as release 2.1. What changes with its 512-pixel lines:
+The derivative (release 5.0) has the same ports, widths, register map, handshakes and reset lengths as release 4.1. What changes with its 512-pixel lines:
 
 =============================  ========================================================================
 item                           derivative

@@ -17,7 +17,7 @@ offset  name        revision  content
 0x34    CAND_LAST   1.1       bits 15:8 DROPPED, survivors of the last finished frame that found no place among its 32 records, saturating at 255 (0 for an empty or a dump frame)
 ======  ==========  ========  ====================================================================
 
-DROPPED and bits 5:0 change at the same core_clk edge, the one at which the frame's last record is accepted, and hold until the next frame's last record is accepted. Software reads them on FRAME_DONE. Both read 0 after core_rst_n until a frame finishes. In 1.0, bits 15:8 read 0. CAND_OVERFLOW is unchanged: its event is raised during collection, at the 33rd survivor, so a read of CAND_LAST on that interrupt still returns the previous frame.
+DROPPED and bits 5:0 change at the same core_clk edge, the one at which the frame's last record is accepted, and hold until the next frame's last record is accepted, which can follow within a few core_clk cycles when m_axis_cand has been stalled. A FRAME_COUNT that has advanced by more than one since the last read shows that earlier frames' fields were replaced. Both read 0 after core_rst_n until a frame finishes. In 1.0, bits 15:8 read 0. CAND_OVERFLOW is unchanged: its event is raised during collection, at the 33rd survivor, so a read of CAND_LAST on that interrupt still returns the previous frame.
 
 Logic
 -----
@@ -42,7 +42,7 @@ Crossing into the register block
 
 A read whose handshake edge is the core_clk edge of the update returns both fields from before that frame, and a read one core_clk edge later or more, up to and including the next frame's update edge, returns both fields of that frame. The update edge may fall on a cfg_clk edge or between two, so a read at the cfg_clk edge before an in-between update and at the one after it see the two frames. Both fields come from flops that change at the same edge, so no read mixes two frames.
 
-A core reset whose first edge is the edge at which the master accepts the last record wins: the master has the record, but both fields are cleared, no FRAME_DONE is raised and FRAME_COUNT does not count the frame. This follows from the synchronous clear of the output stage in 1.0 and holds for bits 5:0 in both releases.
+A core reset whose first edge is the edge at which the master accepts the last record wins: the master has the record, but no FRAME_DONE is raised and FRAME_COUNT does not count the frame. CAND_LAST shows the frame to a read handshaken one or two core_clk edges later, and reads 0 in both fields from the third. This follows from the synchronous clear of the output stage in 1.0 and holds for bits 5:0 in both releases.
 
 Cases at the limits
 -------------------

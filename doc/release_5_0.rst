@@ -43,7 +43,7 @@ The 256-pixel record spends 7 bits on the row, 7 on the column, 2 on the radius 
 Reset and clearing
 ------------------
 
-The memories are not reset. After the core's reset synchronizer releases, each bank walks its 1024 addresses with a counter of its own and writes zero through port B, one word a cycle, and the score line unit walks its 512 words in the same way, so the score lines are clean after 512 cycles and the banks after 1024. CORE_READY is high when every walk has ended, and s_axis_pix_tready rises with it, 1029 core_clk edges after core_rst_n rises (the interface allows 1032). A core reset during the walks starts them again from address 0 after the release. The luma line store needs no clearing, since the window only uses lines of the current frame.
+The memories are not reset. After the core's reset synchronizer releases, each bank walks its 1024 addresses with a counter of its own and writes zero through port B, one word a cycle, and the score line unit walks its 512 words in the same way, so the score lines are clean after 512 cycles and the banks after 1024. CORE_READY is high when every walk has ended, and s_axis_pix_tready rises one core_clk edge after it, 1029 core_clk edges after core_rst_n rises (the interface allows 1032). A core reset during the walks starts them again from address 0 after the release. The luma line store needs no clearing, since the window only uses lines of the current frame.
 
 SRAM timing
 -----------

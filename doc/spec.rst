@@ -191,9 +191,9 @@ A frame is finished when its last record is accepted. FRAME_DONE is then raised,
 Settings sets
 -------------
 
-Software writes the staging registers (FRAME, GATE, CLAMP, SCORE) and then writes CTRL.COMMIT. The commit copies all staging registers into the committed set on one cfg_clk edge. A frame takes the committed set, as a whole, at the cycle its first pixel is accepted. So a frame runs either with the set committed before that cycle or, if a commit lands in the same cfg_clk cycle, with the older set; never with a mixture.
+Software writes the staging registers (FRAME, GATE, CLAMP, SCORE) and then writes CTRL.COMMIT. The commit copies all staging registers into the committed set on one cfg_clk edge. A frame takes the committed set, as a whole, at the cycle its first pixel is accepted, and never runs with a mixture. A COMMIT applies to first pixels accepted from the core_clk edge after its write handshake. A first pixel accepted at that edge or earlier takes the older set.
 
-The core holds two sets, selected by a frame bit that toggles at every frame start and travels with every pixel, vote, marker, retired word, score and record. A set is loaded at its frame's first pixel and released when its frame is finished. A first pixel waits (TREADY low) while the set it needs is still held by the frame before the previous one. Every unit reads the settings of the frame bit that travels with its data, so a frame's tail is scored with its own settings while the next frame is already voting.
+The core holds two sets, selected by a frame bit that toggles at every frame start and travels with every pixel, vote, marker, retired word, score and record. A set is loaded at its frame's first pixel and released when its frame is finished. A first pixel that arrives while the set it needs is still held by the frame before the previous one is accepted and takes the committed set of its acceptance edge. s_axis_pix_tready then stays low until that set is released. Every unit reads the settings of the frame bit that travels with its data, so a frame's tail is scored with its own settings while the next frame is already voting.
 
 Clocks and resets
 -----------------
@@ -206,7 +206,9 @@ core_clk runs at 117.5 MHz (8.51 ns). cfg_clk is core_clk divided by two in the 
 Resets
 ~~~~~~
 
-core_rst_n and cfg_rst_n are active low and may be asserted and released at any time. Each passes a two-flop synchronizer clocked by its own domain's clock, which synchronizes the assertion as well as the release, and the synchronizer's output clears the domain's flops. The clear therefore always starts just after a clock edge of its own domain. Registers that the other domain reads (the committed set, the event toggles, CAND_LAST, CORE_READY) and registers that drive output ports take the synchronized reset as a synchronous reset, so every change they make at a reset is launched by a clock edge and timed as an ordinary path into the other domain or to the port. The clocks must run while a reset is asserted. In scan mode both resets are held inactive.
+core_rst_n and cfg_rst_n are active low and may be asserted and released at any time. At power-up, core_rst_n must be low before cfg_rst_n rises. The block has no power-on reset, so an unreset core can flip its event toggles, and a register domain that is already out of reset would count them. Each reset passes a two-flop synchronizer clocked by its own domain's clock, which synchronizes the assertion as well as the release, and the synchronizer's output clears the domain's flops. The clear therefore always starts just after a clock edge of its own domain. Registers that the other domain reads (the committed set, the event toggles, CAND_LAST, CORE_READY) and registers behind output ports take the synchronized reset as a synchronous reset, so every change they make at a reset is launched by a clock edge and timed as an ordinary path into the other domain or to the port. The clocks must run while a reset is asserted. In scan mode both resets are held inactive.
+
+Every ready and valid output of a port is its flop ANDed with the synchronizer's output, because the flop itself clears only one edge after the synchronizer asserts. The outputs of a domain's ports are therefore low from the edge at which its synchronizer asserts, the second edge of the domain's clock after the reset falls, and no transfer is handshaken on those ports from the third edge until the domain leaves reset. A request whose response has not been handshaken by the second edge gets no response, so a master must be reset with the block or have nothing outstanding. The gate takes the synchronizer's output without the scan override, so no path runs from scan_mode to a port.
 
 =================  ====================  ===============================================
 reset              minimum low time      what it clears
@@ -219,10 +221,10 @@ The minimum lengths hold each synchronizer's output low for at least two edges o
 
 A reset of one domain alone:
 
-- core_rst_n alone: frames in flight are lost, and a record offered on m_axis_cand is withdrawn. No FRAME_DONE, error or overflow event is raised for them. Register values are kept, and the next frame takes the committed set. s_axis_pix_tready is low from the first core_clk edge after the synchronizer asserts until the clearing is done.
-- cfg_rst_n alone: the core keeps running, and frames already started keep their loaded sets. A frame that starts after the committed set is reset takes the reset values. Events that occur while the cfg domain is in reset are dropped. The AXI4-Lite slave accepts nothing (all ready outputs low, no response valid) while it is in reset, and an interrupt is not asserted.
+- core_rst_n alone: frames in flight are lost, and a record offered on m_axis_cand is withdrawn. No FRAME_DONE, error or overflow event is raised for them. Register values are kept, and the next frame takes the committed set. s_axis_pix_tready and m_axis_cand_tvalid are low from the core_clk edge at which the synchronizer asserts, and s_axis_pix_tready stays low until the clearing is done.
+- cfg_rst_n alone: the core keeps running, and frames already started keep their loaded sets. A frame that starts after the committed set is reset takes the reset values. Events that occur while the cfg domain is in reset are dropped. The AXI4-Lite slave accepts nothing and answers nothing while it is in reset (all ready and valid outputs low from the cfg_clk edge at which its synchronizer asserts), and an interrupt is not asserted.
 
-Events from core to cfg (FRAME_DONE, START_EARLY, START_MISSING, LINE_LENGTH, CAND_OVERFLOW) each use a toggle in the core and a copy of it in the cfg domain, which the core reads back. An event is raised in STATUS when the toggle and its copy differ at a cfg_clk edge at which neither domain is in reset, and the copy then takes the toggle's value. The core flips a toggle only while the copy equals it, and holds later events of that type as pending until then. Events of one type that come closer together than this round trip (two to three core_clk cycles) are therefore merged into one. Frames are always far enough apart for FRAME_COUNT to count each of them.
+Events from core to cfg (FRAME_DONE, START_EARLY, START_MISSING, LINE_LENGTH, CAND_OVERFLOW) each use a toggle in the core and a copy of it in the cfg domain, which the core reads back. An event is raised in STATUS when the toggle and its copy differ at a cfg_clk edge at which neither domain is in reset, and the copy then takes the toggle's value. The core flips a toggle only while the copy equals it, and holds later events of that type as pending until then. When a second event of one type comes within this round trip (two to three core_clk cycles), it is held and raised once the first has crossed, and further events of that type while one is held merge with it. Frames are always far enough apart for FRAME_COUNT to count each of them.
 
 While either domain is in reset the copy follows the toggle, so a reset of one domain alone neither creates nor repeats an event. An event whose toggle flips while either domain is in reset, or that is pending when the core is reset, is dropped. An event whose toggle has already flipped when a reset starts is delivered if a cfg_clk edge sees the difference before that reset's synchronizer output falls, and dropped otherwise. It is never delivered twice.
 
@@ -254,7 +256,7 @@ Flow control is valid and ready with registered ready signals, or credits. No st
 Vote bank
 ~~~~~~~~~
 
-The bank queue holds Q = 9 entries, chosen from the trial synthesis within the accepted 4 to 16, at 8 or more for throughput (see Queue depth and throughput). It takes two pushes and one pop a cycle. Retire operations for closed rows are issued by a sequencer beside the queue, one word at a time, whenever the score path has room. A marker only hands its row to the sequencer, so votes behind it flow on. Those votes can't touch the retiring row, because every vote for it was issued before its marker.
+The bank queue holds Q = 8 entries, the depth that the requirements give, which meets the throughput target (see Queue depth and throughput). It takes two pushes and one pop a cycle. Retire operations for closed rows are issued by a sequencer beside the queue, one word at a time, whenever the score path has room. A marker only hands its row to the sequencer, so votes behind it flow on. Those votes can't touch the retiring row, because every vote for it was issued before its marker.
 
 The accumulate pipeline has five stages and each bank takes one operation, vote or retire, per cycle:
 
@@ -299,7 +301,7 @@ Hold binds at the slow corner too: the macros need up to 1.2 ns of hold on DIN a
 Queue depth and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A passing pixel sends on average one vote to each bank, and retirement takes 32 of every 512 bank slots at one pixel per cycle (6.25%). Along a horizontal edge both votes of a radius land in one bank for four pixels and in the other bank for the next four, so a queue fills by four and drains in the gap. The credit loop adds the hop to the bank and back, so about eight credits are in use before the first returns. Q = 8 covers that, and Q = 4 would run such an edge at 0.44 to 0.73 pixels per cycle. Of the accepted 4 to 16, throughput therefore needs 8 or more, and Q = 9 brings the design nearest 30,000 logic cells (buffers and ties aside), as the trial synthesis record in runs/ shows. The end-of-frame drain (four or five cell rows at 512 cycles each) overlaps the next frame, whose first row closes about ten lines after its start. The testbench's workload measures the sustained rate, which must be at least 0.9 pixels per cycle.
+A passing pixel sends on average one vote to each bank, and retirement takes 32 of every 512 bank slots at one pixel per cycle (6.25%). Along a horizontal edge both votes of a radius land in one bank for four pixels and in the other bank for the next four, so a queue fills by four and drains in the gap. The credit loop adds the hop to the bank and back, so about eight credits are in use before the first returns. Q = 8 covers that, and Q = 4 would run such an edge at 0.44 to 0.73 pixels per cycle. Of the accepted 4 to 16, throughput therefore needs 8 or more, and Q = 8 is taken. A ninth entry in each bank would add about 780 logic cells and raise the workload's rate only from 0.9921 to 0.9947 pixels per cycle (the trial synthesis record in runs/). The end-of-frame drain (four or five cell rows at 512 cycles each) overlaps the next frame, whose first row closes about ten lines after its start. The testbench's workload measures the sustained rate, which must be at least 0.9 pixels per cycle.
 
 The rate also depends on the frame height, because the score path waits during each frame's bottom flush. A frame of H lines keeps the score path busy for NR * 512 + 520 cycles and arrives in H * 256 cycles at one pixel per cycle, so its rate is at most H * 256 / (NR * 512 + 520). That is 0.9 or more for even H of 20 and above and odd H of 29 and above. The reference scenes use frames of 32 lines or more.
 
@@ -361,7 +363,7 @@ The model (model/) implements this specification at the level of frames, votes a
 
 From release 2.1 the model also steps the register domain once per cfg_clk edge, with both reset synchronizers at core_clk resolution, for the READY flag. Its folder ``registers`` holds ``registers.txt`` (the ID value and the STATUS bit masks) and ``ready.txt``, a list of reset and register scenarios. Each scenario places resets, writes and reads at edge offsets from anchors that the testbench measures (the start, each core reset's release and the first cfg_clk edge that sees CORE_READY high after it), and gives the data that every read must return and the irq level after every cfg_clk edge. The generator refuses a scenario whose outcome depends on the exact length of the clearing.
 
-Each frame's settings must be committed after the previous frame's first pixel has been accepted and before its own first pixel is offered.
+Each frame's settings must be committed after the previous frame's first pixel has been accepted and before its own first pixel is offered. The block signals no frame start, so software takes frame starts from the pixel source.
 
 512-pixel derivative
 --------------------
@@ -376,8 +378,8 @@ The derivative (release 5.0) serves a scaler whose pyramid levels are 512 pixels
 - After core_rst_n is released the core writes zero to all 1024 words of every bank and all 512 words of the score lines, in 1024 cycles, before s_axis_pix_tready rises.
 - A dump frame sends 768 records per cell row: for each c from 0 to 255, one record for ri = 0, 1, 2 in that order.
 - ID reads 0x5253_0200. Bits 15:8 tell the 512-pixel derivative (2) from the 256-pixel block (1), and bits 7:0 are the revision (0).
-- The derivative's synthesized netlist has 33,456 cells (release 3.0: 32,537) by the sign-off count, against the planned 33,500, so the planned size stands.
-- The queue depth stays Q = 9. The throughput argument (Queue depth and throughput) does not depend on the width, and the derivative was given no depth trial of its own, so its size follows from the 256-pixel choice.
+- The derivative's synthesized netlist has 32,543 cells (release 4.1: 31,650) by the sign-off count. Its outline was fixed at the freeze on the 33,456 cells of its first netlist, with Q = 9, against the planned 33,500.
+- The queue depth is Q = 8, as in the 256-pixel block, because the throughput argument (Queue depth and throughput) does not depend on the width. The derivative's workload run gives 0.9902 pixels per cycle at that depth (0.9942 at Q = 9).
 - A frame of H lines keeps the score path busy for NR * 1024 + 1032 cycles and arrives in H * 512 cycles at one pixel per cycle, so the bound on its rate is the same as in the 256-pixel block: 0.9 or more for even H of 20 and above and odd H of 29 and above.
 
 Clocks of the derivative

@@ -272,7 +272,7 @@ Open in release 5.0:
 - In `make signoff` the derivative's sign-off run was killed for memory when five runs overlapped. The fix to the lane order (commit d49791b) was checked only by repeating that lane's steps by hand, not by a new full run.
 - Sign-off's rtl check rests u_pix_front.s2_gate on random cycles (1 of 24,707 compare points), as in every release.
 - The kit's density deck on the filled GDS, the hand-off timing model check against the flat block in a wrapper, the LEF comparison with 2.0, the idle power and the derivative's part of the timing summary were not run.
-- The testbench's reset run passes from an all-unknown start only because core_rst_n is applied before cfg_rst_n: with cfg_rst_n first, the four-state simulation gives an unknown FRAME_COUNT until the core is reset. The specification requires both resets before use, so this is a weakness of the test order rather than a failure, and it is listed as such.
+- At power-up core_rst_n must be low before cfg_rst_n rises (specification, Resets). The block has no power-on reset, so with cfg_rst_n first an unreset core can flip its event toggles and the register domain counts them, which the four-state simulation shows as an unknown FRAME_COUNT until the core is reset. The testbench's reset run and the four-state check apply core_rst_n first, as the rule asks, and no test shows the block from a cfg_rst_n-first start.
 - The reset tests were trimmed to keep the twelve runs under 40 seconds: one toggle value per reset kind at each crossing offset, 6 of 2.1's 12 steps of the reset at the last record, and no run of the settings case at full speed or of frame_errors under stalls.
 - Two mutants survive the testbench: 3.0's survivor, the clock inverted at the NMS vertical gate, and one compare of the suppression stuck at 1. The NMS unit test catches both (`make wide-mutant-answers`), the first only with a within-cycle test-enable pulse, as in 3.0.
 - Liberty and SPEF without fill, and dynamic IR drop, are open as in the earlier releases.
