@@ -96,6 +96,17 @@ set_max_delay -ignore_clock_latency $core_period -from $resets
 # An asynchronous input has no hold relation to either clock.
 set_false_path -hold -from $resets
 
+# TEST MODE AT THE HANDSHAKE PORTS
+# From release 4.1 each ready and valid output is gated by its domain's reset, which scan_mode holds
+# inactive. scan_mode never switches in operation, and both signed-off modes hold it by case analysis, but
+# the flow leaves it free with a quarter-period input delay on core_clk, which turns the gate into a
+# core_clk to cfg_clk path at the register outputs that no layout can meet. The flow therefore times no
+# path from scan_mode to those ports. In earlier releases no such path exists.
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+  set_false_path -from [get_ports scan_mode] -to [get_ports {s_axis_pix_tready m_axis_cand_tvalid s_axil_awready
+                                                             s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid}]
+}
+
 # DERATES AND DESIGN RULES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
