@@ -41,7 +41,7 @@ scan_in                        in      8      both      chain inputs, 6:0 on cor
 scan_out                       out     8      both      chain outputs, low unless scan_mode is high
 =============================  ======  =====  ========  ===================================================
 
-All outputs come from flops, scan_out aside. Every ready and valid output is its flop ANDed with the output of its domain's reset synchronizer (specification, Resets), so no input reaches an output in the same cycle.
+All outputs come from flops, scan_out aside. Every ready and valid output is its flop ANDed with its domain's synchronized reset (specification, Resets), so no input reaches an output in the same cycle.
 
 Pixel stream
 ------------

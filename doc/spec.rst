@@ -208,7 +208,7 @@ Resets
 
 core_rst_n and cfg_rst_n are active low and may be asserted and released at any time. At power-up, core_rst_n must be low before cfg_rst_n rises. The block has no power-on reset, so an unreset core can flip its event toggles, and a register domain that is already out of reset would count them. Each reset passes a two-flop synchronizer clocked by its own domain's clock, which synchronizes the assertion as well as the release, and the synchronizer's output clears the domain's flops. The clear therefore always starts just after a clock edge of its own domain. Registers that the other domain reads (the committed set, the event toggles, CAND_LAST, CORE_READY) and registers behind output ports take the synchronized reset as a synchronous reset, so every change they make at a reset is launched by a clock edge and timed as an ordinary path into the other domain or to the port. The clocks must run while a reset is asserted. In scan mode both resets are held inactive.
 
-Every ready and valid output of a port is its flop ANDed with the synchronizer's output, because the flop itself clears only one edge after the synchronizer asserts. The outputs of a domain's ports are therefore low from the edge at which its synchronizer asserts, the second edge of the domain's clock after the reset falls, and no transfer is handshaken on those ports from the third edge until the domain leaves reset. A request whose response has not been handshaken by the second edge gets no response, so a master must be reset with the block or have nothing outstanding. The gate takes the synchronizer's output without the scan override, so no path runs from scan_mode to a port.
+Every ready and valid output of a port is its flop ANDed with the domain's synchronized reset, because the flop itself clears only one edge after the synchronizer asserts. The outputs of a domain's ports are therefore low from the edge at which its synchronizer asserts, the second edge of the domain's clock after the reset falls, and no transfer is handshaken on those ports from the third edge until the domain leaves reset. A request whose response has not been handshaken by the second edge gets no response, so a master must be reset with the block or have nothing outstanding. In scan mode the gate is open, as the resets are held inactive.
 
 =================  ====================  ===============================================
 reset              minimum low time      what it clears
@@ -378,7 +378,7 @@ The derivative (release 5.0) serves a scaler whose pyramid levels are 512 pixels
 - After core_rst_n is released the core writes zero to all 1024 words of every bank and all 512 words of the score lines, in 1024 cycles, before s_axis_pix_tready rises.
 - A dump frame sends 768 records per cell row: for each c from 0 to 255, one record for ri = 0, 1, 2 in that order.
 - ID reads 0x5253_0200. Bits 15:8 tell the 512-pixel derivative (2) from the 256-pixel block (1), and bits 7:0 are the revision (0).
-- The derivative's synthesized netlist has 32,543 cells (release 4.1: 31,650) by the sign-off count. Its outline was fixed at the freeze on the 33,456 cells of its first netlist, with Q = 9, against the planned 33,500.
+- The derivative's synthesized netlist has 32,535 cells (release 4.1: 31,642) by the sign-off count. Its outline was fixed at the freeze on the 33,456 cells of its first netlist, with Q = 9, against the planned 33,500.
 - The queue depth is Q = 8, as in the 256-pixel block, because the throughput argument (Queue depth and throughput) does not depend on the width. The derivative's workload run gives 0.9902 pixels per cycle at that depth (0.9942 at Q = 9).
 - A frame of H lines keeps the score path busy for NR * 1024 + 1032 cycles and arrives in H * 512 cycles at one pixel per cycle, so the bound on its rate is the same as in the 256-pixel block: 0.9 or more for even H of 20 and above and odd H of 29 and above.
 
