@@ -35,7 +35,7 @@ compact-ci-bench: compact-src
 # The 4.0 fill takes Metal2 fill down to 1 um squares at 0.45 um, near the kit's 0.42 um fill spacing. With
 # the earlier rules the smaller die, whose SRAMs cover more of it and whose channels are fuller, kept 32.2%
 # of Metal2 against the kit's 35% global minimum (M2.j).
-c140-as-build = $(LP140_AS_BUILD) RTL_FILES="$(C140_RTL_FILES)" FLOW_BUILD=$(1) FLOW_WORK=$(abspath $(1)/orfs) \
+c140-as-build = $(LP140_AS_BUILD) RTL_FILES="$(C140_RTL_FILES)" FLOW_BUILD=$(1) FLOW_WORK=$(abspath $(1)/orfs) FLOW_GATED_PORTS=1 \
   FLOW_CONFIG=$(abspath compact_140/config.mk) COMPACT_ARRANGEMENT=$(2) \
   FLOW_SETTINGS="flow/config.mk grade_140/config.mk lp_140/config.mk compact_140/config.mk" \
   SYNTH_SETTINGS="grade_140/config.mk lp_140/config.mk compact_140/config.mk" \

@@ -101,8 +101,9 @@ set_false_path -hold -from $resets
 # inactive. scan_mode never switches in operation, and both signed-off modes hold it by case analysis, but
 # the flow leaves it free with a quarter-period input delay on core_clk, which turns the gate into a
 # core_clk to cfg_clk path at the register outputs that no layout can meet. The flow therefore times no
-# path from scan_mode to those ports. In earlier releases no such path exists.
-if {[info exists ::env(FLOW_SCAN_FREE)]} {
+# path from scan_mode to those ports. The layouts of 4.1 and later set FLOW_GATED_PORTS, and earlier ones,
+# which have no such path, keep the constraints that they were built with.
+if {[info exists ::env(FLOW_SCAN_FREE)] && [info exists ::env(FLOW_GATED_PORTS)]} {
   set_false_path -from [get_ports scan_mode] -to [get_ports {s_axis_pix_tready m_axis_cand_tvalid s_axil_awready
                                                              s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid}]
 }

@@ -17,7 +17,7 @@ WIDE_FLOORPLAN_CHECK_columns := --outline $(WIDE_OUTLINE) --spine 1220
 WIDE_FLOORPLAN_CHECK_rows    := --outline $(WIDE_OUTLINE) --arrangement rows --spine 500
 
 # wide-as-build FOLDER, ARRANGEMENT: the 3.0 flow's settings with the derivative's sources, macros, period and folders.
-wide-as-build = $(LP140_AS_BUILD) RTL_FILES="$(WIDE_RTL_FILES)" FLOW_BUILD=$(1) FLOW_WORK=$(abspath $(1)/orfs) \
+wide-as-build = $(LP140_AS_BUILD) RTL_FILES="$(WIDE_RTL_FILES)" FLOW_BUILD=$(1) FLOW_WORK=$(abspath $(1)/orfs) FLOW_GATED_PORTS=1 \
   FLOW_CONFIG=$(abspath wide/config.mk) WIDE_ARRANGEMENT=$(2) CORE_PERIOD=$(WIDE_PERIOD) SRAM_MACROS="$(WIDE_SRAM_MACROS)" \
   NUM_CORES=$(WIDE_CORES) SYNTH_THREADS=$(WIDE_CORES) \
   FLOW_SETTINGS="flow/config.mk grade_140/config.mk lp_140/config.mk wide/config.mk" \
