@@ -146,7 +146,7 @@ compact-check-floorplan-fault: lp140-place
 	  tail -5 $(C140_BUILD)/floorplan_fault.log; echo "compact-check-floorplan-fault: the check stopped for another reason"; exit 1; \
 	fi
 
-# Spares of 4.0 against 3.0.
+# Spares of 4.1 against 3.0.
 .PHONY: compact-spare-report
 
 compact-spare-report:
@@ -154,7 +154,7 @@ compact-spare-report:
 	  { echo "compact-spare-report: make lp140-views and compact-views first"; exit 1; }
 	mkdir -p $(C140_BUILD)/reports
 	$(PYTHON) scripts/spare_report.py $(C140_BUILD)/flow/sittella_rsd.final.def \
-	  --reference $(LP140_BUILD)/flow/sittella_rsd.final.def --names 3.0 4.0 | tee $(C140_BUILD)/reports/spares.txt
+	  --reference $(LP140_BUILD)/flow/sittella_rsd.final.def --names 3.0 4.1 | tee $(C140_BUILD)/reports/spares.txt
 
 # POWER AGAINST 3.0
 # The tables of the 4.0 sign-off power run and of 3.0's, side by side. The RTL is the same, so every group keeps its name.
@@ -166,7 +166,7 @@ compact-power-table: $(POWER_LOAD_SHARE)
 	$(call power-table,$(C140_POWER_SIGNOFF),$(C140_BUILD)/views/sittella_rsd.v,$(C140_BUILD)/reports/power,release 4.0)
 
 compact-power-compare:
-	$(PYTHON) scripts/power_compare.py $(LP140_BUILD)/reports/power $(C140_BUILD)/reports/power --names 3.0 4.0 \
+	$(PYTHON) scripts/power_compare.py $(LP140_BUILD)/reports/power $(C140_BUILD)/reports/power --names 3.0 4.1 \
 	  --out $(C140_BUILD)/reports/power/compare_3_0.rst
 
 compact-idle-power:

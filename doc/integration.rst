@@ -100,6 +100,19 @@ Release 4.0 is the 3.0 RTL on a layout of its own, all layers, on a smaller die:
 - Worst setup +0.458 ns at slow and worst hold +0.081 ns at fast, every port within its budget (the timing summary gives them).
 - The base carries 3.0's 328 spare cells, a quarter of them in a 200 um box at the register block, with 12 cfg_clk flops beside it.
 
+Release 4.1
+-----------
+
+Release 4.1 replaces 4.0 in the chip. It is a new layout, all layers, of the 3.0 RTL with two faults mended, on the 4.0 outline. ``make compact-views`` writes its views, the same files as above, into build/compact_140/views/. Release 4.0 is built by the same target at commit 8226bad.
+
+- The LEF's outline, footprint, obstructions, pin names, edges, order and shapes equal those of 4.0 (``scripts/compare_lef.py`` against the 4.0 LEF rebuilt at commit 8226bad), so the block takes 4.0's place with no change to the chip's floorplan or port wiring.
+- Each ready and valid output is low from the second edge of its clock after core_rst_n or cfg_rst_n falls, one edge earlier than in 1.0 to 4.0, and no transfer is handshaken from the third edge until the domain leaves reset. A request whose response has not been handshaken by the second edge gets none, so the AXI4-Lite master must be reset with cfg_rst_n. After the release the ports behave as before.
+- The vote queues hold 8 entries instead of 9. The workload runs at 0.9921 pixels per cycle against 0.9947, and the function, register map and ID (0x5253_0102) are unchanged.
+- These outputs are now a flop and one AND gate, so the port paths are longer: the candidate output keeps +0.98 ns of its budget at slow in sign-off.
+- Power on the workload is 34.2 mW (4.0: 34.1 mW). The clock insertion is within 0.03 ns of 4.0's: the mean register arrival of core_clk is 1.763 ns at slow and 0.794 ns at fast in sign-off (4.0: 1.733 and 0.771 ns). The chip's tree must be balanced to the 4.1 Liberty views.
+- Worst setup +0.455 ns at slow and worst hold +0.086 ns at fast, every port within its budget.
+- The base carries 3.0's 328 spare cells, 87 of them within 200 um of the register block, with 12 cfg_clk flops beside it.
+
 Release 5.0
 -----------
 

@@ -137,24 +137,24 @@ Judging
 
 Both were built to global route with the same settings (``make wide-trial-columns wide-trial-rows``): the first synthesis, placement density 0.60, timing- and routability-driven placement, 3.0's spares, clock tree and the 0.9 ns SRAM lead. Slack per path group is ``flow/group_slack.tcl`` with global-route parasitics, the crossing nets ``scripts/placement_regions.py``. The runs and pictures are in the run record "Release 5.0, floorplan trials".
 
-==============================  ================  ================
-at global route                 columns           rows
-==============================  ================  ================
-overflow, tracks                1                 0
-tightest gcell                  85%, spine foot   91%, by the score lines
-SRAM read, setup slow           +0.892            +0.819
-vote bank loop, setup slow      +2.302            +2.321
-vote generator fan-out          +3.240            +3.096
-clock gate enables              +2.479            +2.578
-SRAM inputs, hold slow / fast   +0.179 / +0.100   +0.221 / +0.101
-stream and AXI4-Lite ports      +2.045            +2.124
-fan-out wire, farthest          6,637 um, 329 um  8,352 um, 479 um
+==============================  =================  ================
+at global route                 columns            rows
+==============================  =================  ================
+overflow, tracks                1                  0
+tightest gcell                  85%, spine foot    91%, by the score lines
+SRAM read, setup slow           +0.892             +0.819
+vote bank loop, setup slow      +2.302             +2.321
+vote generator fan-out          +3.240             +3.096
+clock gate enables              +2.479             +2.578
+SRAM inputs, hold slow / fast   +0.179 / +0.100    +0.221 / +0.101
+stream and AXI4-Lite ports      +2.045             +2.124
+fan-out wire, farthest          6,637 um, 329 um   8,352 um, 479 um
 bank inputs wire, farthest      38,988 um, 455 um  29,029 um, 325 um
-candidate output, farthest      883 um            689 um
-core_clk mean, registers        1.938 ns          1.939 ns
-core_clk mean, SRAM pins        1.066 ns          1.088 ns
-cells, routed wire              41,949, 2.99 m    41,493, 2.94 m
-==============================  ================  ================
+candidate output, farthest      883 um             689 um
+core_clk mean, registers        1.938 ns           1.939 ns
+core_clk mean, SRAM pins        1.066 ns           1.088 ns
+cells, routed wire              41,949, 2.99 m     41,493, 2.94 m
+==============================  =================  ================
 
 The group "ports" of the slack script is bound in both by the path from scan_mode to scan_out[7], which the flow times because it leaves the test inputs free, and which sign-off's functional mode holds by case analysis. The row above gives the stream and AXI4-Lite ports alone.
 

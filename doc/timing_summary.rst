@@ -602,3 +602,89 @@ leakage        0.01
 =============  =====
 
 clock skew 0.165 ns, port register skew 0.065 ns, IR drop 1.01 mV (0.084%)
+
+Release 4.1
+-----------
+
+Release 4.1 is a new layout of the 3.0 RTL with the ports' reset gates and 8-entry vote queues, on the 4.0 outline, pins and grid (the run record "Release 4.1 and the derivative: handshakes at a reset, queue depth"). The tables below come from its recorded sign-off run on commit 18e6e27 (``make compact-signoff-run SIGNOFF_FLAGS=--record``, final DEF 46d43c11...), with the clock arrivals and port slacks from the flow's final timing of the same layout, printed by ``scripts/timing_summary.py``. Against 4.0 the worst setup is still an SRAM read into a bank (+0.455 ns against +0.458 ns) and the worst fast hold is +0.086 ns (+0.081 ns). The candidate output now passes through the gate of m_axis_cand_tvalid, which keeps +0.838 ns at slow in the flow's timing (+0.984 ns in sign-off's). The flow's clock arrivals at fast stand about 0.04 ns above sign-off's (mean 0.832 against 0.794 ns), so its fast setup figure, set by that port, is 51 ps below sign-off's (``make compact-correlation``, a listed miss); the other seven figures agree within 2 ps. On the routed tree the SRAM pins lead the registers behind their read data by 0.792 to 0.929 ns at slow and 0.371 to 0.443 ns at fast, and the mean register latencies of core_clk and cfg_clk are 0.013 ns apart at slow and 0.058 ns at fast (``make compact-clock-report``). The grid's DC current density is at most 16.1% of a limit (``make compact-em-check``).
+
+=====  ======  =========  =========  ========  ========  ==========  =========
+mode   corner  setup WNS  setup TNS  hold WNS  hold TNS  setup ends  hold ends
+=====  ======  =========  =========  ========  ========  ==========  =========
+func   slow    +0.455     0.000      +0.274    0.000     15794       15791
+func   fast    +2.249     0.000      +0.086    0.000     15794       15791
+shift  slow    +7.670     0.000      +0.274    0.000     14827       14824
+shift  fast    +8.977     0.000      +0.086    0.000     14827       14824
+=====  ======  =========  =========  ========  ========  ==========  =========
+
+=====  ======  =====  ============  =======  ===================================================================================
+mode   corner  check  path group    slack    worst path
+=====  ======  =====  ============  =======  ===================================================================================
+func   slow    setup  asynchronous  +3.055   u_core_reset.stage2$_DFF_P_ to u_bank_r5_odd.pending_read[1]$_DFFE_PP0P_
+func   slow    setup  cfg_clk       +2.105   s_axil_araddr[2] to u_axil_regs.rdata[6]$_DFFE_PP_
+func   slow    setup  core_clk      +0.455   u_bank_r3_even.u_sram.g_512.u_sram to u_bank_r3_even.captured_data[15]$_DFF_P_
+func   slow    setup  path delay    +4.810   core_rst_n to u_core_reset.stage1$_DFF_P_
+func   slow    hold   asynchronous  +0.965   u_cfg_reset.stage2$_DFF_P_ to u_axil_regs.staging[35]$_DFFE_PP0P_
+func   slow    hold   cfg_clk       +0.349   s_axil_wvalid to u_axil_regs.write_ready$_SDFF_PP0_
+func   slow    hold   core_clk      +0.274   u_bank_r5_even.write_data[1]$_DFF_P_ to u_bank_r5_even.u_sram.g_512.u_sram
+func   fast    setup  asynchronous  +5.326   u_core_reset.stage2$_DFF_P_ to u_vote_gen.retired[40]$_DFF_PP0_
+func   fast    setup  cfg_clk       +4.207   s_axil_awaddr[5] to u_axil_regs.committed[3]$_DFFE_PP_
+func   fast    setup  core_clk      +2.249   u_cand_list.u_output.active$_DFF_PP0_ to m_axis_cand_tvalid
+func   fast    setup  path delay    +6.117   core_rst_n to u_core_reset.stage1$_DFF_P_
+func   fast    hold   asynchronous  +0.346   u_cfg_reset.stage2$_DFF_P_ to u_axil_regs.staging[35]$_DFFE_PP0P_
+func   fast    hold   cfg_clk       +0.095   s_axil_wdata[21] to u_axil_regs.staging[32]$_DFFE_PP1P_
+func   fast    hold   core_clk      +0.086   u_bank_r7_even.read_op[13]$_DFF_P_ to u_bank_r7_even.u_queue.entries[139]$_DFFE_PP_
+shift  slow    setup  cfg_clk       +26.325  s_axil_araddr[2] to u_axil_regs.rdata[6]$_DFFE_PP_
+shift  slow    setup  core_clk      +27.644  u_cand_list.u_output.active$_DFF_PP0_ to m_axis_cand_tvalid
+shift  slow    setup  path delay    +7.670   core_rst_n to u_core_reset.stage1$_DFF_P_
+shift  slow    hold   cfg_clk       +0.349   s_axil_wvalid to u_axil_regs.write_ready$_SDFF_PP0_
+shift  slow    hold   core_clk      +0.274   u_bank_r5_even.write_data[1]$_DFF_P_ to u_bank_r5_even.u_sram.g_512.u_sram
+shift  fast    setup  cfg_clk       +28.427  s_axil_awaddr[5] to u_axil_regs.committed[3]$_DFFE_PP_
+shift  fast    setup  core_clk      +28.909  u_cand_list.u_output.active$_DFF_PP0_ to m_axis_cand_tvalid
+shift  fast    setup  path delay    +8.977   core_rst_n to u_core_reset.stage1$_DFF_P_
+shift  fast    hold   cfg_clk       +0.095   s_axil_wdata[21] to u_axil_regs.staging[32]$_DFFE_PP1P_
+shift  fast    hold   core_clk      +0.086   u_bank_r7_even.read_op[13]$_DFF_P_ to u_bank_r7_even.u_queue.entries[139]$_DFFE_PP_
+=====  ======  =====  ============  =======  ===================================================================================
+
+========  ======  =========  ===========  ======  ======  ======
+clock     corner  registers  latency min  mean    max     spread
+========  ======  =========  ===========  ======  ======  ======
+core_clk  slow    6918       0.8315       1.8494  1.9623  1.1307
+cfg_clk   slow    211        1.8275       1.8379  1.8454  0.0180
+core_clk  fast    6918       0.3892       0.8324  0.9095  0.5203
+cfg_clk   fast    211        0.7574       0.7723  0.7859  0.0285
+========  ======  =========  ===========  ======  ======  ======
+
+=========  =========  ======  ===========  ==========
+interface  direction  corner  setup slack  hold slack
+=========  =========  ======  ===========  ==========
+pixel      input      slow    1.4175       0.8167
+pixel      output     slow    1.2138       0.7311
+candidate  input      slow    1.0656       0.5905
+candidate  output     slow    0.8383       0.3704
+registers  input      slow    2.1049       0.3492
+registers  output     slow    3.5734       0.4370
+scan       input      slow    9.5194       0.3813
+scan       output     slow    none         none
+pixel      input      fast    2.6907       0.2258
+pixel      output     fast    2.5812       0.3101
+candidate  input      fast    2.2772       0.1945
+candidate  output     fast    2.1976       0.1230
+registers  input      fast    4.2064       0.0942
+registers  output     fast    4.7502       0.1355
+scan       input      fast    10.0677      0.1314
+scan       output     fast    none         none
+=========  =========  ======  ===========  ==========
+
+=============  =====
+power          mW
+=============  =====
+total          34.25
+clock network  7.86
+SRAMs          9.31
+registers      14.64
+logic          2.44
+leakage        0.01
+=============  =====
+
+clock skew 0.244 ns, port register skew 0.110 ns, IR drop 0.85 mV (0.071%)

@@ -50,6 +50,11 @@ release 2.1            release_2_1               sign-off         +0.384 ns  0  
 5.0 trial rows         release_5_0_floorplan     global route     +0.364 ns  0         +0.221 / +0.101    0                      2.664 mm2   chosen: no overflow, read +0.819 ns
 5.0 rows, first run    release_5_0_first_pass    sign-off         +0.864 ns  0         +0.199 / +0.072    0         0            2.664 mm2   FAIL: 256-pixel testbench on the 512-pixel RTL; every layout check passes
 5.0 rows, second run   release_5_0_first_pass    sign-off         +0.864 ns  0         +0.199 / +0.072    0         0            2.664 mm2   OPEN: record alone; 30.274 mW, 0.9942 pixels per cycle
+4.1, first gate        release_4_1               placement        -4.421 ns  -34.5 ns                                                        not run: scan_mode path to s_axil_awready, RTL changed
+4.1, no scan override  release_4_1               sign-off         +0.396 ns  0         +0.231 / +0.087    1         0            1.847 mm2   FAIL: bench (testbench patch not in), coverage, mutants, gatesim, record; 25 pass
+4.1 recorded run       release_4_1               sign-off         +0.455 ns  0         +0.274 / +0.086    1         0            1.846 mm2   PASS, 29 checks, figures recorded; 0.9921 pixels per cycle
+5.0, no scan override  release_4_1               sign-off         +0.913 ns  0         +0.207 / +0.060    0         0            2.653 mm2   FAIL: bench (testbench patch not in), coverage, mutants, gatesim, record; 25 pass
+5.0 on 4.1, recorded   release_4_1               sign-off         +0.908 ns  0         +0.184 / +0.068    0         0            2.648 mm2   PASS, 29 checks, figures recorded; 29.994 mW, 0.9902 pixels per cycle
 =====================  ========================  ===============  =========  ========  =================  ========  ===========  ==========  ===========================================
 
 Areas are of cells and SRAMs together, fill left out. The first placement and the clock tree trial came from

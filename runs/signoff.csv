@@ -27,21 +27,21 @@ sittella_rsd_140,setup_slack_ns,0.383512
 sittella_rsd_140,synth_cells,32420
 sittella_rsd_140,timed_endpoints,30847
 sittella_rsd_140,wire_length_um,1.9627e+06
-sittella_rsd_140_compact,bench_pixels_per_cycle,0.9947
-sittella_rsd_140_compact,cell_area_um2,759043
+sittella_rsd_140_compact,bench_pixels_per_cycle,0.9921
+sittella_rsd_140_compact,cell_area_um2,749322
 sittella_rsd_140_compact,core_area_um2,2.56628e+06
 sittella_rsd_140_compact,die_area_um2,2.6369e+06
 sittella_rsd_140_compact,die_aspect,1.37018
 sittella_rsd_140_compact,excepted_endpoints,12
 sittella_rsd_140_compact,exceptions,8
-sittella_rsd_140_compact,hold_slack_ns,0.080704
+sittella_rsd_140_compact,hold_slack_ns,0.085623
 sittella_rsd_140_compact,max_delays_ns,17.14
 sittella_rsd_140_compact,period_ns,7.14
-sittella_rsd_140_compact,power_mw,34.1053
-sittella_rsd_140_compact,setup_slack_ns,0.458418
-sittella_rsd_140_compact,synth_cells,32537
-sittella_rsd_140_compact,timed_endpoints,31133
-sittella_rsd_140_compact,wire_length_um,2.15717e+06
+sittella_rsd_140_compact,power_mw,34.2456
+sittella_rsd_140_compact,setup_slack_ns,0.455364
+sittella_rsd_140_compact,synth_cells,31604
+sittella_rsd_140_compact,timed_endpoints,30621
+sittella_rsd_140_compact,wire_length_um,2.11557e+06
 sittella_rsd_140_eco,bench_pixels_per_cycle,0.9947
 sittella_rsd_140_eco,cell_area_um2,754752
 sittella_rsd_140_eco,core_area_um2,3.22237e+06
@@ -84,18 +84,18 @@ sittella_rsd_eco,setup_slack_ns,0.947091
 sittella_rsd_eco,synth_cells,32995
 sittella_rsd_eco,timed_endpoints,30775
 sittella_rsd_eco,wire_length_um,1.93704e+06
-sittella_rsd_wide,bench_pixels_per_cycle,0.9942
-sittella_rsd_wide,cell_area_um2,777294
+sittella_rsd_wide,bench_pixels_per_cycle,0.9902
+sittella_rsd_wide,cell_area_um2,761333
 sittella_rsd_wide,core_area_um2,4.78485e+06
 sittella_rsd_wide,die_area_um2,4.88132e+06
 sittella_rsd_wide,die_aspect,1.39991
-sittella_rsd_wide,excepted_endpoints,8
+sittella_rsd_wide,excepted_endpoints,16
 sittella_rsd_wide,exceptions,8
-sittella_rsd_wide,hold_slack_ns,0.071813
+sittella_rsd_wide,hold_slack_ns,0.067843
 sittella_rsd_wide,max_delays_ns,18.51
 sittella_rsd_wide,period_ns,8.51
-sittella_rsd_wide,power_mw,30.2738
-sittella_rsd_wide,setup_slack_ns,0.863612
-sittella_rsd_wide,synth_cells,33456
-sittella_rsd_wide,timed_endpoints,31881
-sittella_rsd_wide,wire_length_um,2.16793e+06
+sittella_rsd_wide,power_mw,29.9939
+sittella_rsd_wide,setup_slack_ns,0.907659
+sittella_rsd_wide,synth_cells,32361
+sittella_rsd_wide,timed_endpoints,31349
+sittella_rsd_wide,wire_length_um,2.09551e+06
