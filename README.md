@@ -1,6 +1,6 @@
 # Sittella-RSD
 
-Sittella-RSD is the traffic-sign shape detector of an ADAS camera SoC, built as one flat hard macro on IHP SG13G2 at 117.5 MHz. It takes one RGB888 pixel per cycle over AXI4-Stream, keeps red and blue Sobel edges, votes along each edge's gradient at radii of 3, 5 and 7 pixels into six SRAM vote banks, scores every 2x2-pixel cell as its row retires, smooths the scores, suppresses non-maxima and sends up to 32 candidates per frame over a second AXI4-Stream. Settings and status are on AXI4-Lite. The design has about 30,000 logic cells, eight SRAM macros, full scan and clock gating. Release 2.0 is the same block, with the release 1.1 function, laid out anew for 140 MHz on the same outline and pins, release 2.1 adds a READY interrupt to 2.0 in metal alone, release 3.0 is a new layout of the 2.1 function with finer clock gating that draws a third less power, release 4.0 is the 3.0 block on a die a fifth smaller, and release 5.0, not yet released, is a derivative of the 3.0 block for 512-pixel lines on 1024-word vote banks.
+Sittella-RSD is the traffic-sign shape detector of an ADAS camera SoC, built as one flat hard macro on IHP SG13G2 at 117.5 MHz. It takes one RGB888 pixel per cycle over AXI4-Stream, keeps red and blue Sobel edges, votes along each edge's gradient at radii of 3, 5 and 7 pixels into six SRAM vote banks, scores every 2x2-pixel cell as its row retires, smooths the scores, suppresses non-maxima and sends up to 32 candidates per frame over a second AXI4-Stream. Settings and status are on AXI4-Lite. The design has about 30,000 logic cells, eight SRAM macros, full scan and clock gating. Release 2.0 is the same block, with the release 1.1 function, laid out anew for 140 MHz on the same outline and pins, release 2.1 adds a READY interrupt to 2.0 in metal alone, release 3.0 is a new layout of the 2.1 function with finer clock gating that draws a third less power, release 4.0 is the 3.0 block on a die a fifth smaller, release 4.1 replaces 4.0 on the same outline and pins with the ports' reset timing mended and 8-entry vote queues, and release 5.0, not yet released, is a derivative of the 4.1 block for 512-pixel lines on 1024-word vote banks.
 
 ![Routed layout: the two SRAM columns, the logic spine between them and the northeast keep-out](runs/routed_layout.png)
 
@@ -42,11 +42,13 @@ Closed:
 - Release 2.1, the READY interrupt made in metal on 2.0's spares, is signed off (the section below): SIGNOFF PASS in its recorded run of commit 90e6830, with the frozen check on the 2.0 database and its own goals (no cell added, removed, moved or resized, base layers unchanged), then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit cf56bb3, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1, 2.0 and 2.1 in 73 minutes with every own check passing and the final DEFs of 1.0, 1.1 and 2.0 unchanged. CI, which now also runs the 2.1 testbench and makes the change on the placed 2.0 spares, passes in fresh clones of commits 068b620 and 100695a with an empty HOME, 18 steps in about 16 minutes.
 - Release 3.0, the 2.1 function with finer clock gating on a new layout, is signed off (the section below): SIGNOFF PASS in its recorded run of commit 1820387 with the locked 140 MHz limits and its power goal, 34.324 mW against 43.4 mW, then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit 3924c2f, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1, 2.0, 2.1 and 3.0 in three lanes in 46 minutes, with the final DEFs of 1.0 to 2.1 unchanged. One own check of that run, the hand-off model check, failed on an antenna diode that it did not count; the fix (commit 89744fd) passes on the same build ([runs/release_3_0.rst](runs/release_3_0.rst)). CI, which now also places 3.0 and proves its synthesis against the 2.1 RTL, passes in fresh clones of commits 1820387 and e96ab41 with an empty HOME, 22 steps in about 20 minutes.
 - Release 4.0, the 3.0 block on a die of 2,636,904 um2 (79.9% of 3.0's), is signed off (the section below): SIGNOFF PASS in its recorded run with the locked compact limits, then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit 0df96a8, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0 in four lanes in 59 minutes with every own check passing and the final DEFs of 1.0 to 3.0 unchanged. CI, which now also places 4.0 and checks its floorplan, scan and placed netlist and runs its early sign-off, and runs the NMS unit test with its mutant answer, passes in a fresh clone of commit ae90bfe with an empty HOME, 27 steps in about 23 minutes.
-- Release 5.0, the 512-pixel derivative, is at its RTL freeze with its outline fixed (the section below): its first full pass gave SIGNOFF OPEN with only the record open, and the recorded run on the fixed outline SIGNOFF PASS with 29 checks. It is not released yet, because its outline is not yet in the locked limits. `make signoff` in a fresh clone of commit d508527 rebuilt all seven layouts with the final DEFs of 1.0 to 4.0 unchanged and gave SIGNOFF PASS for 1.0 to 4.0 with every own check passing, but the derivative's sign-off run in its fifth lane was killed for memory, with four other runs going ([runs/release_5_0_first_pass.rst](runs/release_5_0_first_pass.rst)). Its lane now waits for the 3.0 run to end (commit d49791b). Repeated by hand on the same build, its run gave SIGNOFF PASS with the record check passing, and its own checks passed. The whole five-lane run has not been repeated with that order. CI, which now also runs the derivative's model checks, testbench with coverage and mutants, unit tests, flow through placement with its checks, placed equivalence and early sign-off, passes in fresh clones of commits ff87ac2 and 1132120 with an empty HOME, 34 steps in 30 minutes (1,783 s of steps on 1132120 with nothing else running), so no check of a released layout moved out of CI.
+- Release 4.1, which replaces 4.0 on the same outline and pins with the ports' reset timing mended and 8-entry vote queues, is signed off in its recorded run: SIGNOFF PASS with 29 checks on commit 18e6e27, its own checks passing but for the flow-to-sign-off correlation (a listed miss, 51 ps on the fast setup figure). Its run under the release bars, in a full `make signoff`, has not been made yet (the section below).
+- Release 5.0, the 512-pixel derivative, is laid out again on the 4.1 RTL with its outline fixed at its freeze, and its recorded run gave SIGNOFF PASS with 29 checks on commit 18e6e27, with every own check passing. It is not released, because its outline is not yet in the locked limits. The earlier five-lane `make signoff` in a fresh clone of commit d508527 rebuilt all seven layouts and signed off 1.0 to 4.0, while the derivative's run in its fifth lane was killed for memory; its lane now waits for the 3.0 run (commit d49791b), and the whole run has not been repeated with that order. CI, which now also runs the 4.1 testbench with coverage and mutants, passed in fresh clones of commits ff87ac2 and 1132120 before this change (34 steps in 30 minutes) and is run again on it (the section on 5.0).
 - All twelve testbench runs pass against the model, on RTL and at gate level (three random starts and all ones). Coverage is 99.8% of lines and 99.8% of branches, and all 30 drawn mutants and all 20 control mutants are caught.
 
 Open or unchecked:
 
+- Releases 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0 carry a fault of the ports at a reset, and stay as released: each ready and valid output falls one edge after its domain's reset synchronizer asserts, so a write, read, pixel or record can be handshaken at the third edge after core_rst_n or cfg_rst_n falls and then be lost, with no response for a request. Release 4.1 and the derivative mend it ([runs/release_4_1.rst](runs/release_4_1.rst)). Those releases also use 9-entry vote queues, chosen for a cell count, where 4.1 and the derivative use 8.
 - The density rule TM2.c (global TopMetal2 minimum) fails at block level, because TopMetal2 belongs to the chip, which fills it. `make fill-density` stays in as a listed miss for that rule alone.
 - The Liberty and SPEF views are extracted without fill. Fill taken as grounded metal costs up to 16 ps of setup and moves hold by up to 6.5 ps.
 - Timed in a wrapper, the Liberty models differ from the flat block by up to 17 ps per port group, on the core_clk and m_axis_cand_tready groups, where the model lumps the port net's wire into a pin capacitance.
@@ -204,7 +206,7 @@ Open in release 3.0:
 
 ## Release 4.0
 
-Release 4.0 is the release 3.0 RTL, unchanged, on a new layout of all layers with a smaller die, for a SoC slot of at most 80% of 3.0's outline. The die is 1900.80 x 1387.26 um (2,636,904 um2, 1.370:1), with 3.0's two macro columns on a spine of 475 um, the pins on the same edges in the same order, the northeast keep-out, and a grid fed where the chip's TopMetal2 straps land. Four macro arrangements were built to global route with the same settings, and the one with no overflow and the most setup slack was routed. `make compact-views` builds it into build/compact_140/ and its views into build/compact_140/views/. The plan and its review are in [doc/release_4_0.rst](doc/release_4_0.rst) and [doc/design_review.rst](doc/design_review.rst), the arrangement runs and the 4.0 figures in [runs/release_4_0.rst](runs/release_4_0.rst), and the layout picture is [runs/routed_layout_4_0.png](runs/routed_layout_4_0.png).
+Release 4.0 is the release 3.0 RTL, unchanged, on a new layout of all layers with a smaller die, for a SoC slot of at most 80% of 3.0's outline. The die is 1900.80 x 1387.26 um (2,636,904 um2, 1.370:1), with 3.0's two macro columns on a spine of 475 um, the pins on the same edges in the same order, the northeast keep-out, and a grid fed where the chip's TopMetal2 straps land. Four macro arrangements were built to global route with the same settings, and the one with no overflow and the most setup slack was routed. It is superseded by release 4.1 (below), and the same target of commit 8226bad, `make compact-views`, builds it into build/compact_140/ with its views in build/compact_140/views/ (final DEF e7dd5948..., rebuilt there on 2026-12-25). The plan and its review are in [doc/release_4_0.rst](doc/release_4_0.rst) and [doc/design_review.rst](doc/design_review.rst), the arrangement runs and the 4.0 figures in [runs/release_4_0.rst](runs/release_4_0.rst), and the layout picture is [runs/routed_layout_4_0.png](runs/routed_layout_4_0.png).
 
 The figures below come from the recorded sign-off run of the 4.0 layout built from commit d33f6f8 (`make compact-signoff-run SIGNOFF_FLAGS=--record`, SIGNOFF PASS, 29 checks, with the locked compact limits) and the own checks on the same layout (`make compact-own-checks`). The release run of commit 0df96a8 rebuilt the same layout (final DEF e7dd5948...) with the 4.0 fill and gave SIGNOFF PASS under the release bars, its figures within the record.
 
@@ -240,38 +242,75 @@ Open in release 4.0:
 - The NMS unit test kills the mutant survivor only by a test-enable pulse within a cycle, which the block never sees in functional mode.
 - No trial metal-only change has been mapped onto the 4.0 spares.
 
+## Release 4.1
+
+Release 4.1 replaces release 4.0 in the chip: the same outline, keep-out, pins, grid and ID (0x5253_0102), with two faults of the RTL mended and a new layout of all layers. Every ready and valid output is now its flop ANDed with its domain's synchronized reset, so no port handshakes a transfer from the third edge after core_rst_n or cfg_rst_n falls until the domain leaves reset, where 4.0 could take a write, read or pixel at that edge and lose it. The vote queues have the requirements' 8 entries, where 4.0 had 9, chosen for a cell count. The RTL is the 3.0 RTL with compact_140/rtl.patch, and the testbench adds, in compact_140/tb.patch beside the locked files, a test that counts every handshake on the seven channels through 24 resets at every phase. `make compact-views` builds it into build/compact_140/ and its views into build/compact_140/views/. The faults, the three RTL versions tried, the test and the runs are in [runs/release_4_1.rst](runs/release_4_1.rst), and the layout picture is [runs/routed_layout_4_1.png](runs/routed_layout_4_1.png).
+
+The figures below come from the recorded sign-off run of commit 18e6e27 (`make compact-signoff-run SIGNOFF_FLAGS=--record`, SIGNOFF PASS, 29 checks, with the locked compact limits, final DEF 46d43c11...) and the own checks on the same layout (`make compact-own-checks`).
+
+| target | specification | release 4.1 | status |
+|---|---|---|---|
+| no handshake while a domain is in reset | none from the third edge after the reset falls | 0 in 24 resets on the seven channels (48 on the 3.0 RTL); all 12 testbench runs pass, 24 of 24 at gate level | met |
+| die area, aspect (locked goals) | at most 2,641,300 um2; 1.0 to 1.6 | 2,636,904 um2, 1.370 | met |
+| outline, keep-out, pins | 4.0's | LEF outline, footprint, obstructions, pin names, edges, order and shapes equal to those of 4.0 rebuilt at commit 8226bad (`scripts/compare_lef.py`, by hand) | met |
+| workload power, typical, 7.14 ns (goal) | at most 43.4 mW | 34.246 mW: clock network 7.86, registers 14.64, SRAMs 9.31, logic 2.44 (4.0: 34.105 mW) | met |
+| core clock, slow, 5% OCV | 7.14 ns (cfg_clk 14.28 ns) | setup slack +0.455 ns (func), +7.670 ns (shift); worst port +0.984 ns, m_axis_cand_tvalid through its gate | met |
+| hold, every mode and corner | at fast at or above the build's 0.05 ns target | +0.086 ns (fast), +0.274 ns (slow) | met |
+| static IR drop | 3% per rail | 0.071% (0.85 mV) | met |
+| throughput (locked goal) | 0.9 pixels per cycle | 0.9921 on RTL and on the routed netlist at Q = 8 (4.0: 0.9947 at Q = 9) | met |
+| size | about 30,000 cells | 31,604 synthesized, 29,507 logic cells, 39,948 placed; queue depth 8, the requirements' depth (4.0: 32,537 synthesized with 9) | met |
+| same-word votes, score arithmetic | bit for bit | at least 223 pairs per bank, 9,216 records matching (`make compact-sameword-counts`); 66,688 cells (the 3.0 unit test, whose files 4.1 does not change) | met |
+| coverage, mutants | 3.0's level or better | 99.798% lines, 99.766% branches; 29 of 30 and 20 of 20, drawn in every module but the two unchanged since 2.1 | met |
+| DRC, LVS | clean | 0 markers, clean, on the filled GDS | met |
+| scan | eight chains, scan_mode as every gate's test enable | shift simulation through chains 0 to 7 (`make compact-scan-sim`); four-state reset check (`make compact-xcheck`) | met |
+| core_clk and cfg_clk mean latency, routed | within 0.15 ns | +0.013 ns at slow, +0.058 ns at fast (`make compact-clock-report`) | met |
+| SRAM clock lead | 0.69 to 1.05 ns at slow | 0.792 to 0.929 ns at slow, 0.371 to 0.443 ns at fast | met |
+| grid current density | | at most 16.1% of a limit (`make compact-em-check`) | met |
+| spares | 3.0's set | 328 cells, 87 within 200 um of the register block, 12 cfg_clk flops 13 to 41 um from it (`make compact-spare-report`) | met |
+| flow against sign-off | within 10 ps | 7 of 8 figures within 1.9 ps; func fast setup 51 ps apart (`make compact-correlation`, a listed miss) | not met |
+
+`make compact-own-checks` passed on this layout but for the correlation: the worst fast setup path is now m_axis_cand_tvalid through its gate, and the flow's final timing measures its port budget from a clock pin at 0.753 ns where sign-off takes the mean register arrival of 0.794 ns. Which step of the flow's timing session chooses that pin was not traced. The placed netlist is proved equal to the 4.1 RTL (`make compact-placed-equivalence`).
+
+Open in release 4.1:
+
+- The new test applies each reset alone, at its minimum length or a quarter cycle more, with dump frames for the records and a master that offers AW and W together; the earlier reset tests apply the resets together and at other lengths but do not count handshakes.
+- A request whose response has not been handshaken by the second edge after cfg_rst_n falls gets none, as the specification now says, so an AXI4-Lite master must be reset with the block.
+- The density deck on the 4.1 filled GDS, the idle power and the LEF comparison as a make target were not run; the comparison with 4.0's LEF was run by hand.
+- The flow's final timing and sign-off differ by 51 ps on the fast setup figure, where a port path binds (above), so `make compact-correlation` stays in as a listed miss.
+- The one survivor of the draw is 3.0's, the clock inverted at the NMS vertical gate. As in 4.0, the rtl check rests u_pix_front.s2_gate on random cycles, the NMS unit test kills that survivor only by a test-enable pulse within a cycle, Liberty and SPEF carry no fill, and no trial metal-only change has been mapped onto the spares.
+
 ## Release 5.0, the 512-pixel derivative
 
-Release 5.0 is a derivative of the block for a camera twice as wide, whose scaler sends pyramid levels of 512 pixels a line. It has the release 2.1 function with the release 3.0 clock gating at W = 512, the same ports and register map, six RM_IHPSG13_2P_1024x32_c2_bm_bist vote banks and two RM_IHPSG13_2P_512x32_c2_bm_bist line stores, at the 117.5 MHz grade (core_clk 8.51 ns, cfg_clk 17.02 ns). ID reads 0x5253_0200. The rules that follow from the width are in the specification and the interface description (both in their section "512-pixel derivative"), and the plan, with the SRAM timing, outline and floorplan, is [doc/release_5_0.rst](doc/release_5_0.rst). The model, RTL, testbench and unit tests are patches in wide/ on the 3.0 sources, applied to a copy in build/wide/src, and the derivative's cases are in tests/cases/wide. `make wide-views` builds the layout into build/wide/ and its views into build/wide/views/. This part takes the derivative to its RTL freeze and a first full sign-off pass; its outline joins the locked limits next, and it is closed and released after that.
+Release 5.0 is a derivative of the block for a camera twice as wide, whose scaler sends pyramid levels of 512 pixels a line. It has the release 4.1 function, which is 2.1's with 3.0's clock gating and 4.1's reset gates and 8-entry queues, at W = 512, the same ports and register map, six RM_IHPSG13_2P_1024x32_c2_bm_bist vote banks and two RM_IHPSG13_2P_512x32_c2_bm_bist line stores, at the 117.5 MHz grade (core_clk 8.51 ns, cfg_clk 17.02 ns). ID reads 0x5253_0200. The rules that follow from the width are in the specification and the interface description (both in their section "512-pixel derivative"), and the plan, with the SRAM timing, outline and floorplan, is [doc/release_5_0.rst](doc/release_5_0.rst). The model, RTL, testbench and unit tests are patches in wide/ on the 4.1 sources, applied to a copy in build/wide/src, and the derivative's cases are in tests/cases/wide. `make wide-views` builds the layout into build/wide/ and its views into build/wide/views/. This part takes the derivative to its RTL freeze and a first full sign-off pass; its outline joins the locked limits next, and it is closed and released after that.
 
 The 1024x32 read takes about 7.48 ns at slow, which leaves +0.02 ns of the period with balanced clocks, so the SRAM clock pins are built 0.9 ns ahead of the registers, as in releases 2.0 to 4.0. The 385 um banks stand in two rows, three along the north edge west of the keep-out and three along the south edge, all facing one logic band with the luma lines at its west end and the score lines at its east end. Two arrangements were built to global route with the same settings and judged by overflow, congestion, slack per path group, fan-out length and clock insertion: rows had no overflow, 456 fewer cells and bank inputs a quarter shorter than two macro columns, whose read had 0.07 ns more slack ([runs/release_5_0_floorplan.rst](runs/release_5_0_floorplan.rst)). The plan was reviewed by a reader who had only the specification and the plan, with eight findings, two of them serious gaps of the specification, all answered in the documents ([doc/design_review.rst](doc/design_review.rst)).
 
-The first full pass on the provisional outline gave SIGNOFF OPEN with only the record open (commit 096410d). With the outline then fixed at the freeze, the rebuilt layout has the same final DEF (3897496e...), and its recorded run (`make wide-signoff-run SIGNOFF_FLAGS=--record`, commit ff87ac2) gave SIGNOFF PASS with 29 checks and the derivative's locked limits, which do not yet hold its outline. The figures below come from that run ([runs/release_5_0_first_pass.rst](runs/release_5_0_first_pass.rst), rows in [runs/signoff.csv](runs/signoff.csv)) and from the project's own checks on the same layout.
+The first full pass on the provisional outline gave SIGNOFF OPEN with only the record open (commit 096410d), and the first layout on the fixed outline (final DEF 3897496e..., Q = 9 and the ports' late reset edge) gave SIGNOFF PASS with 29 checks in its recorded run of commit ff87ac2 ([runs/release_5_0_first_pass.rst](runs/release_5_0_first_pass.rst)). With 4.1's RTL the derivative was laid out again on the same outline (final DEF 1c49247c...), and its recorded run of commit 18e6e27 (`make wide-signoff-run SIGNOFF_FLAGS=--record`) gave SIGNOFF PASS with 29 checks and the derivative's locked limits, which do not yet hold its outline. The figures below come from that run ([runs/release_4_1.rst](runs/release_4_1.rst), rows in [runs/signoff.csv](runs/signoff.csv)) and from the project's own checks on the same layout.
 
 | target | specification | release 5.0, recorded run | status |
 |---|---|---|---|
-| function | 2.1's with 3.0's gating at 512 pixels | 12 testbench runs pass against the model on RTL, 24 of 24 at gate level; placed netlist proved equal to the RTL | met |
-| core clock, slow, 5% OCV | 8.51 ns (cfg_clk 17.02 ns) | setup slack +0.864 ns (func, the 1024x32 read on r5), +7.337 ns (shift) | met |
-| hold, every mode and corner | 0.05 ns uncertainty | +0.072 ns (fast), +0.199 ns (slow) | met |
-| SRAM clock lead | 0.69 to 1.05 ns at slow | 0.79 to 0.93 ns at slow, 0.32 to 0.41 ns at fast (`make wide-clock-report`) | met |
+| function | 4.1's at 512 pixels | 12 testbench runs pass against the model on RTL, 24 of 24 at gate level, with no handshake in 24 resets; placed netlist proved equal to the RTL | met |
+| core clock, slow, 5% OCV | 8.51 ns (cfg_clk 17.02 ns) | setup slack +0.908 ns (func, the 1024x32 read on r7), +6.923 ns (shift) | met |
+| hold, every mode and corner | 0.05 ns uncertainty | +0.068 ns (fast), +0.184 ns (slow) | met |
+| SRAM clock lead | 0.69 to 1.05 ns at slow | 0.84 to 0.93 ns at slow, 0.34 to 0.43 ns at fast (`make wide-clock-report`) | met |
 | die aspect (locked goal) | 1.39 to 1.41 | 1.400, 2614.08 x 1867.32 um | met |
-| outline | 1.4:1 at 52% of the frozen netlist | 4,881,323.87 um2: 601,430 um2 of cells and 1,886,304 um2 of SRAMs at 52.0% | fixed at the freeze, not yet in the limits |
+| outline | 1.4:1 at 52% of the frozen netlist | 4,881,323.87 um2: 601,430 um2 of cells and 1,886,304 um2 of SRAMs at 52.0%, from the first netlist (Q = 9); the outline is kept for the 4.1-based netlist | fixed at the freeze, not yet in the limits |
 | keep-out, pins, layers | 150 x 150 um northeast; 2.0's edges and order; Metal1 to TopMetal1 | `make wide-check-floorplan wide-check-abstract` pass | met |
-| static IR drop | 3% per rail | 0.073% (0.878 mV); grid current density at most 12.9% of a limit (`make wide-em-check`) | met |
-| throughput (locked goal) | 0.9 pixels per cycle | 0.9942 on RTL and on the routed netlist | met |
-| power, workload, typical (locked goal) | at most 43.4 mW | 30.274 mW | met |
-| same-word votes, score arithmetic | bit for bit | 475 to 743 back-to-back pairs per bank, 2 to 6 on word 1023 (`make wide-sameword-counts`); 66,816 cells (`make wide-score-unit`) | met |
+| static IR drop | 3% per rail | 0.052% (0.628 mV); grid current density at most 12.9% of a limit (`make wide-em-check`) | met |
+| throughput (locked goal) | 0.9 pixels per cycle | 0.9902 on RTL and on the routed netlist at Q = 8 (first layout: 0.9942 at Q = 9) | met |
+| power, workload, typical (locked goal) | at most 43.4 mW | 29.994 mW | met |
+| same-word votes, score arithmetic | bit for bit | 469 to 740 back-to-back pairs per bank, 2 to 6 on word 1023, 20,736 records matching (`make wide-sameword-counts`); 66,816 cells (`make wide-score-unit`) | met |
 | coverage, mutants | 3.0's level or better | 100% of lines and branches; 28 of 30 and 20 of 20, both survivors caught by the NMS unit test (`make wide-mutant-answers`) | met |
 | DRC, LVS | clean | 0 markers, clean | met |
-| size | planned about 33,500 cells, limit 67,000 | 33,456 synthesized, 30,833 logic cells, 41,486 placed | met |
-| scan, spares | eight chains; 3.0's spare set | chains 0 to 7 shifted and flushed (`make wide-scan-sim`); 328 spares, 87 within 200 um of the register block, 12 cfg_clk flops beside it (`make wide-spare-report`) | met |
+| size | planned about 33,500 cells, limit 67,000 | 32,361 synthesized, 29,889 logic cells, 40,444 placed, queue depth 8 | met |
+| scan, spares | eight chains; 3.0's spare set | chains 0 to 7 shifted and flushed (`make wide-scan-sim`); 328 spares, 112 within 200 um of the register block, 12 cfg_clk flops 12 to 41 um from it (`make wide-spare-report`) | met |
 
 Open in release 5.0:
 
 - The outline is fixed but is not yet a goal of the locked limits, so the derivative is not released: its run under the release bars follows once the limits hold it.
 - In `make signoff` the derivative's sign-off run was killed for memory when five runs overlapped. The fix to the lane order (commit d49791b) was checked only by repeating that lane's steps by hand, not by a new full run.
-- Sign-off's rtl check rests u_pix_front.s2_gate on random cycles (1 of 24,707 compare points), as in every release.
-- The kit's density deck on the filled GDS, the hand-off timing model check against the flat block in a wrapper, the LEF comparison with 2.0, the idle power and the derivative's part of the timing summary were not run.
+- Sign-off's rtl check rests u_pix_front.s2_gate on random cycles (1 of 24,323 compare points), as in every release.
+- The kit's density deck on the filled GDS, the hand-off timing model check against the flat block in a wrapper, the LEF comparison with 2.0, the idle power and the derivative's part of the timing summary were not run, on either layout.
 - At power-up core_rst_n must be low before cfg_rst_n rises (specification, Resets). The block has no power-on reset, so with cfg_rst_n first an unreset core can flip its event toggles and the register domain counts them, which the four-state simulation shows as an unknown FRAME_COUNT until the core is reset. The testbench's reset run and the four-state check apply core_rst_n first, as the rule asks, and no test shows the block from a cfg_rst_n-first start.
 - The reset tests were trimmed to keep the twelve runs under 40 seconds: one toggle value per reset kind at each crossing offset, 6 of 2.1's 12 steps of the reset at the last record, and no run of the settings case at full speed or of frame_errors under stalls.
 - Two mutants survive the testbench: 3.0's survivor, the clock inverted at the NMS vertical gate, and one compare of the suppression stuck at 1. The NMS unit test catches both (`make wide-mutant-answers`), the first only with a within-cycle test-enable pulse, as in 3.0.
@@ -282,6 +321,8 @@ Open in release 5.0:
 The RTL is frozen at commit b679495, the last commit that changed rtl/ (it set the queue depth to 9). The outline for that netlist, at 1.4:1 and 52% starting utilization, is 2151.36 x 1534.68 um (die_area_um2 = 3,301,649.16), which the locked limits now hold as a goal. Later RTL changes need a reason from a report, a review or a failing test.
 
 The 512-pixel derivative's RTL is frozen at commit 7c45537, the last commit that changed wide/rtl.patch; its testbench passed on it unchanged. Its synthesized netlist (33,456 cells, sha256 80db5c7e...) gives an outline at 1.4:1 and 52% starting utilization of 2614.08 x 1867.32 um (die_area_um2 = 4,881,323.87), which wide/config.mk now fixes and which is to join the derivative's locked limits as a goal.
+
+Release 4.1 changes the 3.0 RTL after its freeze, for two faults that a report showed: the ports' handshakes one edge into a reset, and a queue depth chosen for a cell count (commits 54bf43b and 3fe6cb8, compact_140/rtl.patch). The derivative's RTL takes the same change, and its outline stays the one fixed at its freeze, now at 51.7% starting utilization of the smaller netlist (2,472,640 um2 of cells and SRAMs against 2,487,734).
 
 ## Layout of the repository
 
@@ -297,7 +338,7 @@ The 512-pixel derivative's RTL is frozen at commit 7c45537, the last commit that
 | grade_140/ | the release 2.0 flow settings, clock schedule and spare-cell hooks, and its make targets |
 | lp_140/ | the release 3.0 RTL patch, its flow settings, spare set and cfg_clk balance step, the gates' allowed open shares, and the make targets of its layout, power reports, equivalence and gate activity |
 | wide/ | the release 5.0 patches to the model, RTL, testbench and unit tests, its flow settings with both macro arrangements and the rows placement script, and the make targets of its sources, model checks, testbench, layout, trials and own checks |
-| compact_140/ | the release 4.0 flow settings, with its macro arrangements and outlines, and the make targets of its layout, trials, own checks and power reports |
+| compact_140/ | the release 4.1 RTL and testbench patches, the flow settings of 4.0 and 4.1 with the macro arrangements and outlines, and the make targets of its layout, trials, own checks and power reports |
 | eco_140/ | the release 2.1 patches to the RTL, model and testbench, the patch onto the spares, the layout and repair scripts of the metal-only change, and its make targets |
 | eco/ | the release 1.1 patches to the RTL, model and testbench, and the ECO's netlist patch, layout and check scripts |
 | signoff/ | sign-off configurations, locked limits |
@@ -310,11 +351,11 @@ Needed on the machine: the `signoff` command (the project's sign-off), the synth
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-checks, case check, score unit test, same-word probe, testbench with coverage and mutants, flow through placement with its checks, equivalence of the placed netlist with a broken copy, early sign-off, for release 1.1 the patched testbench with coverage and mutants and the ECO layout's equivalence with the patched RTL (and its difference from the 1.0 RTL), for release 2.0 the flow through placement with its flow, floorplan and scan checks, the placed netlist's equivalence with the 1.1 RTL and early sign-off, for release 2.1 its testbench with coverage and mutants, the change on the placed 2.0 spares with its equivalence to the 2.1 RTL, and the refusal of a change that needs new flops, for release 3.0 the flow through placement with its flow, floorplan and scan checks, the 3.0 synthesis against the 2.1 RTL, the placed netlist against the 3.0 RTL, early sign-off and the NMS unit test with its mutant answer, for release 4.0 the flow through placement with its flow, floorplan and scan checks, the placed netlist against the RTL and early sign-off, and for release 5.0 its model checks (the 2.1 cases still written at 256 pixels), testbench with coverage and mutants, unit tests, flow through placement with its flow, floorplan and scan checks, the placed netlist against its RTL and early sign-off |
+| `bash .ci/run` | the test command: model self-checks, case check, score unit test, same-word probe, testbench with coverage and mutants, flow through placement with its checks, equivalence of the placed netlist with a broken copy, early sign-off, for release 1.1 the patched testbench with coverage and mutants and the ECO layout's equivalence with the patched RTL (and its difference from the 1.0 RTL), for release 2.0 the flow through placement with its flow, floorplan and scan checks, the placed netlist's equivalence with the 1.1 RTL and early sign-off, for release 2.1 its testbench with coverage and mutants, the change on the placed 2.0 spares with its equivalence to the 2.1 RTL, and the refusal of a change that needs new flops, for release 3.0 the flow through placement with its flow, floorplan and scan checks, the 3.0 synthesis against the 2.1 RTL, the placed netlist against the 3.0 RTL, early sign-off and the NMS unit test with its mutant answer, for release 4.1 its testbench with coverage and mutants, the flow through placement with its flow, floorplan and scan checks, the placed netlist against the RTL and early sign-off, and for release 5.0 its model checks (the 2.1 cases still written at 256 pixels), testbench with coverage and mutants, unit tests, flow through placement with its flow, floorplan and scan checks, the placed netlist against its RTL and early sign-off |
 | `make bench` | the testbench alone |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make views` | the whole layout to GDS, fill and the hand-off views in build/views/ |
-| `make signoff` | every release: the 1.0 layout, the 1.1 ECO on it, the 2.0 layout, the 2.1 change on it, the 3.0 layout, the 4.0 layout and the 5.0 layout, in five lanes side by side (logs in build/lanes/), the full sign-off run of each configuration and the project's own checks on each layout (`SIGNOFF_FLAGS=--record` or `--release` for a kept run) |
+| `make signoff` | every release: the 1.0 layout, the 1.1 ECO on it, the 2.0 layout, the 2.1 change on it, the 3.0 layout, the 4.1 layout and the 5.0 layout, in five lanes side by side (logs in build/lanes/), the full sign-off run of each configuration and the project's own checks on each layout (`SIGNOFF_FLAGS=--record` or `--release` for a kept run) |
 | `make grade-views` | release 2.0: its own layout at 7.14 ns, fill and views in build/grade_140/views/; any 1.0 target runs for 2.0 as `grade-TARGET` |
 | `make grade-own-checks` | the project's own checks on the 2.0 layout |
 | `make eco140-views` | release 2.1: the change on the routed 2.0 layout's spares, its fill and views in build/eco_140/views/ |
@@ -324,8 +365,8 @@ Needed on the machine: the `signoff` command (the project's sign-off), the synth
 | `make lp140-own-checks` | the project's own checks on the 3.0 layout and sources, the gate activity, register comparison and equivalence with 2.1 among them |
 | `make grade-power-table lp140-power-table lp140-power-compare` | power by unit, register group and clock tree level of 2.0 and 3.0 from their sign-off runs, and the two side by side |
 | `make grade-idle-power lp140-idle-power` | idle and blanking power of the routed 2.0 and 3.0 netlists |
-| `make compact-views` | release 4.0: the 3.0 RTL on its compact outline, fill and views in build/compact_140/views/; any 1.0 target runs for 4.0 as `compact-TARGET` |
-| `make compact-own-checks` | the project's own checks on the 4.0 layout, with the 3.0 unit tests on the same sources |
+| `make compact-views` | release 4.1: the 3.0 RTL with the patches of compact_140/ on the compact outline, fill and views in build/compact_140/views/; any 1.0 target runs for 4.1 as `compact-TARGET` (release 4.0 at commit 8226bad) |
+| `make compact-own-checks` | the project's own checks on the 4.1 layout and sources, with the 3.0 score and NMS unit tests on the files that 4.1 leaves unchanged |
 | `make compact-trials` | the four macro arrangements of 4.0 to global route, each with its slack per path group, clock insertion, densities and crossing nets |
 | `make wide-views` | release 5.0: the 512-pixel derivative on its own outline, fill and views in build/wide/views/; any 1.0 target runs for it as `wide-TARGET` |
 | `make wide-bench`, `make wide-own-checks` | the derivative's testbench, and the project's own checks on its sources and layout |
