@@ -75,9 +75,23 @@ In 4.1 the candidate output, through the gate of m_axis_cand_tvalid, is now the 
 
 The own checks on the same layouts (``make compact-own-checks``, ``make wide-own-checks``) passed but for the correlation of 4.1: the flow's fast setup figure is set by the same port path and comes out 51 ps below sign-off's, because the flow's clock arrivals at fast stand about 0.04 ns above sign-off's. It stays as a listed miss; its cause within the flow's timing session was not traced. The LEF of 4.1 equals that of 4.0, rebuilt at commit 8226bad with the same final DEF e7dd5948, in outline, footprint, obstructions and every pin shape (``scripts/compare_lef.py``, run by hand).
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 6b05116, from an empty build folder, rebuilt all seven layouts in five lanes in 96 minutes, with CI running beside it for the first 50. The final DEFs of 1.0 to 3.0 were the released ones (28e3b043, 689011c8, 5253c755, 04d271aa, 38ac8706), those of 4.1 and the derivative those of the recorded runs (46d43c11, 1c49247c), and every configuration gave SIGNOFF PASS under the release bars, the derivative's lane waiting for the 3.0 run as commit d49791b set up::
+
+    SIGNOFF PASS sittella_rsd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sittella_rsd_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS sittella_rsd_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sittella_rsd_140_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS sittella_rsd_140_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sittella_rsd_140_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sittella_rsd_wide: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every own check passed on every layout but the correlation of 4.1, which gave the same 51 ps as before. The hand-off timing check, a plain timer on the hand-off netlist, SPEF and resolved SDC, agrees with sign-off within 4.1 ps on all eight figures of 4.1 (func fast setup 2.2474 ns against 2.2486 ns), so the difference lies in the flow's own final timing session.
+
 Not run or open
 ---------------
 
 - The new test applies each reset alone and at its minimum length or a quarter cycle more. It uses dump frames for the records, a master that offers AW and W together and never drops a request during a reset, and it watches only its own traffic.
 - The exceptions are the same eight in every run. They cover 12 endpoints in 4.1 as in 4.0, 8 in the second RTL version, and 16 in the derivative against 8 in its first layout; which endpoints were added was not traced.
-- The whole ``make signoff`` of all seven layouts was not repeated on these commits when this record was written.

@@ -36,14 +36,16 @@ Closed:
 
 - Release 1.0 is signed off. The recorded run and the release run gave SIGNOFF PASS, the second under the release bars with nothing open and its figures within the record, both with the lock check passing and both locked goals met. The project's own checks (`make own-checks`) passed after each on the same layout. A later `make signoff` in a fresh clone of commit 6476d35 gave SIGNOFF PASS with the same figures (record check 16 of 16). CI (`bash .ci/run`) passes in a fresh clone with an empty HOME, 10 steps in 3.5 minutes.
 - Release 1.1 is signed off as an ECO on the 1.0 layout (the section below). The same `make signoff` rebuilds and signs off 1.0 beside it. CI now also runs the 1.1 testbench with coverage and mutants and proves the ECO layout equal to the patched RTL: 12 steps in 8.6 minutes in a fresh clone of commit a3f4475.
-- The flow times every routed layout on sign-off's parasitics, and its final figures agree with sign-off's within 0.5 ps ([runs/correlation.rst](runs/correlation.rst)). The ECO stage's hold target of 0.05 ns then leaves 80 ps of signed-off fast hold for 120 buffers.
+- The flow times every routed layout on sign-off's parasitics, and its final figures agree with sign-off's within 0.5 ps ([runs/correlation.rst](runs/correlation.rst)); release 4.1 misses by 51 ps on one figure, a listed miss. The ECO stage's hold target of 0.05 ns then leaves 80 ps of signed-off fast hold for 120 buffers.
 - The hand-off views are what chip integration reads: resolved SDC per mode and corner that a plain timer reads ([runs/handoff_views.rst](runs/handoff_views.rst)), an abstract with the keep-out open, a footprint and antenna figures ([runs/abstract.rst](runs/abstract.rst)), and a filled GDS ([runs/fill.rst](runs/fill.rst)). [doc/timing_summary.rst](doc/timing_summary.rst) gives the block's timing, clocks, power and grid.
 - Release 2.0, the 140 MHz grade, is built and signed off on its own layout at 7.14 ns (the section below): SIGNOFF PASS in its recorded run with the locked 140 MHz limits, then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit 9015772, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1 and 2.0 in 43 minutes with every own check passing. CI, which now places 2.0 and checks it too, passes in a fresh clone of commit 77e5be3 with an empty HOME, 16 steps in 9 minutes.
 - Release 2.1, the READY interrupt made in metal on 2.0's spares, is signed off (the section below): SIGNOFF PASS in its recorded run of commit 90e6830, with the frozen check on the 2.0 database and its own goals (no cell added, removed, moved or resized, base layers unchanged), then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit cf56bb3, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1, 2.0 and 2.1 in 73 minutes with every own check passing and the final DEFs of 1.0, 1.1 and 2.0 unchanged. CI, which now also runs the 2.1 testbench and makes the change on the placed 2.0 spares, passes in fresh clones of commits 068b620 and 100695a with an empty HOME, 18 steps in about 16 minutes.
 - Release 3.0, the 2.1 function with finer clock gating on a new layout, is signed off (the section below): SIGNOFF PASS in its recorded run of commit 1820387 with the locked 140 MHz limits and its power goal, 34.324 mW against 43.4 mW, then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit 3924c2f, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1, 2.0, 2.1 and 3.0 in three lanes in 46 minutes, with the final DEFs of 1.0 to 2.1 unchanged. One own check of that run, the hand-off model check, failed on an antenna diode that it did not count; the fix (commit 89744fd) passes on the same build ([runs/release_3_0.rst](runs/release_3_0.rst)). CI, which now also places 3.0 and proves its synthesis against the 2.1 RTL, passes in fresh clones of commits 1820387 and e96ab41 with an empty HOME, 22 steps in about 20 minutes.
-- Release 4.0, the 3.0 block on a die of 2,636,904 um2 (79.9% of 3.0's), is signed off (the section below): SIGNOFF PASS in its recorded run with the locked compact limits, then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit 0df96a8, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0 in four lanes in 59 minutes with every own check passing and the final DEFs of 1.0 to 3.0 unchanged. CI, which now also places 4.0 and checks its floorplan, scan and placed netlist and runs its early sign-off, and runs the NMS unit test with its mutant answer, passes in a fresh clone of commit ae90bfe with an empty HOME, 27 steps in about 23 minutes.
-- Release 4.1, which replaces 4.0 on the same outline and pins with the ports' reset timing mended and 8-entry vote queues, is signed off in its recorded run: SIGNOFF PASS with 29 checks on commit 18e6e27, its own checks passing but for the flow-to-sign-off correlation (a listed miss, 51 ps on the fast setup figure). Its run under the release bars, in a full `make signoff`, has not been made yet (the section below).
-- Release 5.0, the 512-pixel derivative, is laid out again on the 4.1 RTL with its outline fixed at its freeze, and its recorded run gave SIGNOFF PASS with 29 checks on commit 18e6e27, with every own check passing. It is not released, because its outline is not yet in the locked limits. The earlier five-lane `make signoff` in a fresh clone of commit d508527 rebuilt all seven layouts and signed off 1.0 to 4.0, while the derivative's run in its fifth lane was killed for memory; its lane now waits for the 3.0 run (commit d49791b), and the whole run has not been repeated with that order. CI, which now also runs the 4.1 testbench with coverage and mutants, passed in fresh clones of commits ff87ac2 and 1132120 before this change (34 steps in 30 minutes) and is run again on it (the section on 5.0).
+- Release 4.0, the 3.0 block on a die of 2,636,904 um2 (79.9% of 3.0's), is signed off and superseded by 4.1 (the section below): SIGNOFF PASS in its recorded run with the locked compact limits, then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit 0df96a8, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0 in four lanes in 59 minutes with every own check passing and the final DEFs of 1.0 to 3.0 unchanged. CI, which now also places 4.0 and checks its floorplan, scan and placed netlist and runs its early sign-off, and runs the NMS unit test with its mutant answer, passes in a fresh clone of commit ae90bfe with an empty HOME, 27 steps in about 23 minutes.
+- Release 4.1, which replaces 4.0 on the same outline and pins with the ports' reset timing mended and 8-entry vote queues, is signed off: SIGNOFF PASS with 29 checks in its recorded run of commit 18e6e27, then SIGNOFF PASS under the release bars with nothing open and the record check passing in a fresh clone of commit 6b05116, where `make signoff SIGNOFF_FLAGS=--release` rebuilt all seven layouts. Its own checks pass but for the correlation of the flow's timing with sign-off's (51 ps on the fast setup figure), which stands in signoff/pending as a listed miss (the section below).
+- In that run the final DEFs of 1.0, 1.1, 2.0, 2.1 and 3.0 were unchanged (28e3b043, 689011c8, 5253c755, 04d271aa, 38ac8706), those of 4.1 and the derivative were those of their recorded runs (46d43c11, 1c49247c), and all seven configurations gave SIGNOFF PASS under the release bars, the derivative's lane now waiting for the 3.0 run as commit d49791b set up. The whole run took 96 minutes in five lanes, and every own check passed on all seven layouts but the correlation of 4.1, the listed miss.
+- Release 5.0, the 512-pixel derivative, is laid out again on the 4.1 RTL with its outline fixed at its freeze: SIGNOFF PASS with 29 checks in its recorded run and under the release bars in the run above, with every own check passing. It is not released, because its outline is not yet in the locked limits.
+- CI, which now also runs the 4.1 testbench with coverage and mutants, passes in a fresh clone of commit 2cad88e with an empty HOME: 35 steps, 2,812 s of steps while the full `make signoff` ran beside it, well over the 20-minute aim (the previous run, with nothing beside it, took 1,783 s for 34 steps).
 - All twelve testbench runs pass against the model, on RTL and at gate level (three random starts and all ones). Coverage is 99.8% of lines and 99.8% of branches, and all 30 drawn mutants and all 20 control mutants are caught.
 
 Open or unchecked:
@@ -246,7 +248,7 @@ Open in release 4.0:
 
 Release 4.1 replaces release 4.0 in the chip: the same outline, keep-out, pins, grid and ID (0x5253_0102), with two faults of the RTL mended and a new layout of all layers. Every ready and valid output is now its flop ANDed with its domain's synchronized reset, so no port handshakes a transfer from the third edge after core_rst_n or cfg_rst_n falls until the domain leaves reset, where 4.0 could take a write, read or pixel at that edge and lose it. The vote queues have the requirements' 8 entries, where 4.0 had 9, chosen for a cell count. The RTL is the 3.0 RTL with compact_140/rtl.patch, and the testbench adds, in compact_140/tb.patch beside the locked files, a test that counts every handshake on the seven channels through 24 resets at every phase. `make compact-views` builds it into build/compact_140/ and its views into build/compact_140/views/. The faults, the three RTL versions tried, the test and the runs are in [runs/release_4_1.rst](runs/release_4_1.rst), and the layout picture is [runs/routed_layout_4_1.png](runs/routed_layout_4_1.png).
 
-The figures below come from the recorded sign-off run of commit 18e6e27 (`make compact-signoff-run SIGNOFF_FLAGS=--record`, SIGNOFF PASS, 29 checks, with the locked compact limits, final DEF 46d43c11...) and the own checks on the same layout (`make compact-own-checks`).
+The figures below come from the recorded sign-off run of commit 18e6e27 (`make compact-signoff-run SIGNOFF_FLAGS=--record`, SIGNOFF PASS, 29 checks, with the locked compact limits, final DEF 46d43c11...) and the own checks on the same layout (`make compact-own-checks`). The release run of a fresh clone of commit 6b05116 rebuilt the same layout (final DEF 46d43c11...) and gave SIGNOFF PASS under the release bars, record 17 of 17, nothing open.
 
 | target | specification | release 4.1 | status |
 |---|---|---|---|
@@ -275,7 +277,7 @@ Open in release 4.1:
 
 - The new test applies each reset alone, at its minimum length or a quarter cycle more, with dump frames for the records and a master that offers AW and W together; the earlier reset tests apply the resets together and at other lengths but do not count handshakes.
 - A request whose response has not been handshaken by the second edge after cfg_rst_n falls gets none, as the specification now says, so an AXI4-Lite master must be reset with the block.
-- The density deck on the 4.1 filled GDS, the idle power and the LEF comparison as a make target were not run; the comparison with 4.0's LEF was run by hand.
+- The density deck on the 4.1 filled GDS and the idle power were not run, and the comparison with 4.0's LEF was run by hand, not as a make target.
 - The flow's final timing and sign-off differ by 51 ps on the fast setup figure, where a port path binds (above), so `make compact-correlation` stays in as a listed miss.
 - The one survivor of the draw is 3.0's, the clock inverted at the NMS vertical gate. As in 4.0, the rtl check rests u_pix_front.s2_gate on random cycles, the NMS unit test kills that survivor only by a test-enable pulse within a cycle, Liberty and SPEF carry no fill, and no trial metal-only change has been mapped onto the spares.
 
@@ -308,7 +310,7 @@ The first full pass on the provisional outline gave SIGNOFF OPEN with only the r
 Open in release 5.0:
 
 - The outline is fixed but is not yet a goal of the locked limits, so the derivative is not released: its run under the release bars follows once the limits hold it.
-- In `make signoff` the derivative's sign-off run was killed for memory when five runs overlapped. The fix to the lane order (commit d49791b) was checked only by repeating that lane's steps by hand, not by a new full run.
+- The derivative passed the release bars in the full `make signoff SIGNOFF_FLAGS=--release` of commit 6b05116, with the lane order of commit d49791b, whose earlier five-lane run had been killed for memory. It stays unreleased until its outline is in the locked limits.
 - Sign-off's rtl check rests u_pix_front.s2_gate on random cycles (1 of 24,323 compare points), as in every release.
 - The kit's density deck on the filled GDS, the hand-off timing model check against the flat block in a wrapper, the LEF comparison with 2.0, the idle power and the derivative's part of the timing summary were not run, on either layout.
 - At power-up core_rst_n must be low before cfg_rst_n rises (specification, Resets). The block has no power-on reset, so with cfg_rst_n first an unreset core can flip its event toggles and the register domain counts them, which the four-state simulation shows as an unknown FRAME_COUNT until the core is reset. The testbench's reset run and the four-state check apply core_rst_n first, as the rule asks, and no test shows the block from a cfg_rst_n-first start.
