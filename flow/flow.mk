@@ -308,6 +308,38 @@ final-timing-run:
 correlation:
 	$(PYTHON) scripts/correlation.py --reports $(FINAL_TIMING_DIR) --signoff $(SIGNOFF_REPORT)
 
+# PORT BUDGETS IN TWO TIMERS
+# The port budgets are measured from a register's clock pin (the constraints' -reference_pin). The router's
+# timer and sign-off's timer each time the final layout with the flow's final parasitics, the router on its
+# database and sign-off's timer on the database of the last sign-off run, and the table sets their port
+# slack side by side. It is a report, not a check: it fails only when a session fails or a figure is missing.
+PORT_REFERENCE_DIR ?= $(FLOW_BUILD)/reports/port_reference
+PORT_SIGNOFF_ODB   ?= $(dir $(SIGNOFF_REPORT))layout/final.odb
+PORT_LIBS_slow     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                      $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+PORT_LIBS_fast     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                      $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+
+.PHONY: port-reference
+
+port-reference:
+	@test -f $(PORT_SIGNOFF_ODB) || { echo "port-reference: no sign-off database $(PORT_SIGNOFF_ODB)"; exit 1; }
+	@test -f $(FINAL_TIMING_DB) || { echo "port-reference: no final database $(FINAL_TIMING_DB)"; exit 1; }
+	@mkdir -p $(PORT_REFERENCE_DIR)
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(PORT_LIBS_slow)"; else libs="$(PORT_LIBS_fast)"; fi; \
+	  for timer in router signoff; do \
+	    if [ $$timer = router ]; then exe=$(PNR_EXE); db=$(abspath $(FINAL_TIMING_DB)); \
+	    else exe=openroad; db=$(abspath $(PORT_SIGNOFF_ODB)); fi; \
+	    PORT_REFERENCE_LIBS="$$libs" PORT_REFERENCE_DB=$$db PORT_REFERENCE_SPEF=$(abspath $(FINAL_SPEF_STEM))_$$corner.spef \
+	      PORT_REFERENCE_SDC=$(abspath constraints/func.sdc) PORT_REFERENCE_CORNER=$$corner PORT_REFERENCE_TIMER=$$timer \
+	      $$exe -no_splash -no_init -threads 1 -exit flow/port_reference.tcl \
+	      > $(PORT_REFERENCE_DIR)/$${timer}_$$corner.log 2>&1 || { tail -20 $(PORT_REFERENCE_DIR)/$${timer}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON) scripts/port_reference.py $(PORT_REFERENCE_DIR) > $(PORT_REFERENCE_DIR)/table.txt; status=$$?; \
+	  cat $(PORT_REFERENCE_DIR)/table.txt; exit $$status
+
 # Worst setup at slow and hold at fast of the path groups that a floorplan decides, at global route.
 group-slack: grt
 	@mkdir -p $(FLOW_BUILD)/reports
