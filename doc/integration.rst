@@ -28,7 +28,7 @@ The LEF obstructs Metal1 to TopMetal1 over the block less the northeast keep-out
 
 The SPEF files are extracted from the final DEF with the kit's rules, and their capacitance is scaled by 1.12 at slow and 0.88 at fast, as sign-off reads the layout.
 
-The SDC files are written from the routed database, one for each mode and corner. Each port budget counts from the clock pin of the block's register whose clock arrives nearest the mean at that corner (``-reference_pin``). The register can differ between corners, so each file belongs to its own corner. The files need only the netlist and name no tool, variable or path. A session that reads the corner's Liberty, the netlist, that corner's SPEF and its SDC, with clocks propagated, on-chip variation and recovery, removal and gated clock checks on, gives sign-off's worst setup and hold within 1 ps in both modes at both corners. The source of the constraints stays in constraints/, which needs the sign-off command's helper for the mean clock arrival.
+The SDC files are written from the routed database, one for each mode and corner. Each port budget counts from the clock pin of the block's register whose clock arrives nearest the mean at that corner (``-reference_pin``). The register can differ between corners, so each file belongs to its own corner. The files need only the netlist and name no tool, variable or path. A session that reads the corner's Liberty, the netlist, that corner's SPEF and its SDC, with clocks propagated, on-chip variation and recovery, removal and gated clock checks on, gives sign-off's worst setup and hold within 1 ps in both modes at both corners. At an output, sign-off's timer takes the reference pin's late arrival for setup and its early arrival for hold. A timer that takes that pin as the capture side, early for setup and late for hold with the common path given back, reads every output lower, by up to 0.05 ns at fast and 0.15 ns at slow in release 4.1 (the run record "Flow and sign-off timing"). The source of the constraints stays in constraints/, which needs the sign-off command's helper for the mean clock arrival.
 
 Each Liberty model is written in a session with only its corner loaded and from constraints without driving cells, so the clock-to-output times are those of that corner alone. The models' clock-to-output arcs are nominal, and their setup and hold arcs include the block's 5% derates, so the chip's cell derates must reach the models' delay arcs but not their checks. core_clk and cfg_clk must arrive with at most 0.5 ns of transition, which the models state. Timed in a wrapper with the port budgets, the models agree with the flat block within 17 ps per port group. The run record "Hand-off constraints and timing models" gives the figures, and the document "Timing and power-grid summary" gives the block's timing, clocks, power and grid.
 

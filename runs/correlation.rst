@@ -121,6 +121,53 @@ ECO stage time                                        45 s
 
 The cost is 120 buffers (0.3% of the cells), 900 um2 (0.05% of the area) and no setup.
 
+Output ports in the two timers
+------------------------------
+
+On release 4.1 the worst fast setup path ends at an output port (m_axis_cand_tvalid, through its reset
+gate), and ``make compact-correlation`` reads it 51 ps below sign-off, the only figure of the eight beyond
+10 ps. The port budgets are measured from a register's clock pin (the constraints' ``-reference_pin``), and
+the two timers take that pin's arrival differently at an output:
+
+- The router's timer treats the reference pin's clock path as the capture side: its early arrival at setup,
+  its late arrival at hold, with the common path's pessimism given back (0.0295 ns at fast).
+- Sign-off's timer takes the late arrival at setup and the early arrival at hold, with no common-path
+  credit.
+
+At fast the reference pin's clock arrives between 0.753 and 0.833 ns, so the router's setup check of an
+output stands 0.080 - 0.0295 = 0.051 ns below sign-off's. At inputs both timers take the same arrivals.
+``make compact-port-reference`` times the final layout of 4.1 (final DEF 46d43c11, rebuilt at commit
+c35b8cb) in each timer with the flow's final parasitics, the router on its database and sign-off's timer on
+the database of the sign-off run of the same build (SIGNOFF PASS, 30 checks), and gives, in ns:
+
+======  =========  ======  =====  ==========  ===========  ========
+corner  ports      dir     check  router      sign-off     diff ps
+======  =========  ======  =====  ==========  ===========  ========
+slow    pixel      input   setup  1.4175      1.4154       2.1
+slow    candidate  input   setup  1.0656      1.0638       1.8
+slow    registers  input   hold   0.3492      0.3490       0.2
+slow    pixel      output  setup  1.2138      1.3595       -145.7
+slow    pixel      output  hold   0.7311      0.8725       -141.4
+slow    candidate  output  setup  0.8383      0.9841       -145.8
+slow    candidate  output  hold   0.3704      0.5116       -141.2
+slow    registers  output  setup  3.5734      3.6431       -69.7
+slow    registers  output  hold   0.4370      0.5068       -69.8
+fast    pixel      output  setup  2.5812      2.6320       -50.8
+fast    pixel      output  hold   0.3101      0.3591       -49.0
+fast    candidate  output  setup  2.1976      2.2486       -51.0
+fast    candidate  output  hold   0.1230      0.1598       -36.8
+fast    registers  output  setup  4.7502      4.7806       -30.4
+fast    registers  output  hold   0.1355      0.1659       -30.4
+======  =========  ======  =====  ==========  ===========  ========
+
+The other input rows, 12 in all, agree within 2.2 ps (the whole table is written to
+reports/port_reference/table.txt of the build). So the flow reads every output port 30 to 146 ps below
+sign-off, at setup and at hold, and the flow's closure at the ports is the more cautious of the two. Where
+an output port sets a corner's worst figure, as on 4.1 at fast, the correlation check misses by that amount.
+It stays a listed miss. The check's limit is not widened, and the flow's timing session is not changed to
+copy sign-off's reading. For chip integration, the port slack of the sign-off reports takes the output
+budget against the late arrival of the reference pin at setup.
+
 Not checked
 -----------
 

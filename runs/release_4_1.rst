@@ -73,7 +73,7 @@ DRC, LVS                           0, clean       0, clean       0, clean       
 
 In 4.1 the candidate output, through the gate of m_axis_cand_tvalid, is now the worst port (+0.984 ns of its 3.8 ns budget at slow). The survivors are those of the earlier draws: 3.0's clock inverted at the NMS vertical gate, and in the derivative one suppression compare stuck at 1, both caught by the NMS unit test. The global route of 4.1 left one track of overflow on one gcell edge, which detailed routing cleared with no violation.
 
-The own checks on the same layouts (``make compact-own-checks``, ``make wide-own-checks``) passed but for the correlation of 4.1: the flow's fast setup figure is set by the same port path and comes out 51 ps below sign-off's, because the flow's clock arrivals at fast stand about 0.04 ns above sign-off's. It stays as a listed miss; its cause within the flow's timing session was not traced. The LEF of 4.1 equals that of 4.0, rebuilt at commit 8226bad with the same final DEF e7dd5948, in outline, footprint, obstructions and every pin shape (``scripts/compare_lef.py``, run by hand).
+The own checks on the same layouts (``make compact-own-checks``, ``make wide-own-checks``) passed but for the correlation of 4.1: the flow's fast setup figure is set by the same port path and comes out 51 ps below sign-off's. It stays as a listed miss; its cause is traced below. The LEF of 4.1 equals that of 4.0, rebuilt at commit 8226bad with the same final DEF e7dd5948, in outline, footprint, obstructions and every pin shape (``scripts/compare_lef.py``, run by hand).
 
 Release run
 -----------
@@ -88,7 +88,14 @@ Release run
     SIGNOFF PASS sittella_rsd_140_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS sittella_rsd_wide: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Every own check passed on every layout but the correlation of 4.1, which gave the same 51 ps as before. The hand-off timing check, a plain timer on the hand-off netlist, SPEF and resolved SDC, agrees with sign-off within 4.1 ps on all eight figures of 4.1 (func fast setup 2.2474 ns against 2.2486 ns), so the difference lies in the flow's own final timing session.
+Every own check passed on every layout but the correlation of 4.1, which gave the same 51 ps as before. The hand-off timing check, a plain timer on the hand-off netlist, SPEF and resolved SDC, agrees with sign-off within 4.1 ps on all eight figures of 4.1 (func fast setup 2.2474 ns against 2.2486 ns), so the difference lies in the timer of the flow's final timing session (below).
+
+Correlation, idle power and density
+-----------------------------------
+
+The layout was rebuilt at commit c35b8cb on another machine (final DEF 46d43c11 again) and signed off with ``make compact-signoff-run``: SIGNOFF PASS, 30 checks, record 17 of 17, the figures above. ``make compact-correlation`` gave the same 51 ps. The constraints measure the port budgets from a register's clock pin, and the two timers read that pin differently at an output: the router's timer takes its early arrival at setup and its late arrival at hold, less the common path, and sign-off's timer the late arrival at setup and the early at hold. ``make compact-port-reference`` (commit 1cbbfca) times the layout in both timers with the same parasitics: the inputs agree within 2.2 ps, and every output reads lower in the router, by 51 ps at setup and 37 to 49 ps at hold at fast, 146 and 141 ps at slow on the core_clk ports, 30 and 70 ps on the AXI4-Lite outputs. Earlier layouts had no output port at a corner's worst figure, so their correlation passed. The table is in the run record "Flow and sign-off timing".
+
+``make compact-idle-power`` on the same build: 13.90 mW out of reset with both clocks running and no pixels, and 13.35 mW in the blanking between frames (4.0: 13.97 and 13.41 mW). ``make compact-fill-density``, the kit's density rules on the filled GDS, fails only TM2.c, the global TopMetal2 minimum, which the chip fills, as on every release.
 
 Not run or open
 ---------------

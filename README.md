@@ -36,7 +36,7 @@ Closed:
 
 - Release 1.0 is signed off. The recorded run and the release run gave SIGNOFF PASS, the second under the release bars with nothing open and its figures within the record, both with the lock check passing and both locked goals met. The project's own checks (`make own-checks`) passed after each on the same layout. A later `make signoff` in a fresh clone of commit 6476d35 gave SIGNOFF PASS with the same figures (record check 16 of 16). CI (`bash .ci/run`) passes in a fresh clone with an empty HOME, 10 steps in 3.5 minutes.
 - Release 1.1 is signed off as an ECO on the 1.0 layout (the section below). The same `make signoff` rebuilds and signs off 1.0 beside it. CI now also runs the 1.1 testbench with coverage and mutants and proves the ECO layout equal to the patched RTL: 12 steps in 8.6 minutes in a fresh clone of commit a3f4475.
-- The flow times every routed layout on sign-off's parasitics, and its final figures agree with sign-off's within 0.5 ps ([runs/correlation.rst](runs/correlation.rst)); release 4.1 misses by 51 ps on one figure, a listed miss. The ECO stage's hold target of 0.05 ns then leaves 80 ps of signed-off fast hold for 120 buffers.
+- The flow times every routed layout on sign-off's parasitics, and its final figures agree with sign-off's within 0.5 ps ([runs/correlation.rst](runs/correlation.rst)); release 4.1 misses by 51 ps on one figure, a listed miss, because the router's timer reads an output's reference clock pin more cautiously than sign-off's. The ECO stage's hold target of 0.05 ns then leaves 80 ps of signed-off fast hold for 120 buffers.
 - The hand-off views are what chip integration reads: resolved SDC per mode and corner that a plain timer reads ([runs/handoff_views.rst](runs/handoff_views.rst)), an abstract with the keep-out open, a footprint and antenna figures ([runs/abstract.rst](runs/abstract.rst)), and a filled GDS ([runs/fill.rst](runs/fill.rst)). [doc/timing_summary.rst](doc/timing_summary.rst) gives the block's timing, clocks, power and grid.
 - Release 2.0, the 140 MHz grade, is built and signed off on its own layout at 7.14 ns (the section below): SIGNOFF PASS in its recorded run with the locked 140 MHz limits, then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit 9015772, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1 and 2.0 in 43 minutes with every own check passing. CI, which now places 2.0 and checks it too, passes in a fresh clone of commit 77e5be3 with an empty HOME, 16 steps in 9 minutes.
 - Release 2.1, the READY interrupt made in metal on 2.0's spares, is signed off (the section below): SIGNOFF PASS in its recorded run of commit 90e6830, with the frozen check on the 2.0 database and its own goals (no cell added, removed, moved or resized, base layers unchanged), then SIGNOFF PASS under the release bars with nothing open in a fresh clone of commit cf56bb3, where `make signoff SIGNOFF_FLAGS=--release` rebuilt and signed off 1.0, 1.1, 2.0 and 2.1 in 73 minutes with every own check passing and the final DEFs of 1.0, 1.1 and 2.0 unchanged. CI, which now also runs the 2.1 testbench and makes the change on the placed 2.0 spares, passes in fresh clones of commits 068b620 and 100695a with an empty HOME, 18 steps in about 16 minutes.
@@ -269,16 +269,18 @@ The figures below come from the recorded sign-off run of commit 18e6e27 (`make c
 | SRAM clock lead | 0.69 to 1.05 ns at slow | 0.792 to 0.929 ns at slow, 0.371 to 0.443 ns at fast | met |
 | grid current density | | at most 16.1% of a limit (`make compact-em-check`) | met |
 | spares | 3.0's set | 328 cells, 87 within 200 um of the register block, 12 cfg_clk flops 13 to 41 um from it (`make compact-spare-report`) | met |
-| flow against sign-off | within 10 ps | 7 of 8 figures within 1.9 ps; func fast setup 51 ps apart (`make compact-correlation`, a listed miss) | not met |
+| flow against sign-off | within 10 ps | 7 of 8 figures within 1.9 ps; func fast setup 51 ps apart, at an output port (`make compact-correlation`, a listed miss) | not met |
+| idle and blanking power, typical | | 13.90 and 13.35 mW (4.0: 13.97 and 13.41 mW) (`make compact-idle-power`) | recorded |
+| density | the kit's rules | every rule on the filled GDS but TM2.c, the chip's TopMetal2 (`make compact-fill-density`) | met at block level |
 
-`make compact-own-checks` passed on this layout but for the correlation: the worst fast setup path is now m_axis_cand_tvalid through its gate, and the flow's final timing measures its port budget from a clock pin at 0.753 ns where sign-off takes the mean register arrival of 0.794 ns. Which step of the flow's timing session chooses that pin was not traced. The placed netlist is proved equal to the 4.1 RTL (`make compact-placed-equivalence`).
+`make compact-own-checks` passed on this layout but for the correlation: the worst fast setup path is now m_axis_cand_tvalid through its gate. The port budgets are measured from a register's clock pin, and at an output the router's timer takes that pin's early arrival for setup and its late arrival for hold, less the common path, where sign-off's timer takes the late arrival for setup and the early for hold. `make compact-port-reference` times the layout in both with the same parasitics: inputs agree within 2.2 ps, and the router reads every output 30 to 146 ps lower, at setup and at hold ([runs/correlation.rst](runs/correlation.rst)). The idle power, the density deck and this comparison come from a rebuild of the same layout (final DEF 46d43c11) at commit c35b8cb, whose sign-off run gave SIGNOFF PASS with the figures above. The placed netlist is proved equal to the 4.1 RTL (`make compact-placed-equivalence`).
 
 Open in release 4.1:
 
 - The new test applies each reset alone, at its minimum length or a quarter cycle more, with dump frames for the records and a master that offers AW and W together; the earlier reset tests apply the resets together and at other lengths but do not count handshakes.
 - A request whose response has not been handshaken by the second edge after cfg_rst_n falls gets none, as the specification now says, so an AXI4-Lite master must be reset with the block.
-- The density deck on the 4.1 filled GDS and the idle power were not run, and the comparison with 4.0's LEF was run by hand, not as a make target.
-- The flow's final timing and sign-off differ by 51 ps on the fast setup figure, where a port path binds (above), so `make compact-correlation` stays in as a listed miss.
+- The comparison with 4.0's LEF was run by hand, not as a make target.
+- The flow's final timing and sign-off differ by 51 ps on the fast setup figure, where an output port binds and the two timers read its reference clock pin differently (above), so `make compact-correlation` stays in as a listed miss.
 - The one survivor of the draw is 3.0's, the clock inverted at the NMS vertical gate. As in 4.0, the rtl check rests u_pix_front.s2_gate on random cycles, the NMS unit test kills that survivor only by a test-enable pulse within a cycle, Liberty and SPEF carry no fill, and no trial metal-only change has been mapped onto the spares.
 
 ## Release 5.0, the 512-pixel derivative
@@ -378,6 +380,7 @@ Needed on the machine: the `signoff` command (the project's sign-off), the synth
 | `make eco-bench` | the release 1.1 testbench on the patched copy of the sources |
 | `make eco-own-checks` | the project's own checks on the ECO layout and the patched sources |
 | `make correlation` | the flow's final timing against the last sign-off report |
+| `make port-reference` | the port slack of the final layout in the router's timer beside sign-off's timer, with the flow's final parasitics (a report, not a check) |
 | `make em-check`, `make eco-em-check` | the power grid's current density against the technology's DC limits, from the last sign-off run of 1.0 and of 1.1 |
 | `make fill-density`, `make eco-fill-density` | the kit's density rules on the filled GDS of 1.0 and of 1.1 |
 
