@@ -97,6 +97,8 @@ The layout was rebuilt at commit c35b8cb on another machine (final DEF 46d43c11 
 
 ``make compact-idle-power`` on the same build: 13.90 mW out of reset with both clocks running and no pixels, and 13.35 mW in the blanking between frames (4.0: 13.97 and 13.41 mW). ``make compact-fill-density``, the kit's density rules on the filled GDS, fails only TM2.c, the global TopMetal2 minimum, which the chip fills, as on every release.
 
+The derivative's layout was rebuilt at commit 8f19242 (final DEF 1c49247c again), and ``make wide-fill-density`` ran the kit's density rules on its filled GDS. Two rules fail: TM2.c, as on every release, and AFil.g, the global Activ minimum, where the derivative has 34.89% against 35%. Its fill takes 4.0's rules. Metal1 to Metal5 stand at 40.6 to 47.4%, and 4.1 has 37.13% of Activ. The derivative is not released, and the miss is listed in the README until its release.
+
 Not run or open
 ---------------
 

@@ -314,7 +314,8 @@ Open in release 5.0:
 - The outline is fixed but is not yet a goal of the locked limits, so the derivative is not released: its run under the release bars follows once the limits hold it.
 - The derivative passed the release bars in the full `make signoff SIGNOFF_FLAGS=--release` of commit 6b05116, with the lane order of commit d49791b, whose earlier five-lane run had been killed for memory. It stays unreleased until its outline is in the locked limits.
 - Sign-off's rtl check rests u_pix_front.s2_gate on random cycles (1 of 24,323 compare points), as in every release.
-- The kit's density deck on the filled GDS, the hand-off timing model check against the flat block in a wrapper, the LEF comparison with 2.0, the idle power and the derivative's part of the timing summary were not run, on either layout.
+- The kit's density deck on the filled GDS of the layout on 4.1 (final DEF 1c49247c, rebuilt at commit 8f19242, `make wide-fill-density`) fails AFil.g, the global Activ minimum, at 34.89% against 35%, as well as TM2.c, the chip's TopMetal2. The fill takes 4.0's rules, which leave too little Activ fill on this die. It stays open until the derivative's release.
+- The hand-off timing model check against the flat block in a wrapper, the LEF comparison with 2.0, the idle power and the derivative's part of the timing summary were not run, on either layout.
 - At power-up core_rst_n must be low before cfg_rst_n rises (specification, Resets). The block has no power-on reset, so with cfg_rst_n first an unreset core can flip its event toggles and the register domain counts them, which the four-state simulation shows as an unknown FRAME_COUNT until the core is reset. The testbench's reset run and the four-state check apply core_rst_n first, as the rule asks, and no test shows the block from a cfg_rst_n-first start.
 - The reset tests were trimmed to keep the twelve runs under 40 seconds: one toggle value per reset kind at each crossing offset, 6 of 2.1's 12 steps of the reset at the last record, and no run of the settings case at full speed or of frame_errors under stalls.
 - Two mutants survive the testbench: 3.0's survivor, the clock inverted at the NMS vertical gate, and one compare of the suppression stuck at 1. The NMS unit test catches both (`make wide-mutant-answers`), the first only with a within-cycle test-enable pulse, as in 3.0.
