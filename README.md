@@ -45,7 +45,7 @@ Closed:
 - Release 4.1, which replaces 4.0 on the same outline and pins with the ports' reset timing mended and 8-entry vote queues, is signed off: SIGNOFF PASS with 29 checks in its recorded run of commit 18e6e27, then SIGNOFF PASS under the release bars with nothing open and the record check passing in a fresh clone of commit 6b05116, where `make signoff SIGNOFF_FLAGS=--release` rebuilt all seven layouts. Its own checks pass but for the correlation of the flow's timing with sign-off's (51 ps on the fast setup figure), which stands in signoff/pending as a listed miss (the section below).
 - In that run the final DEFs of 1.0, 1.1, 2.0, 2.1 and 3.0 were unchanged (28e3b043, 689011c8, 5253c755, 04d271aa, 38ac8706), those of 4.1 and the derivative were those of their recorded runs (46d43c11, 1c49247c), and all seven configurations gave SIGNOFF PASS under the release bars, the derivative's lane now waiting for the 3.0 run as commit d49791b set up. The whole run took 96 minutes in five lanes, and every own check passed on all seven layouts but the correlation of 4.1, the listed miss.
 - Release 5.0, the 512-pixel derivative, is laid out again on the 4.1 RTL with its outline fixed at its freeze: SIGNOFF PASS with 29 checks in its recorded run and under the release bars in the run above, with every own check passing. It is not released, because its outline is not yet in the locked limits.
-- CI, which now also runs the 4.1 testbench with coverage and mutants, passes in a fresh clone of commit 2cad88e with an empty HOME: 35 steps, 2,812 s of steps while the full `make signoff` ran beside it, well over the 20-minute aim (the previous run, with nothing beside it, took 1,783 s for 34 steps).
+- CI, which now also runs the 4.1 testbench with coverage and mutants, passes in fresh clones with an empty HOME: of commit 2cad88e, 35 steps in 2,812 s of steps while the full `make signoff` ran beside it, and of commit 8f19242, on another machine, 35 steps in 2,249 s while the derivative's layout and density deck ran beside it. Both are over the 20-minute aim (the run before 4.1, with nothing beside it, took 1,783 s for 34 steps).
 - All twelve testbench runs pass against the model, on RTL and at gate level (three random starts and all ones). Coverage is 99.8% of lines and 99.8% of branches, and all 30 drawn mutants and all 20 control mutants are caught.
 
 Open or unchecked:
