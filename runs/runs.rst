@@ -56,6 +56,7 @@ release 2.1            release_2_1               sign-off         +0.384 ns  0  
 5.0, no scan override  release_4_1               sign-off         +0.913 ns  0         +0.207 / +0.060    0         0            2.653 mm2   FAIL: bench (testbench patch not in), coverage, mutants, gatesim, record; 25 pass
 5.0 on 4.1, recorded   release_4_1               sign-off         +0.908 ns  0         +0.184 / +0.068    0         0            2.648 mm2   PASS, 29 checks, figures recorded; 29.994 mW, 0.9902 pixels per cycle
 release 4.1, 5.0 run   release_4_1               sign-off         +0.455 ns  0         +0.274 / +0.086    1         0            1.846 mm2   PASS under --release, all seven configurations, at 6b05116; 5.0 +0.908 ns
+4.1 rebuilt            release_4_1               sign-off         +0.455 ns  0         +0.274 / +0.086    1         0            1.846 mm2   PASS, 30 checks, at c35b8cb on another machine; same DEF; correlation traced to the timers
 =====================  ========================  ===============  =========  ========  =================  ========  ===========  ==========  ===========================================
 
 Areas are of cells and SRAMs together, fill left out. The first placement and the clock tree trial came from
