@@ -141,7 +141,7 @@ The plan of the release 1.1 change (the dropped-candidate count, in the release 
    * - E8
      - Software that reads CAND_LAST on the CAND_OVERFLOW interrupt gets the previous frame, and the table row for core_rst_n says the flag is not raised although it may have been.
      - minor
-     - DROPPED is stated to hold from its frame's FRAME_DONE until the next frame finishes, to be read on FRAME_DONE, and the row follows the 1.0 event rules.
+     - DROPPED holds until the next frame's last record is accepted, and FRAME_COUNT, read after CAND_LAST, shows when it has been replaced. The row follows the 1.0 event rules.
      - every 1.1 case run reads CAND_LAST after each finished frame and every 24 cycles between
    * - E9
      - core_rst_n whose first edge accepts the last record leaves the master with a whole frame while both fields and FRAME_COUNT show none.

@@ -97,7 +97,7 @@ CORE_READY is high while the core is out of reset and has finished clearing its 
 
 READY lets software wait for the end of the clearing on irq instead of polling CORE_READY. The register domain keeps a copy of CORE_READY, taken at every cfg_clk edge and in reset too. READY is set at a cfg_clk edge at which CORE_READY is high, the copy is low and the register domain is out of reset. CORE_READY rises once after each core reset, when the clearing ends, and falls at the first core_clk edge after the core's reset synchronizer asserts. A rise that comes while the register domain is in reset is dropped, as events are, and CORE_READY then reads 1 with READY at 0. A high level of CORE_READY that no cfg_clk edge samples sets nothing. READY is cleared by writing 1 to bit 5 of STATUS and by cfg_rst_n, and core_rst_n leaves it as it is. Up to release 2.0, bit 5 of STATUS and of IRQ_ENABLE reads 0 and ignores writes.
 
-In release 1.0 CAND_LAST bits 15:8 read 0. In release 1.1 DROPPED and bits 5:0 change together, at the core_clk edge at which the frame's last record is accepted, so a frame with N survivors reads ``min(N, 32)`` in bits 5:0 and ``min(max(N - 32, 0), 255)`` in DROPPED. Both fields hold until the next frame's last record is accepted, which can follow within a few core_clk cycles when m_axis_cand has been stalled. A FRAME_COUNT that has advanced by more than one since the last read shows that earlier frames' fields were replaced. They read 0 after core_rst_n until the next frame finishes. cfg_rst_n does not change them.
+In release 1.0 CAND_LAST bits 15:8 read 0. In release 1.1 DROPPED and bits 5:0 change together, at the core_clk edge at which the frame's last record is accepted, so a frame with N survivors reads ``min(N, 32)`` in bits 5:0 and ``min(max(N - 32, 0), 255)`` in DROPPED. Both fields hold until the next frame's last record is accepted, which can follow within a few core_clk cycles when m_axis_cand has been stalled. Software reads CAND_LAST before FRAME_COUNT. A FRAME_COUNT that has advanced by more than one since the last read shows that earlier frames' fields were replaced. They read 0 after core_rst_n until the next frame finishes. cfg_rst_n does not change them.
 
 AXI4-Lite behavior
 ------------------

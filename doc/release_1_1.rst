@@ -17,7 +17,7 @@ offset  name        revision  content
 0x34    CAND_LAST   1.1       bits 15:8 DROPPED, survivors of the last finished frame that found no place among its 32 records, saturating at 255 (0 for an empty or a dump frame)
 ======  ==========  ========  ====================================================================
 
-DROPPED and bits 5:0 change at the same core_clk edge, the one at which the frame's last record is accepted, and hold until the next frame's last record is accepted, which can follow within a few core_clk cycles when m_axis_cand has been stalled. A FRAME_COUNT that has advanced by more than one since the last read shows that earlier frames' fields were replaced. Both read 0 after core_rst_n until a frame finishes. In 1.0, bits 15:8 read 0. CAND_OVERFLOW is unchanged: its event is raised during collection, at the 33rd survivor, so a read of CAND_LAST on that interrupt still returns the previous frame.
+DROPPED and bits 5:0 change at the same core_clk edge, the one at which the frame's last record is accepted, and hold until the next frame's last record is accepted, which can follow within a few core_clk cycles when m_axis_cand has been stalled. Software reads CAND_LAST before FRAME_COUNT. A FRAME_COUNT that has advanced by more than one since the last read shows that earlier frames' fields were replaced. Both read 0 after core_rst_n until a frame finishes. In 1.0, bits 15:8 read 0. CAND_OVERFLOW is unchanged: its event is raised during collection, at the 33rd survivor, so a read of CAND_LAST on that interrupt still returns the previous frame.
 
 Logic
 -----
